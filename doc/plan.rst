@@ -1,0 +1,317 @@
+Doronicum-MLSE specification
+============================
+
+Doronicum-MLSE is an eight-state maximum-likelihood sequence estimator for one
+real dimension of probabilistically shaped 64QAM. It sits between the
+equalizer and the demapper, takes four 8-bit samples per core cycle and gives
+four 3-bit amplitude decisions per core cycle, each exactly ``LATENCY`` cycles
+after its sample. The block is an ASAP7 hard macro (``mlse_top``) at 850 MHz
+that contains eight identical hardened tiles (``mlse_tile``) and six 128x64
+SRAMs (``fakeram7_128x64``).
+
+Each tile decodes one window of the stream at a time, one symbol per cycle.
+Eight tiles working on successive windows give the stream rate: a window
+yields 64 decisions and a tile starts a new window every 128 cycles, so eight
+tiles give 8 x 64 / 128 = 4 decisions per cycle.
+
+Every constant named in capitals below is defined once, in ``rtl/mlse_pkg.sv``,
+and its value is listed in the schedule table at the end of this document.
+
+Trellis and branch metrics
+--------------------------
+
+A state is the amplitude index of the current symbol (0 to 7, with 0 the most
+negative level). The equalizer leaves a memory-one response, so the expected
+sample depends on the current amplitude ``s`` and the previous one ``p``. The
+branch from ``p`` to ``s`` has the expected level ``level[8p+s]`` (8-bit two's
+complement) and the metric
+
+.. code-block:: none
+
+   d       = y - level[8p+s]                  (9 bits, -255 to 255)
+   square  = 255 if |d| >= 16, else |d| * |d|  (8 bits)
+   bm(p,s) = square + prior[s]                 (9 bits, at most 318)
+
+where ``y`` is the sample and ``prior[s]`` is a 6-bit unsigned a-priori cost.
+The squarer takes the 4-bit magnitude after a conditional negate, and the
+saturation comes from the upper bits of ``|d|`` (for ``d = -1`` the square is 1,
+not 225).
+
+Add-compare-select
+------------------
+
+Path metrics are stored modulo 1024 in 10 bits. At window step 0 every stored
+metric is zero. For every state ``s`` the eight candidates are
+``pm[p] + bm(p,s)``. The stored metrics spread by at most 318, but two
+candidates for one state can differ by up to 318 + 255 = 573, which a 10-bit
+modulo compare cannot order. Every comparison is therefore made exactly in 11
+bits, on candidates formed relative to one stored metric: ``rel[p]`` is
+``pm[p] - pm[0]`` taken modulo 1024 and read as a signed 10-bit number, and the
+candidate ``rel[p] + bm(p,s)`` fits 11 signed bits. The winner is the smallest
+candidate, and ties go to the lower predecessor index. The new metric is
+``pm[winner] + bm(winner,s)`` modulo 1024, and the decision is the winner's
+3-bit index.
+
+The recursion closes in one cycle. Each state compares all 28 pairs of its
+candidates at once, forms a one-hot winner with the tie rule and selects
+through one AND-OR level. The 24 decision bits (eight states, 3 bits each) are
+registered in the ACS and written to the survivor register file in the next
+cycle, so the write fan-out is not in the loop.
+
+Windows and traceback
+---------------------
+
+The stream is cut into windows of 16 acquisition, 64 decided and 32 tail
+symbols. Window ``w`` covers symbols ``64w-16`` to ``64w+95`` (window steps 0
+to 111) and decides symbols ``64w`` to ``64w+63`` (steps 16 to 79). Symbols
+before the first one after a core reset are zero samples.
+
+The survivor register file (SRF) holds ``S`` rows of 24 bits with one write
+port and four read ports. Step ``k`` is written to row ``k mod S``. ``S`` is the
+sizing parameter (``SRF_DEPTH``), set from the first synthesis of the tile.
+
+The 64 decided symbols are traced in four groups of 16. Group ``g`` (1 to 4)
+decides steps ``16g`` to ``16g+15``. Its trace starts from the state with the
+smallest metric after step ``K = 16g+15+L`` (lower index on ties, compared
+exactly as in the ACS) and walks back four steps per cycle, reading four
+consecutive rows per cycle. ``L`` is the convergence depth
+(``CONVERGENCE_DEPTH``): the largest multiple of four, at most 32, for which no
+row that a trace still has to read is overwritten by the ACS first. The trace
+emits its 16 decisions four per cycle, newest first, over four cycles.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - configuration
+     - shadow and active copies of the level table (64 x 8 bits) and prior
+       table (8 x 6 bits), with a clock gate per shadow entry and one on the
+       active copy
+   * - BMU
+     - 64 branch metrics from the active tables, two pipeline stages ahead of
+       the ACS
+   * - ACS
+     - eight states, exact 11-bit comparisons, 10-bit modulo metrics, 24
+       decision bits per cycle
+   * - SRF
+     - ``S`` rows of 24 flops, a clock gate per row on the write pointer, four
+       ``S``:1 read multiplexers, placed as one fenced region abutting the ACS
+   * - traceback
+     - best-state search, four chained 8:1 state selections per cycle, row
+       reads one stage ahead
+   * - window control
+     - step counter from ``smp_first``, trace triggers at ``16g+15+L``,
+       datapath clock gate enables
+
+Every tile input except ``clk`` goes straight into a flop, and every tile
+output comes straight from a flop, so the tile's port budgets do not depend on
+the top's wiring.
+
+Tile schedule. Let ``T`` be the clock edge at which the tile's input flops
+capture ``smp_first`` for a window. The active tables load from the shadow
+copies at edge ``T+1`` when ``smp_swap`` was high with ``smp_first``. Window
+step ``k`` is captured at edge ``T+1+k`` with ``smp_valid`` high (112 steps).
+Group ``g``, emission cycle ``e`` (0 to 3) leaves the tile's output flops at
+edge ``T + TILE_DEC_OFFSET + 16(g-1) + e`` with ``dec_valid`` high. Emission
+cycle ``e`` carries steps ``16g+12-4e`` to ``16g+15-4e``, lane ``i`` of
+``dec_data`` (bits ``3i+2:3i``) holding step ``16g+12-4e+i``. The next
+``smp_first`` comes ``128`` cycles after ``T``, and the tile is ready for it.
+
+The tile's synchronous reset ``rst_n`` clears window control, the trace
+state and ``dec_valid``. The tables, the SRF rows and the datapath pipeline
+have no reset.
+
+Top-level data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - What it does
+   * - 1
+     - input stage
+     - registers ``smp_valid`` and ``smp_data``, replaces the lanes of an
+       invalid cycle with zero samples, counts cycles since reset
+   * - 2
+     - window scheduler
+     - derives every write, read, window start and swap strobe from the cycle
+       count, with no handshakes
+   * - 3
+     - feeder writer
+     - packs two cycles (eight samples) into a 64-bit word and writes it to
+       every feeder whose segment holds it
+   * - 4
+     - feeder SRAMs
+     - four 128x64 single-port SRAMs, feeder ``j`` serving tiles ``2j`` and
+       ``2j+1``
+   * - 5
+     - feeder readers
+     - read one word per tile every eight cycles and shift out one sample per
+       cycle with the tile's strobes
+   * - 6
+     - tiles
+     - window ``w`` goes to tile ``w mod 8``
+   * - 7
+     - decision collectors
+     - gather each group (16 decisions, 48 bits) into one word
+   * - 8
+     - reorder SRAMs
+     - two 128x64 single-port SRAMs, even windows in one and odd windows in
+       the other
+   * - 9
+     - output stage
+     - reads one word every four cycles in symbol order and drives
+       ``dec_valid`` and ``dec_data``
+
+Stream cycles. After a core reset, the input stage's first capture of
+``smp_valid`` and ``smp_data`` that counts is stream cycle 0, and stream cycle
+``n`` carries symbols ``4n`` to ``4n+3`` (lane ``i`` is symbol ``4n+i``). The
+scheduler starts counting four cycles earlier, at stream cycle -4, and those
+four cycles enter as zero samples, so the feeder words of symbols -16 to -1
+are written like any other word. The decisions of stream cycle ``n`` leave the
+output flops at edge ``n + LATENCY``, and ``dec_valid`` is ``smp_valid``
+delayed by ``LATENCY`` through the top's own delay line.
+
+Feeder schedule. Word ``m`` holds symbols ``8m`` to ``8m+7`` (stream cycles
+``2m`` and ``2m+1``) and is written at the even edge after its second half is
+registered. Feeder ``j`` keeps segment ``r`` (windows ``8r+2j`` and
+``8r+2j+1``, words ``64r+16j-2`` to ``64r+16j+19``) in half ``r mod 2`` of its
+address space. Writes use even edges only, reads odd edges only. The tile of
+an even window reads word ``i`` of its window on phase 3 of eight, the tile of
+an odd window on phase 7, four cycles before it needs it, into a holding
+register. A window's tile therefore sees ``smp_first`` at
+``T = 16w + WINDOW_START_OFFSET`` in stream cycles.
+
+Reorder schedule. All eight tiles have the same phase modulo 16, so group
+``g`` of window ``w`` and group ``g-2`` of window ``w+2`` are ready in the same
+cycle. Tiles 0 and 4 (1 and 5) write in one slot, tiles 2 and 6 (3 and 7) one
+cycle later, and the output stage reads on a third phase of four. Group ``g``
+of window ``w`` is held at address ``4 ((w div 2) mod 32) + g - 1`` of SRAM
+``w mod 2``. A word holds steps ``16g+4j`` to ``16g+4j+3`` in bits
+``12j+11:12j``.
+
+Latency. The last group of a window is traced last, so its first symbol sets
+``LATENCY``. Every stage between the feeders and a tile (``PIPE_TO_TILE``) and
+between a tile and the collectors (``PIPE_FROM_TILE``) is the same for all
+eight tiles, so every symbol sees the same latency.
+
+Configuration and swap
+----------------------
+
+The AXI4-Lite slave runs on ``axi_clk`` and turns each accepted write into one
+transfer on the core-domain configuration bus. The two clocks come from one
+source with rising edges aligned, so the crossing is timed as a synchronous
+path and needs no synchronizer. A transfer is a level request held for one
+``axi_clk`` cycle and detected on its rising edge in the core domain, so a
+reset of either side cannot create a request. The slave accepts at most one
+write every second ``axi_clk`` cycle, so two requests never merge. Every AXI4-Lite
+output comes straight from an ``axi_clk`` flop and every input goes to one.
+
+Table writes are broadcast to the shadow copies of all eight tiles through
+``CFG_PIPE`` register stages, and the tiles' reset goes through the same number
+of stages, so a write reaches all shadows in the same cycle. A read returns
+the shadow entry of the tile that ``TILE_SEL`` names.
+
+A swap is requested by writing 1 to ``SWAP``. The scheduler applies it from
+the next window ``W`` whose strobes it has not yet issued, and sets
+``smp_swap`` with ``smp_first`` for windows ``W`` to ``W+7``, so every window
+from ``W`` on uses the new tables and none before it does. From the swap
+request until the last of these tiles has copied, the write channel is not
+ready (the hold-off). The hold-off is a core-domain level, released by a count
+from the latency package rather than by the start of window ``W+7``, because
+the sample path and the configuration path have different depths. The AXI
+slave also drops write ready itself as soon as it accepts a swap request, and
+keeps it low until it has seen the core's hold-off asserted and released, so
+that a table write pipelined behind the swap cannot slip in before the
+hold-off takes effect.
+
+Core reset and the tables. The table registers have no reset and keep their
+contents through a core reset. A core-domain flag (``swap_active``) is set
+when a swap request reaches the core and cleared when its last tile has
+copied. The flag has no reset either. After a core reset, windows 0 to 7 carry
+``smp_swap`` only if the flag is set, so a roll-out cut by the reset is
+finished from the complete shadow, and a partly loaded shadow with no swap
+requested never becomes active. Writes are held off after every core reset
+until window 7 has started, whether or not the flag was set.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 1176 ps
+     - core clock input
+   * - ``axi_clk``
+     - 2352 ps
+     - ``clk`` divided by two outside the macro, rising edges aligned with
+       every other ``clk`` rising edge
+
+Scan shift runs both clock inputs at 10 ns. The modes are ``func``
+(``scan_en`` low) and ``shift`` (``scan_en`` high). Capture uses the
+functional clocks, so ``func`` covers it.
+
+``rst_n`` and ``axi_rst_n`` are asynchronous active-low inputs. Each goes
+through a two-flop synchronizer in its own domain and then resets its domain
+synchronously, so every flop is an ordinary scan flop. While either domain is
+in reset the AXI4-Lite channels are not ready. Only the core reset stops the
+stream: while it is asserted samples are ignored and ``dec_valid`` is low. An
+AXI reset alone leaves the stream running.
+
+When ``rst_n`` is asserted the AXI4-Lite channels drop ready first, and the
+internal core reset follows ``CORE_RESET_DELAY`` cycles later, long enough for
+a write accepted in the last ready cycle to reach the tiles. Its release is
+delayed by the same amount. The core reset then reaches the tiles through
+``CFG_PIPE`` stages. A flop with a reset is either on an ungated clock or its
+gate's enable includes the synchronized reset.
+
+Flops with no reset: the level and prior tables (shadow and active), the SRF
+rows, the BMU, ACS and traceback datapath registers, the feeder and collector
+data registers, the AXI write address and data registers and the
+``swap_active`` flag.
+
+Minimum reset lengths: ``rst_n`` low for ``MIN_CORE_RESET_CYCLES`` ``clk``
+cycles and ``axi_rst_n`` low for ``MIN_AXI_RESET_CYCLES`` ``axi_clk`` cycles.
+These cover the synchronizer, the reset delay and pipeline, and the one-cycle
+synchronous clear of every flop that has a reset.
+
+Floorplan
+---------
+
+The top is a long rectangle with the tiles in two rows of four. Column ``j``
+holds tiles ``2j`` (north row) and ``2j+1`` (south row), because feeder ``j``
+serves both. Channels between tiles are at most 12 um. The four feeder SRAMs
+stand in a column at the west end with the scheduler, input stage and feeder
+readers, their pins facing east. The two reorder SRAMs stand at the east end,
+one beside each row, pins facing west, with the collectors and the output
+stage. The AXI4-Lite slave sits in the north-west corner.
+
+Inside the tile the BMU lies along the west edge, the ACS in the middle, the
+SRF fence against the ACS on its east side, and the traceback between the SRF
+and the east edge. Samples enter on the west edge, decisions leave on the
+east, and configuration, scan, clock and reset enter on the north.
+
+Power, scan and clock gating
+----------------------------
+
+Tiles route on M1 to M6 and bring their supply pins out on M6. The top routes
+signals up to M7 and uses M7 straps over the tiles to reach their M6 pins,
+with an M8 and M9 mesh over the block. The static IR-drop limit of 3% is
+shared, 0.5% inside a tile and 2.5% at the top, using 2 mW per SRAM.
+
+Every flop is a scan flop. Chains stay within one clock domain and hold at
+most 800 flops (700 planned). Each tile has ``TILE_SCAN_CHAINS`` chains on its
+north edge, wired to top-level scan ports, and the top has its own chains.
+Clock gates (one wrapper, test enable on ``scan_en``) sit on the shadow table
+entries, the active tables, the SRF rows and the tile datapath while the tile
+is idle.
