@@ -1,0 +1,22 @@
+include = "signoff/mlse_tile.limits.toml"
+design = "designs/mlse_tile.json"
+patience = 4
+
+[files]
+synth = "build/flow/tile/results/asap7/mlse_tile/base/1_2_yosys.v"
+odb = "build/flow/tile/results/asap7/mlse_tile/base/6_final.odb"
+gds = "build/flow/tile/results/asap7/mlse_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

@@ -1,0 +1,33 @@
+include = "signoff/mlse_top.limits.toml"
+design = "designs/mlse_top.json"
+patience = 8
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/top/results/asap7/mlse_top/base/1_2_yosys.v"
+odb = "build/flow/top/results/asap7/mlse_top/base/6_final.odb"
+gds = "build/flow/top/results/asap7/mlse_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "mlse_tile"
+lef = "build/flow/tile/views/mlse_tile.lef"
+gds = "build/flow/tile/results/asap7/mlse_tile/base/6_final.gds"
+lib = { slow = "build/flow/tile/views/mlse_tile_slow.lib", fast = "build/flow/tile/views/mlse_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
