@@ -1,0 +1,36 @@
+# Doronicum-MLSE build and test entry points
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+VENV := build/venv
+JOBS ?= 8
+
+.PHONY: all ci venv model-test vectors bench signoff-function signoff-early check-floorplan clean
+
+all: ci
+
+# Python environment for the model's tests
+$(VENV)/.done:
+	$(PYTHON) -m venv $(VENV)
+	$(VENV)/bin/pip install --quiet pytest numpy
+	touch $@
+
+venv: $(VENV)/.done
+
+model-test: venv
+	$(VENV)/bin/python -m pytest -q model
+
+vectors: venv
+	$(VENV)/bin/python -m model.gen_vectors
+
+bench:
+	tb/run_bench.sh
+
+# Sign-off groups that need only the sources
+signoff-function:
+	signoff run signoff/mlse_tile.toml --only lock,design,bench -j $(JOBS) --out build/signoff/function-tile
+	signoff run signoff/mlse_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/function-top
+
+ci: model-test signoff-function
+
+clean:
+	rm -rf build/*
