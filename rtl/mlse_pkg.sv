@@ -2,7 +2,7 @@
 package mlse_pkg;
 
   // Tile: survivor file and traceback
-  localparam int SRF_DEPTH = 64;
+  localparam int SRF_DEPTH = 40;
   localparam int SRF_ROW_BITS = $clog2(SRF_DEPTH);
 
   // Edges from the smp_first capture (T) to the ACS update of window step 0.
