@@ -221,7 +221,9 @@ returns zero.
      - read
      - 0
      - bit 0: write hold-off (swap roll-out or reload after a core reset);
-       bit 1: core in reset
+       bit 1: core reset asserted or pending when the read completed (no read
+       is accepted while it is set, so only a read already in flight when
+       ``rst_n`` fell can return 1)
    * - 0x188
      - ``TILE_SEL``
      - read, write

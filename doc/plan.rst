@@ -48,9 +48,12 @@ modulo compare cannot order. Every comparison is therefore made exactly in 11
 bits, on candidates formed relative to one stored metric: ``rel[p]`` is
 ``pm[p] - pm[0]`` taken modulo 1024 and read as a signed 10-bit number, and the
 candidate ``rel[p] + bm(p,s)`` fits 11 signed bits. The winner is the smallest
-candidate, and ties go to the lower predecessor index. The new metric is
-``pm[winner] + bm(winner,s)`` modulo 1024, and the decision is the winner's
-3-bit index.
+candidate, and ties go to the lower predecessor index. The new metric is the
+winning candidate itself, stored modulo 1024, and the decision is the winner's
+3-bit index. Every new metric is therefore offset by the old ``pm[0]``
+against ``pm[winner] + bm(winner,s)``. The common offset changes no
+comparison and no decision, and it saves the 64 adders that the second form
+would need.
 
 The recursion closes in one cycle. Each state compares all 28 pairs of its
 candidates at once, forms a one-hot winner with the tie rule and selects
@@ -78,6 +81,27 @@ consecutive rows per cycle. ``L`` is the convergence depth
 (``CONVERGENCE_DEPTH``): the largest multiple of four, at most 32, for which no
 row that a trace still has to read is overwritten by the ACS first. The trace
 emits its 16 decisions four per cycle, newest first, over four cycles.
+
+Row ``K`` itself comes from the ACS's decision register, and the first SRF
+read follows one edge later (``TRACE_READ_LAG``). The trace then reads rows
+``K-1`` down to ``K-L-15`` at four per edge while the ACS writes one new row
+per edge, so the last row it needs survives only if
+
+.. code-block:: none
+
+   S >= 16 + TRACE_READ_LAG + L + L/4
+
+This gives L = 16 at S = 40 to 44, L = 20 at S = 45 to 48, L = 24 at S = 49 to
+52, L = 28 at S = 53 to 56 and L = 32 from S = 57. A trace assertion in the RTL
+fails if a row is overwritten before its last read.
+
+Sizing. ``S`` was set from the first synthesis of the tile in the flow
+(ASAP7, LVT and SLVT, no ABC mapping, before scan and placement). The tile
+came to 33,683 cells at S = 40, 35,005 at S = 48 and 38,232 at S = 64, above
+the planned 27,000 at every depth, so ``S = 40`` (``L = 16``) is the nearest.
+The plan's estimate assumed a denser mapping. A Yosys run with ABC mapping
+gave 18,108 to 19,150 cells over the same range, and we keep the flow's
+mapping because it closes the ACS loop with margin.
 
 Tile
 ----
@@ -199,7 +223,49 @@ of window ``w`` is held at address ``4 ((w div 2) mod 32) + g - 1`` of SRAM
 Latency. The last group of a window is traced last, so its first symbol sets
 ``LATENCY``. Every stage between the feeders and a tile (``PIPE_TO_TILE``) and
 between a tile and the collectors (``PIPE_FROM_TILE``) is the same for all
-eight tiles, so every symbol sees the same latency.
+eight tiles, so every symbol sees the same latency. The budget below follows
+the first symbol of group 4 of window ``w`` (stream cycle ``16w+12``), with
+edges counted from ``16w`` and the values of the schedule table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+     - Rule
+   * - symbol captured by the input stage
+     - 12
+     - stream cycle ``16w+12``
+   * - tile captures ``smp_first``
+     - 6
+     - ``WINDOW_START_OFFSET = 4 + PIPE_TO_TILE``
+   * - group 4, first emission leaves the tile
+     - 111
+     - ``+ TILE_DEC_OFFSET + 48``
+   * - emission reaches the collector
+     - 113
+     - ``+ PIPE_FROM_TILE``
+   * - word complete and held
+     - 117
+     - three more emissions, one holding edge
+   * - reorder write, slot A and slot B
+     - 118, 119
+     - ``REORDER_WRITE_OFFSET + 48``, slot B one edge later
+   * - output stage reads the word
+     - 120
+     - one edge after the slot B write
+   * - ``dec_data`` leaves its flops
+     - 122
+     - ``OUTPUT_STAGE_DEPTH = 2``
+   * - latency
+     - 110
+     - 122 - 12, within the 256 allowed
+
+``TILE_DEC_OFFSET`` is ``TILE_ACS_EDGE + 31 + L + TRACE_READ_LAG + L/4 + 1``:
+step ``k`` updates the ACS at ``T+4+k``, group 1's trace starts after step
+``31+L`` and its first four decisions come out after ``L/4`` reads and one
+selection edge. With ``L = 16`` that is 57. From ``S = 57`` (``L = 32``) the
+latency would be 130.
 
 Configuration and swap
 ----------------------
@@ -280,10 +346,25 @@ rows, the BMU, ACS and traceback datapath registers, the feeder and collector
 data registers, the AXI write address and data registers and the
 ``swap_active`` flag.
 
-Minimum reset lengths: ``rst_n`` low for ``MIN_CORE_RESET_CYCLES`` ``clk``
-cycles and ``axi_rst_n`` low for ``MIN_AXI_RESET_CYCLES`` ``axi_clk`` cycles.
-These cover the synchronizer, the reset delay and pipeline, and the one-cycle
-synchronous clear of every flop that has a reset.
+Minimum reset lengths: ``rst_n`` low for ``MIN_CORE_RESET_CYCLES`` (15)
+``clk`` cycles and ``axi_rst_n`` low for ``MIN_AXI_RESET_CYCLES`` (4)
+``axi_clk`` cycles. The core figure is the synchronizer (2), the reset delay
+(``CORE_RESET_DELAY``, 8), the tiles' reset pipeline (``CFG_PIPE``, 3), the
+tile's own input flop and the one-cycle clear. Each of these stages may hold
+any value at power-up, so the reset must fill them all before the clear
+counts. The reset delay is the two ``axi_clk`` flops that carry the core's
+status to the ready outputs (4 ``clk`` cycles), the two-edge request
+detection and the ``CFG_PIPE`` stages, less one, so that a write accepted on
+the last ready edge has left the top's configuration pipeline before the
+core reset clears it. The AXI figure is the synchronizer, one flop after it
+and the clear.
+
+Timing at the ports after a reset. If ``rst_n`` rises just after ``clk`` edge
+``e``, stream cycle 0 is captured at edge ``e + RESET_TO_STREAM_CYCLES`` (15).
+A swap whose write handshake falls on edge ``h`` (counted in stream edges)
+applies from the first window ``w`` with ``16w >= h + SWAP_DETECT_CYCLES``
+(3). The hold-off after it ends on the edge at which the tile of window
+``W+7`` loads its tables, ``16(W+7) + WINDOW_START_OFFSET + 1``.
 
 Floorplan
 ---------
@@ -315,3 +396,8 @@ north edge, wired to top-level scan ports, and the top has its own chains.
 Clock gates (one wrapper, test enable on ``scan_en``) sit on the shadow table
 entries, the active tables, the SRF rows and the tile datapath while the tile
 is idle.
+
+Schedule constants
+------------------
+
+.. include:: schedule.rst
