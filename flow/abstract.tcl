@@ -1,0 +1,26 @@
+# Tile views for the top: LEF, and Liberty at one corner per session
+#
+# Run through ORFS (make run) with CORNERS set to the one corner to write
+# and MLSE_NO_PORT_DRIVER=1. With several corners loaded, every view would
+# get the slow corner's clock-to-output, which hides hold at the top.
+# scan_en stays free, as in the flow, so that the views keep the scan arcs
+# for the top's shift mode.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(MLSE_STAGE).odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# write_timing_model includes the source latency
+set_clock_latency -source 0 [all_clocks]
+
+set corner [lindex $::env(CORNERS) 0]
+set views $::env(MLSE_VIEWS)
+file mkdir $views
+write_timing_model -library_name mlse_tile_$corner $views/mlse_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/mlse_tile.lef
+}

@@ -1,0 +1,111 @@
+# Physical flow for mlse_tile and mlse_top, included by the top-level Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_PYTHON ?= python3
+
+# Eight threads for every flow step, whatever the machine has
+FLOW_CORES := 8
+
+# The platform sets DONT_USE_CELLS itself, so ours must come from the
+# command line. DFFHQx4 has no scan twin, and SDF* and ICG* are placed
+# by our own scripts only.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LEF := $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+SRAM_LIB := $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Placed stages that the checks and reports read
+PLACED := 3_place
+GLOBAL_PLACED := 3_3_place_gp
+
+TILE_BUILD := $(FLOW_BUILD)/tile
+TILE_RESULTS := $(TILE_BUILD)/results/asap7/mlse_tile/base
+TILE_REPORTS := $(TILE_BUILD)/reports/asap7/mlse_tile/base
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(TILE_BUILD)
+
+TOP_BUILD := $(FLOW_BUILD)/top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/mlse_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/mlse_top/base
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-timing tile-image tile-check tile-abstract
+.PHONY: top-synth top-floorplan top-place top-timing top-image top-check flow-check
+
+# Tile
+tile-synth:
+	$(TILE_ORFS) synth
+
+tile-floorplan: tile-synth
+	$(FLOW_PYTHON) flow/floorplan.py tile --netlist $(TILE_RESULTS)/1_2_yosys.v \
+	  --lef $(FLOW_LEFS) --out $(TILE_BUILD)
+	$(TILE_ORFS) floorplan
+
+tile-place: tile-floorplan
+	$(TILE_ORFS) place
+
+tile-timing: tile-place
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_gp MLSE_STAGE=$(GLOBAL_PLACED)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing MLSE_STAGE=$(PLACED)
+
+tile-image: tile-place
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=image MLSE_STAGE=$(PLACED) MLSE_IMAGE=$(TILE_REPORTS)/placed.png
+
+tile-check: tile-place
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_func \
+	  MLSE_STAGE=$(PLACED) MLSE_MODE=func
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_shift \
+	  MLSE_STAGE=$(PLACED) MLSE_MODE=shift
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  MLSE_STAGE=$(PLACED)
+
+# Timing views of the placed tile, one session per corner
+tile-abstract: tile-place
+	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  MLSE_STAGE=$(PLACED) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=slow
+	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  MLSE_STAGE=$(PLACED) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=fast
+
+# Top, from the tile's views
+$(TOP_BUILD)/fakeram7_128x64_fast.lib: $(SRAM_LIB)
+	mkdir -p $(dir $@)
+	sed 's/^library *( *fakeram7_128x64 *)/library (fakeram7_128x64_fast)/' $< > $@
+
+top-synth: tile-abstract $(TOP_BUILD)/fakeram7_128x64_fast.lib
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(FLOW_PYTHON) flow/floorplan.py top --netlist $(TOP_RESULTS)/1_2_yosys.v \
+	  --lef $(FLOW_LEFS) $(SRAM_LEF) $(TILE_VIEWS)/mlse_tile.lef --out $(TOP_BUILD)
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-timing: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_gp MLSE_STAGE=$(GLOBAL_PLACED)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing MLSE_STAGE=$(PLACED)
+
+top-image: top-place
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=image MLSE_STAGE=$(PLACED) MLSE_IMAGE=$(TOP_REPORTS)/placed.png
+
+top-check: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_func \
+	  MLSE_STAGE=$(PLACED) MLSE_MODE=func
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_shift \
+	  MLSE_STAGE=$(PLACED) MLSE_MODE=shift
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  MLSE_STAGE=$(PLACED)
+
+# What CI runs: the tile through placement, held to its checks
+flow-check: tile-check

@@ -1,0 +1,24 @@
+# View settings for layout_image.tcl, run inside the GUI
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Regions" visible true
+
+# One highlight colour per unit
+set units {u_bmu/* u_acs/* u_srf/* u_traceback/*}
+if {[ord::get_db_block] != "NULL" && [[ord::get_db_block] getName] eq "mlse_top"} {
+  set units {u_feeder_* u_reorder_* u_tile_* u_axil_slave/*}
+}
+set colour 0
+foreach pattern $units {
+  select -type Inst -name $pattern -highlight $colour
+  incr colour
+}
+
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / 640.0}] $::env(MLSE_IMAGE)

@@ -1,0 +1,49 @@
+# mlse_tile on ASAP7
+export MLSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export MLSE_LEVEL_DIR ?= $(MLSE_ROOT)/build/flow/tile
+
+export DESIGN_NAME = mlse_tile
+export DESIGN_NICKNAME = mlse_tile
+export PLATFORM = asap7
+
+# Sources and constraints
+# The file list is the one in the level's design description
+MLSE_DESIGN = $(MLSE_ROOT)/designs/mlse_tile.json
+export VERILOG_FILES = $(addprefix $(MLSE_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MLSE_DESIGN)))
+export SDC_FILE = $(MLSE_ROOT)/constraints/mlse_tile.func.sdc
+export MLSE_SCAN_EN_FREE = 1
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# Floorplan
+-include $(MLSE_LEVEL_DIR)/floorplan.mk
+export MLSE_FLOORPLAN = $(MLSE_LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(MLSE_FLOORPLAN)
+export POST_FLOORPLAN_TCL = $(MLSE_ROOT)/flow/tile/post_floorplan.tcl
+export PRE_IO_PLACEMENT_TCL = $(MLSE_ROOT)/flow/tile/pins.tcl
+export PDN_TCL = $(MLSE_ROOT)/flow/tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PRE_DETAIL_PLACE_TCL = $(MLSE_ROOT)/flow/fence_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(MLSE_ROOT)/flow/post_place.tcl
+
+# Repair margins
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

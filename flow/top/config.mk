@@ -1,0 +1,62 @@
+# mlse_top on ASAP7, with the tile as a hard macro
+export MLSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export MLSE_LEVEL_DIR ?= $(MLSE_ROOT)/build/flow/top
+export MLSE_TILE_VIEWS ?= $(MLSE_ROOT)/build/flow/tile/views
+
+export DESIGN_NAME = mlse_top
+export DESIGN_NICKNAME = mlse_top
+export PLATFORM = asap7
+
+# Sources and constraints
+# The file list is the one in the level's design description
+MLSE_DESIGN = $(MLSE_ROOT)/designs/mlse_top.json
+export VERILOG_FILES = $(addprefix $(MLSE_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MLSE_DESIGN)))
+export SDC_FILE = $(MLSE_ROOT)/constraints/mlse_top.func.sdc
+export MLSE_SCAN_EN_FREE = 1
+
+# Macros: the tile's placed views and the SRAM, whose Liberty is typical
+# only. OpenSTA reads a library name once, so the fast corner gets a
+# run-time copy under another name (flow.mk writes it).
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SRAM_FAST_LIB = $(MLSE_LEVEL_DIR)/fakeram7_128x64_fast.lib
+export ADDITIONAL_LEFS = $(MLSE_TILE_VIEWS)/mlse_tile.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(MLSE_TILE_VIEWS)/mlse_tile_slow.lib $(SRAM_LIB)
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MLSE_TILE_VIEWS)/mlse_tile_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MLSE_TILE_VIEWS)/mlse_tile_fast.lib $(SRAM_FAST_LIB)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# Floorplan
+-include $(MLSE_LEVEL_DIR)/floorplan.mk
+export MLSE_FLOORPLAN = $(MLSE_LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(MLSE_FLOORPLAN)
+export POST_FLOORPLAN_TCL = $(MLSE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MLSE_ROOT)/flow/top/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_IO_PLACEMENT_TCL = $(MLSE_ROOT)/flow/top/pins.tcl
+export PDN_TCL = $(MLSE_ROOT)/flow/top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(MLSE_ROOT)/flow/post_place.tcl
+
+# Repair margins
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
