@@ -68,7 +68,9 @@
       "+test=reset_swap",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=random",
+      "+test=best_state"
     ]
   },
   "macros": [

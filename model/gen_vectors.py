@@ -2,11 +2,14 @@
 """Writes the testbench vectors of every run into tests/cases/."""
 
 import argparse
+import itertools
 import math
 import random
 import sys
 import tempfile
 from pathlib import Path
+
+import numpy as np
 
 import mlse_model as model
 
@@ -25,7 +28,7 @@ SWAP = 0x07
 WAIT_HOLDOFF = 0x08
 WAIT_RESET_POINT = 0x09
 WAIT_AFTER_ACCEPT = 0x0A
-BREADY = 0x0B
+STALLS = 0x0B
 CHECK_ACCEPT_AFTER = 0x0C
 ASSERT_RESET = 0x0D
 RELEASE_RESET = 0x0E
@@ -34,6 +37,9 @@ MINIMUM = 0xFFFFFFFF
 NOW = 0xFFFFFFFF
 NONE = 0xFFFFFFFF
 POST = 1
+RESET_TOLERANCE = 4
+RANDOM_BREADY = 1
+RANDOM_RREADY = 2
 
 LEVEL_BASE = 0x000
 PRIOR_BASE = 0x100
@@ -144,6 +150,141 @@ def pack_cycles(values):
     samples = []
     for index in range(0, len(values), model.LANES):
         samples.append(values[index:index + model.LANES])
+    return samples
+
+
+def repeated_tables(generator, distinct, equal_priors=False):
+    """Random tables drawn from a few level values, so that candidates tie."""
+    values = [generator.randrange(-128, 128) for _ in range(distinct)]
+    levels = [generator.choice(values) for _ in range(64)]
+    if equal_priors:
+        priors = [generator.randrange(64)] * 8
+    else:
+        priors = [generator.choice([0, 63, generator.randrange(64)]) for _ in range(8)]
+    return levels + priors
+
+
+# Best-state traffic
+#
+# In these tables every state has one cheap predecessor, and the cheap
+# branches form a single cycle through the eight states, while every other
+# branch saturates. Survivor paths then never merge, so the state that a
+# trace starts from decides all 16 decisions of its group. The samples sit at
+# the base level, and the last few before each trace point are picked so that
+# the metrics rank two chosen states first and second.
+
+TRACE_STEPS = [model.GROUP_STEPS * group + model.GROUP_STEPS - 1 for group in range(1, 5)]
+RANK_TAIL = 5
+RANK_SPREAD = 150
+
+
+def cycle_tables(generator, base, offset_range=6):
+    order = generator.sample(range(model.STATES), model.STATES)
+    predecessor = [0] * model.STATES
+    for index in range(model.STATES):
+        predecessor[order[(index + 1) % model.STATES]] = order[index]
+    offsets = generator.sample(range(-offset_range, offset_range + 1), model.STATES)
+    far = base - 100 if base > 0 else base + 100
+    levels = [base + offsets[s] if p == predecessor[s] else far
+              for p in range(model.STATES) for s in range(model.STATES)]
+    return levels + [0] * model.PRIOR_ENTRIES, predecessor
+
+
+def trace_owner(symbol, depth):
+    """The window whose trace point is the given symbol, or None."""
+    for window in ((symbol + 16) // 64, (symbol + 16) // 64 - 1):
+        if window >= 0 and symbol - (64 * window - model.ACQUISITION_STEPS) - depth in TRACE_STEPS:
+            return window
+    return None
+
+
+class Ranker:
+    """Picks the samples before a trace point from the cheap levels.
+
+    Only the last four samples are chosen at first, with the one before them
+    at the base level, because that search is much smaller. The fifth
+    sample is opened only for a pair that four cannot rank.
+    """
+
+    def __init__(self, tables, predecessor, base):
+        self.cheap = [tables[8 * predecessor[s] + s] for s in range(model.STATES)]
+        self.priors = np.array(tables[model.LEVEL_ENTRIES:])
+        palette = sorted(set(self.cheap + [base]))
+        full = np.array(list(itertools.product(palette, repeat=RANK_TAIL)))
+        self.short = full[full[:, 0] == base]
+        self.full = full
+        self.paths = []
+        for state in range(model.STATES):
+            chain = [state]
+            for _ in range(RANK_TAIL):
+                chain.append(predecessor[chain[-1]])
+            self.paths.append(chain[::-1])
+
+    def totals(self, combos, relative):
+        squares = np.minimum((combos[:, :, None] - np.array(self.cheap)[None, None, :]) ** 2, 255)
+        totals = np.zeros((len(combos), model.STATES))
+        for state, chain in enumerate(self.paths):
+            totals[:, state] = relative[chain[0]]
+            for step, visited in enumerate(chain[1:]):
+                totals[:, state] += squares[:, step, visited] + self.priors[visited]
+        return totals
+
+    def choose(self, generator, relative, pending):
+        """Samples that rank a pending pair, or else tight random ones."""
+        for combos in (self.short, self.full):
+            totals = self.totals(combos, relative)
+            ranks = np.argsort(totals + np.arange(model.STATES) * 1e-3, axis=1, kind="stable")
+            tight = totals.max(axis=1) - totals.min(axis=1) < RANK_SPREAD
+            for pair in generator.sample(sorted(pending), len(pending)):
+                fits = np.nonzero(tight & (ranks[:, 0] == pair[0]) & (ranks[:, 1] == pair[1]))[0]
+                if len(fits):
+                    return combos[fits[generator.randrange(len(fits))]]
+        totals = self.totals(self.short, relative)
+        fits = np.nonzero(totals.max(axis=1) - totals.min(axis=1) < RANK_SPREAD)[0]
+        return self.short[fits[generator.randrange(len(fits))] if len(fits) else 0]
+
+
+def ranked_samples(generator, tables, predecessor, base, windows, depth):
+    """Samples that rank every ordered pair of states first and second, per tile."""
+    branch_rows = model.branch_metric_table(tables)
+    ranker = Ranker(tables, predecessor, base)
+    symbols = 64 * windows
+    samples = [base] * symbols
+    pending = {tile: set() for tile in range(model.TILES)}
+    metrics = {}
+    survivors = {}
+    for symbol in range(-model.ACQUISITION_STEPS, symbols):
+        owner = trace_owner(symbol + RANK_TAIL - 1, depth)
+        if symbol >= 0 and owner is not None and owner < windows:
+            tile = owner % model.TILES
+            if not pending[tile]:
+                pending[tile] = {(a, b) for a in range(8) for b in range(8) if a != b}
+            combo = ranker.choose(generator, model.relative_metrics(metrics[owner]), pending[tile])
+            for step in range(RANK_TAIL):
+                samples[symbol + step] = int(combo[step])
+
+        # Every window that holds this symbol takes one ACS step
+        for window in ((symbol + 16) // 64, (symbol + 16) // 64 - 1):
+            first = 64 * window - model.ACQUISITION_STEPS
+            if window < 0 or not first <= symbol < first + model.WINDOW_STEPS:
+                continue
+            if symbol == first:
+                metrics[window] = [0] * model.STATES
+                survivors[window] = []
+            sample = samples[symbol] if symbol >= 0 else 0
+            metrics[window], decisions = model.acs_step(metrics[window], branch_rows[sample + 128])
+            survivors[window].append(decisions)
+
+        # A pair counts only if the best trace meets no other within the group
+        owner = trace_owner(symbol, depth)
+        if owner is not None and owner < windows and pending[owner % model.TILES]:
+            relative = model.relative_metrics(metrics[owner])
+            ranking = sorted(range(model.STATES), key=lambda state: (relative[state], state))
+            ends = list(range(model.STATES))
+            for decisions in survivors[owner][:-depth - model.GROUP_STEPS:-1]:
+                ends = [decisions[state] for state in ends]
+            if ends.count(ends[ranking[0]]) == 1:
+                pending[owner % model.TILES].discard((ranking[0], ranking[1]))
     return samples
 
 
@@ -488,12 +629,12 @@ def build_config():
     run.op(WAIT_WRITES, 1)
 
     # Response channel stalls
-    run.op(BREADY, 1)
+    run.op(STALLS, RANDOM_BREADY)
     entries = run.random.sample(range(model.TABLE_ENTRIES), 16)
     for entry in entries:
         run.write_entry(entry, run.random.randrange(256))
     run.op(WAIT_WRITES, 1)
-    run.op(BREADY, 0)
+    run.op(STALLS, 0)
     for entry in entries:
         run.read_entry(entry)
 
@@ -560,6 +701,16 @@ def build_reset_core():
     run.op(WAIT_WRITES, 1)
     run.swap(34)
     run.require_difference(34, first)
+
+    # Core resets at every phase of the 16-cycle window issue, which finds
+    # each tile at a different point of its window or emission every time
+    cut = 44
+    for offset in range(-7, 8):
+        following = 10 + (offset + 7) % 8
+        run.op(WAIT_RESET_POINT, cut, offset & 0xFFFFFFFF)
+        run.reset(vector=run.channel_vector(16 * (following + 1), second), cut=cut,
+                  timed=abs(offset) <= RESET_TOLERANCE)
+        cut = following
     return run
 
 
@@ -636,6 +787,25 @@ def build_reset_axi():
     run.swap(final_window)
     run.require_difference(final_window, first)
     run.readback_all_tiles(entries)
+
+    # AXI reset in each cycle after an accepted swap request, each swap
+    # changing the decisions of its first window so that a lost one shows
+    spacing = 12
+    offsets = range(10)
+    run.reset(vector=run.channel_vector(16 * (16 + spacing * len(offsets) + 8), first))
+    for index, offset in enumerate(offsets):
+        window = 16 + spacing * index
+        current = list(run.model.shadow)
+        entry, value = run.find_change(current, window)
+        run.write_entry(entry, value)
+        for entry in run.random.sample(range(model.TABLE_ENTRIES), 2):
+            run.write_entry(entry, moved_entry(current, entry, offset))
+        run.op(WAIT_WRITES, 1)
+        run.swap(window, post=True)
+        run.op(WAIT_WRITES, 0)
+        run.op(WAIT_AFTER_ACCEPT, offset)
+        run.reset(0, MINIMUM)
+        run.require_difference(window, current)
     return run
 
 
@@ -695,9 +865,44 @@ def build_reset_transfer():
     return run
 
 
+def build_random():
+    run = Run("random", "random tables, the last with repeated levels and equal priors", 11)
+    tables = [random_tables(run.random), random_tables(run.random),
+              repeated_tables(run.random, 5, equal_priors=True)]
+    swap_windows = [112, 208]
+    windows = 256
+    run.start(tables[0])
+    values = [run.random.randrange(-128, 128) for _ in range(64 * windows)]
+    run.reset(vector=([True] * (16 * windows), pack_cycles(values)))
+
+    # Later tables loaded with both response channels stalling at random
+    run.op(STALLS, RANDOM_BREADY | RANDOM_RREADY)
+    for index, window in enumerate(swap_windows, start=1):
+        run.read_entry(run.random.randrange(model.TABLE_ENTRIES))
+        run.load(tables[index])
+        run.swap(window)
+        run.require_difference(window, tables[index - 1])
+    for entry in run.random.sample(range(model.TABLE_ENTRIES), 8):
+        run.read_entry(entry)
+    run.op(STALLS, 0)
+    return run
+
+
+def build_best_state():
+    run = Run("best_state", "every pair of states ranked first and second at a trace point", 12)
+    base = run.random.randrange(-20, 21)
+    tables, predecessor = cycle_tables(run.random, base)
+    windows = 20 * model.TILES
+    run.start(tables)
+    values = ranked_samples(run.random, tables, predecessor, base, windows, run.model.depth)
+    run.reset(vector=([True] * (16 * windows), pack_cycles(values)))
+    run.read_entry(8 * predecessor[0])
+    return run
+
+
 BUILDERS = [build_workload, build_gaps, build_swap, build_config, build_extremes,
             build_reset_core, build_reset_swap, build_reset_axi, build_reset_both,
-            build_reset_transfer]
+            build_reset_transfer, build_random, build_best_state]
 
 
 def generate(folder):

@@ -24,7 +24,7 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "mlse_tile"
 lef = "build/flow/tile/views/mlse_tile.lef"
 gds = "build/flow/tile/results/asap7/mlse_tile/base/6_final.gds"
-lib = { slow = "build/flow/tile/views/mlse_tile_slow.lib", fast = "build/flow/tile/views/mlse_tile_fast.lib" }
+lib = { slow = "build/flow/tile/views/mlse_tile_slow.lib", typical = "build/flow/tile/views/mlse_tile_typical.lib", fast = "build/flow/tile/views/mlse_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -17,7 +17,7 @@ module mlse_tb;
   localparam int OP_WAIT_HOLDOFF = 'h08;
   localparam int OP_WAIT_RESET_POINT = 'h09;
   localparam int OP_WAIT_AFTER_ACCEPT = 'h0a;
-  localparam int OP_BREADY = 'h0b;
+  localparam int OP_STALLS = 'h0b;
   localparam int OP_CHECK_ACCEPT_AFTER = 'h0c;
   localparam int OP_ASSERT_RESET = 'h0d;
   localparam int OP_RELEASE_RESET = 'h0e;
@@ -151,6 +151,10 @@ module mlse_tb;
   bit data_done;
   int last_accept_edge;
   bit random_bready;
+  bit random_rready;
+  bit read_stalled;
+  bit write_stalled;
+  logic [31:0] stalled_rdata;
   bit read_pending;
   bit read_address_done;
   logic [11:0] read_address;
@@ -332,6 +336,12 @@ module mlse_tb;
           && (s_axil_awready || s_axil_wready || s_axil_arready))
         fail("an AXI4-Lite channel is ready during a reset");
 
+      // A response that was not taken stays as it was
+      if (axi_rst_n && read_stalled && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== stalled_rdata))
+        fail($sformatf("read response changed to %b/%h before rready", s_axil_rvalid, s_axil_rdata));
+      if (axi_rst_n && write_stalled && s_axil_bvalid !== 1'b1)
+        fail("write response dropped before bready");
+
       if (!axi_rst_n) begin
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
@@ -353,7 +363,7 @@ module mlse_tb;
         s_axil_arvalid = read_pending && !read_address_done;
         s_axil_araddr = read_address;
         s_axil_bready = random_bready ? 1'($urandom) : 1'b1;
-        s_axil_rready = 1'b1;
+        s_axil_rready = random_rready ? 1'($urandom) : 1'b1;
 
         // Handshakes at the coming edge
         if (s_axil_awvalid && s_axil_awready)
@@ -390,6 +400,9 @@ module mlse_tb;
           read_address_done = 1'b0;
         end
       end
+      read_stalled = axi_rst_n && s_axil_rvalid && !s_axil_rready;
+      write_stalled = axi_rst_n && s_axil_bvalid && !s_axil_bready;
+      stalled_rdata = s_axil_rdata;
     end
   end
 
@@ -526,6 +539,10 @@ module mlse_tb;
     data_done = 1'b0;
     last_accept_edge = -1;
     random_bready = 1'b0;
+    random_rready = 1'b0;
+    read_stalled = 1'b0;
+    write_stalled = 1'b0;
+    stalled_rdata = '0;
     read_pending = 1'b0;
     read_address_done = 1'b0;
     read_address = '0;
@@ -644,8 +661,10 @@ module mlse_tb;
                            last_accept_edge, a));
           wait_until(last_accept_edge + int'(a));
         end
-        OP_BREADY:
+        OP_STALLS: begin
           random_bready = a[0];
+          random_rready = a[1];
+        end
         OP_CHECK_ACCEPT_AFTER:
           if (last_accept_edge <= window_start_edge(int'(a)) + 1)
             fail($sformatf("write accepted at edge %0d, before window %0d copied its tables at %0d",
