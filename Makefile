@@ -8,6 +8,8 @@ JOBS ?= 8
 
 all: ci
 
+include flow/flow.mk
+
 # Python environment for the model's tests
 $(VENV)/.done:
 	$(PYTHON) -m venv $(VENV)
@@ -25,12 +27,19 @@ vectors: venv
 bench:
 	tb/run_bench.sh
 
-# Sign-off groups that need only the sources
+# Sign-off groups that need only the sources, with mutants
 signoff-function:
-	signoff run signoff/mlse_tile.toml --only lock,design,bench -j $(JOBS) --out build/signoff/function-tile
-	signoff run signoff/mlse_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/function-top
+	signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function-tile
+	signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function-top
+
+# Constraints and taps of each placed level
+signoff-early:
+	signoff run signoff/mlse_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(JOBS) --out build/signoff/early-tile
+	signoff run signoff/mlse_top.toml --early $(TOP_RESULTS)/3_place.odb -j $(JOBS) --out build/signoff/early-top
 
 ci: model-test signoff-function
+
+flow-ci: tile-check top-place signoff-early
 
 clean:
 	rm -rf build/*

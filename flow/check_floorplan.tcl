@@ -185,20 +185,20 @@ if {$level eq "mlse_tile"} {
       fail "... [expr {$strays - 5}] more cells lie on the wrong side of a fence"
     }
 
-    # The ACS abuts the SRF fence when, of the cells within 2 um of the
-    # fence's west side, ACS cells are the nearest ones in more rows than
-    # those of any other unit, and in at least half of the fence's rows.
-    set rows [expr {([$srf yMax] - [$srf yMin]) / $row_height}]
+    # The ACS abuts the SRF fence when ACS cells are the nearest ones to the
+    # fence, within 2 um of its west side, in more than half of the rows
+    # where any cell comes that close. Rows of white space don't count.
+    set rows [dict size $lining]
     set neighbours {}
     dict for {row nearest} $lining {
       set unit [lindex [split [lindex $nearest 1] /] 0]
       dict incr neighbours [expr {[string match u_* $unit] ? $unit : "top level"}]
     }
-    set ranked [lsort -stride 2 -index 1 -integer -decreasing $neighbours]
     set acs_rows [expr {[dict exists $neighbours u_acs] ? [dict get $neighbours u_acs] : 0}]
-    puts "SRF fence, $rows rows, lined on its west side by: $ranked"
-    if {[lindex $ranked 0] ne "u_acs" || $acs_rows < $rows / 2} {
-      fail "ACS lines only $acs_rows of the SRF fence's $rows rows ($ranked)"
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $neighbours]
+    puts "SRF fence lined on its west side in $rows rows by: $ranked"
+    if {2 * $acs_rows <= $rows} {
+      fail "ACS lines only $acs_rows of the $rows rows next to the SRF fence ($ranked)"
     }
 
     if {[llength $bmu_x] == 0} {

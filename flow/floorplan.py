@@ -14,7 +14,7 @@ SITE = 0.054
 TILE_UTILIZATION = 0.52
 FENCE_UTILIZATION = 0.52
 TRACEBACK_MIN_WIDTH = 5.4
-TILE_MARGIN = 1.08
+CORE_MARGIN = 1.08
 
 TOP_UTILIZATION = 0.50
 CHANNEL_LIMIT = 12.0
@@ -117,8 +117,8 @@ def tile_plan(leaves, cells):
     traceback = area_of(leaves, cells, "u_traceback/")
 
     side = snap_up(math.sqrt(total / TILE_UTILIZATION), ROW)
-    core = (TILE_MARGIN, TILE_MARGIN, TILE_MARGIN + side, TILE_MARGIN + side)
-    die = (0.0, 0.0, side + 2 * TILE_MARGIN, side + 2 * TILE_MARGIN)
+    core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + side, CORE_MARGIN + side)
+    die = (0.0, 0.0, side + 2 * CORE_MARGIN, side + 2 * CORE_MARGIN)
 
     # Four columns over the core's full height: BMU with the configuration,
     # ACS, the SRF fence, and the traceback fence against the east edge.
@@ -137,7 +137,6 @@ def tile_plan(leaves, cells):
         "core": core,
         "utilization": total / (side * side),
         "cell_area": total,
-        "srf_area": srf,
         "srf_fence": fence,
         "traceback_fence": traceback_fence,
         "macros": [],
@@ -177,7 +176,7 @@ def top_plan(leaves, cells):
     east_logic = 0.3 * logic / (TOP_UTILIZATION * height)
     first_column = snap_up(TOP_MARGIN + sram_width + SRAM_PIN_ROOM + west_logic, MACRO_GRID_X)
     last_column = first_column + 3 * pitch_x
-    width = snap_up(last_column + tile_width + (pitch_x - tile_width) + east_logic + SRAM_PIN_ROOM + sram_width + TOP_MARGIN, MACRO_GRID_X)
+    width = snap_up(last_column + pitch_x + east_logic + SRAM_PIN_ROOM + sram_width + TOP_MARGIN, MACRO_GRID_X)
 
     macros = []
     for number, name, _ in tiles:
@@ -201,9 +200,10 @@ def top_plan(leaves, cells):
 
     return {
         "die": (0.0, 0.0, width, height),
-        "core": (TILE_MARGIN, TILE_MARGIN, width - TILE_MARGIN, height - TILE_MARGIN),
+        "core": (CORE_MARGIN, CORE_MARGIN, width - CORE_MARGIN, height - CORE_MARGIN),
         "utilization": logic / (width * height - sum(w * h for w, h, _ in (cells[m] for _, m in blocks))),
         "cell_area": logic,
+        "west_strip": first_column,
         "channel_x": pitch_x - tile_width,
         "channel_y": pitch_y - tile_height,
         "macros": macros,
@@ -248,6 +248,8 @@ def main():
     if "srf_fence" in plan:
         tcl.append(f"set floorplan(srf_fence) {{{numbers(plan['srf_fence'])}}}")
         tcl.append(f"set floorplan(traceback_fence) {{{numbers(plan['traceback_fence'])}}}")
+    if "west_strip" in plan:
+        tcl.append(f"set floorplan(west_strip) {plan['west_strip']:.3f}")
     if "channel_x" in plan:
         tcl.append(f"set floorplan(channel_x) {plan['channel_x']:.3f}")
         tcl.append(f"set floorplan(channel_y) {plan['channel_y']:.3f}")

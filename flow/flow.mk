@@ -68,12 +68,19 @@ tile-check: tile-place
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  MLSE_STAGE=$(PLACED)
 
-# Timing views of the placed tile, one session per corner
+# Timing views of the placed tile, one session per corner. They are
+# rewritten only when the placement changes, so that the top is not
+# synthesized again for nothing.
 tile-abstract: tile-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TILE_VIEWS)/mlse_tile_fast.lib
+
+$(TILE_VIEWS)/mlse_tile_fast.lib: $(TILE_RESULTS)/$(PLACED).odb
 	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  MLSE_STAGE=$(PLACED) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=slow
 	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 	  MLSE_STAGE=$(PLACED) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=fast
+	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+	  MLSE_STAGE=$(PLACED) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=typical
 
 # Top, from the tile's views
 $(TOP_BUILD)/fakeram7_128x64_fast.lib: $(SRAM_LIB)

@@ -1,7 +1,7 @@
 # View settings for layout_image.tcl, run inside the GUI
 gui::fit
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false

@@ -2,7 +2,7 @@
 #
 # Every DFFHQN/DFFLQN becomes the SDFH/SDFL of the same drive and Vt, with SE
 # on scan_en. The chains are stitched later, so SI is tied low for now, one
-# tie cell for every 16 flops to keep the tie nets short.
+# tie cell for every 16 flops in name order, so that a tie serves one unit.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,7 +16,13 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set flops_per_tie 16
 set swapped 0
 
+set named {}
 foreach inst [$block getInsts] {
+  lappend named [list [$inst getName] $inst]
+}
+
+foreach entry [lsort -index 0 $named] {
+  set inst [lindex $entry 1]
   set master_name [[$inst getMaster] getName]
   if {[string match DFFASR* $master_name]} {
     utl::error FLW 902 "scan_swap: [$inst getName] ($master_name) has an asynchronous set or reset"

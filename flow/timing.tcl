@@ -18,7 +18,7 @@ set out [open $report w]
 
 # Worst and total slack by corner
 foreach {corner delay} {slow max fast min} {
-  set worst [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1]
+  set worst [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
   set slack [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
   puts $out "worst [expr {$delay eq "max" ? "setup" : "hold"}] slack at $corner: $slack ps"
 }
@@ -48,9 +48,9 @@ foreach {key value} [lsort -stride 2 -index {1 0} -real $units] {
 close $out
 
 # Worst paths in full
-report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $report
-report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded \
+report_checks -scenes fast -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded \
   -digits 1 >> $report
 
 puts "timing report: $report"

@@ -6,8 +6,7 @@ export DESIGN_NAME = mlse_tile
 export DESIGN_NICKNAME = mlse_tile
 export PLATFORM = asap7
 
-# Sources and constraints
-# The file list is the one in the level's design description
+# Sources, as the level's design description lists them, and constraints
 MLSE_DESIGN = $(MLSE_ROOT)/designs/mlse_tile.json
 export VERILOG_FILES = $(addprefix $(MLSE_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MLSE_DESIGN)))
@@ -20,6 +19,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# Only the typical timing view reads this one
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -32,6 +33,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # Floorplan
 -include $(MLSE_LEVEL_DIR)/floorplan.mk
 export MLSE_FLOORPLAN = $(MLSE_LEVEL_DIR)/floorplan.tcl
+# The generated floorplan stands in as IO_CONSTRAINTS, which ORFS takes as a
+# dependency of the floorplan stage, so that a new floorplan redoes it. The
+# file only sets variables, and the PRE_IO_PLACEMENT hook places the pins.
 export IO_CONSTRAINTS = $(MLSE_FLOORPLAN)
 export POST_FLOORPLAN_TCL = $(MLSE_ROOT)/flow/tile/post_floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(MLSE_ROOT)/flow/tile/pins.tcl

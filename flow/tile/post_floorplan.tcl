@@ -28,3 +28,4 @@ proc fence {name box unit} {
 # column east of it, so that the ACS alone lines the SRF's west side.
 fence srf_fence $floorplan(srf_fence) u_srf
 fence traceback_fence $floorplan(traceback_fence) u_traceback
+source $::env(MLSE_ROOT)/flow/fence_buffers.tcl

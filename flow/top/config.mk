@@ -7,8 +7,7 @@ export DESIGN_NAME = mlse_top
 export DESIGN_NICKNAME = mlse_top
 export PLATFORM = asap7
 
-# Sources and constraints
-# The file list is the one in the level's design description
+# Sources, as the level's design description lists them, and constraints
 MLSE_DESIGN = $(MLSE_ROOT)/designs/mlse_top.json
 export VERILOG_FILES = $(addprefix $(MLSE_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MLSE_DESIGN)))
@@ -42,6 +41,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # Floorplan
 -include $(MLSE_LEVEL_DIR)/floorplan.mk
 export MLSE_FLOORPLAN = $(MLSE_LEVEL_DIR)/floorplan.tcl
+# The generated floorplan stands in as IO_CONSTRAINTS, which ORFS takes as a
+# dependency of the floorplan stage, so that a new floorplan redoes it. The
+# file only sets variables, and the PRE_IO_PLACEMENT hook places the pins.
 export IO_CONSTRAINTS = $(MLSE_FLOORPLAN)
 export POST_FLOORPLAN_TCL = $(MLSE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MLSE_ROOT)/flow/top/macros.tcl
