@@ -39,7 +39,15 @@ signoff-early:
 
 ci: model-test signoff-function
 
-flow-ci: tile-check top-place signoff-early
+# The top's functional placement gate waits for the tile chains to be
+# stitched, because until then the tiles' scan outputs have no timing arcs.
+top-ci-check: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_shift \
+	  MLSE_STAGE=$(PLACED) MLSE_MODE=shift
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  MLSE_STAGE=$(PLACED)
+
+flow-ci: tile-check top-ci-check signoff-early
 
 clean:
 	rm -rf build/*

@@ -25,7 +25,8 @@ assertions by the RTL unit that holds them.
      - serious
      - Exact 11-bit comparisons on candidates relative to one stored metric,
        stored back modulo 1024.
-     - model test of the wrap case, bench run ``test=extremes``
+     - model test of the wrap case, bench runs ``test=extremes`` and
+       ``test=random``
    * - DR-2
      - A trace of L + 16 steps at four per cycle takes (L + 16)/4 cycles
        while the ACS overwrites a row per cycle, so 48 rows cannot hold a
@@ -74,7 +75,7 @@ assertions by the RTL unit that holds them.
        two cycles, so the second write is lost with an OKAY response.
      - moderate
      - At most one write every second ``axi_clk`` cycle.
-     - bench run ``test=registers`` (72 writes with ``bready`` high, read back
+     - bench run ``test=config`` (72 writes with ``bready`` high, read back
        from every tile)
    * - DR-9
      - A core reset between the copies of windows W+1 and W+2 leaves six tiles
@@ -96,7 +97,8 @@ assertions by the RTL unit that holds them.
      - moderate
      - A flop with a reset is on a free clock or its gate enable includes the
        reset.
-     - four-state simulation after reset (not yet written)
+     - the tile's four-state Icarus bench (``tests/tile``); the top-level
+       four-state run on the netlist is not written yet
    * - DR-12
      - An AXI reset alone stopped the sample stream.
      - minor
@@ -142,7 +144,7 @@ assertions by the RTL unit that holds them.
      - Windows 0 to 7 reload after a core reset only when the
        ``swap_active`` flag, which the reset does not clear, shows a roll-out
        was cut. Writes are held off after every reset.
-     - bench run ``test=reset_load``
+     - bench run ``test=reset_core`` (reset during table loading)
    * - DR-19
      - A write accepted as the core reset begins reached a detector already in
        reset and was lost although the master saw it complete.
@@ -150,7 +152,8 @@ assertions by the RTL unit that holds them.
      - Ready drops as soon as the synchronized ``rst_n`` is seen, and the
        internal core reset is delayed until the last accepted write has
        reached the tiles. The delay is part of the minimum reset length.
-     - bench run ``test=reset_transfer``
+     - bench runs ``test=reset_transfer`` and ``test=reset_both`` (a core
+       reset in each cycle of a write transfer)
    * - DR-20
      - Nothing bounded the skew between the ``clk`` and ``axi_clk`` ports,
        although the crossing is timed as synchronous. 25 ps of skew fails a

@@ -149,6 +149,50 @@ The tile's synchronous reset ``rst_n`` clears window control, the trace
 state and ``dec_valid``. The tables, the SRF rows and the datapath pipeline
 have no reset.
 
+Tile budgets
+------------
+
+Every tile port except ``clk`` and ``scan_en`` goes straight into a flop or
+comes straight from one, and the top puts a channel register right outside
+every tile port. Each port path therefore splits into the top's part (its
+channel register and the wire across the channel) and the tile's own part.
+The top's part is the tile's input or output delay, counted from the mean
+clock arrival at the tile's registers, and the tile keeps the rest of the
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (SS, 5% derate), ps
+     - Input
+     - Output
+   * - clock-to-output of the top's channel register (SDFHx1)
+     - 65
+     -
+   * - wire across a 12 um channel and one buffer
+     - 40
+     - 40
+   * - setup of the top's channel register
+     -
+     - 30
+   * - skew between the channel register and the tile's registers
+     - 30
+     - 30
+   * - hold buffers on the channel path
+     - 35
+     - 35
+   * - margin
+     - 30
+     - 65
+   * - delay given to the tile
+     - 200
+     - 200
+
+Minimum delays are 0. The tile keeps 1176 - 35 - 200 = 941 ps, less its own
+setup time, between a port and its first or last register. Scan ports take
+30% of the period in both modes, and every port takes 30% of the 10 ns shift
+period in shift mode.
+
 Top-level data flow
 -------------------
 
@@ -369,7 +413,12 @@ applies from the first window ``w`` with ``16w >= h + SWAP_DETECT_CYCLES``
 Floorplan
 ---------
 
-The top is a long rectangle with the tiles in two rows of four. Column ``j``
+The top is a long rectangle, 489.0 by 211.7 um in the first placement,
+with the tiles in two rows of four. The tile is a 93.69 um square at S = 40
+(51.8% starting utilization from 4,103 um2 of synthesized cells with scan
+flops), and the channels came to 11.72 um between columns and 9.99 um
+between the rows. These outlines are the first placement's and are not yet
+frozen. Column ``j``
 holds tiles ``2j`` (north row) and ``2j+1`` (south row), because feeder ``j``
 serves both. Channels between tiles are at most 12 um. The four feeder SRAMs
 stand in a column at the west end with the scheduler, input stage and feeder
