@@ -35,8 +35,8 @@ bdc8667. Each names its record in `runs/`.
 | SLVT share | at most 28% of cells | tile 22.1%, top 23.7% | placement checks |
 | Tile starting utilization | 52% | 51.8% (93.69 um square) | `runs/tile_place_3.rst` |
 | Channels between tiles | at most 12 um | 11.72 um and 9.99 um | `runs/top_place_1.rst` |
-| Mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20, tile passes | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | passes at the top | `signoff run --only coverage` |
+| Mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 16 of 20, tile 30 of 30 and 17 of 20 | `runs/function_1.rst` |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.51% of branches at the top (not yet in CI) | `runs/function_1.rst` |
 | Hold at FF | no violation | not judged (no clock tree yet) | open |
 | Scan chains | at most 800 flops | flops swapped, chains not stitched | open |
 | Static IR drop | 3% per rail (0.5% tile, 2.5% top) | not run | open |
@@ -55,7 +55,8 @@ analysis, the tiles' views from routed layouts, the whole sign-off run at
 both levels, and the RTL freeze. The top's placement gate in functional
 mode fails until the tile chains are stitched (the tiles' scan outputs have
 no timing arcs yet), so CI runs the top's floorplan check and its shift-mode
-gate only. CI takes about 25 minutes, over the 20 aimed at, mostly the flow.
+gate only. CI took 13 minutes from a clean clone of commit 1aa166e on this
+machine, with the flow and the mutant runs side by side.
 
 ## Tools
 
