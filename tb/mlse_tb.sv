@@ -195,7 +195,7 @@ module mlse_tb;
     end
   end
 
-  // Helpers
+  // Bench tasks
 
   function automatic int ring_index(input int edge_number);
     return edge_number % RING;
