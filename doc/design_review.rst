@@ -163,3 +163,14 @@ assertions by the RTL unit that holds them.
        constraints add it to the setup and hold uncertainty between the
        clocks in both directions.
      - sign-off timing in ``func`` with the inter-clock uncertainty
+   * - DR-21
+     - Global routing of the tile stopped on one gcell edge west of the SRF
+       (GRT-0229, usage 2610 against 2600). The read addresses' two low bits
+       are constant per port, so synthesis tied them, and four tie cells
+       drove 829 to 961 multiplexer inputs each inside the SRF.
+     - serious
+     - Each read port selects among the ``S/4`` rows that a trace can give
+       it, and ``S`` must be a multiple of four. The SRF fell from 6,851 to
+       2,665 cells.
+     - traceback assertion on the read addresses, tile unit tests at S = 40,
+       48, 52 and 64, every bench run

@@ -71,7 +71,15 @@ before the first one after a core reset are zero samples.
 
 The survivor register file (SRF) holds ``S`` rows of 24 bits with one write
 port and four read ports. Step ``k`` is written to row ``k mod S``. ``S`` is the
-sizing parameter (``SRF_DEPTH``), set from the first synthesis of the tile.
+sizing parameter (``SRF_DEPTH``), set from the first synthesis of the tile,
+and must be a multiple of four.
+
+Read port ``i`` (0 to 3) only ever reads rows ``4j+3-i``, because every trace
+starts port ``i`` on step ``31+L+16(g-1)-i`` and moves it four rows a cycle,
+and both ``S`` and ``L`` are multiples of four. Each read multiplexer
+therefore selects among ``S/4`` rows, addressed by the upper bits of the row
+number. The traceback asserts the two low bits of every read address while a
+trace runs.
 
 The 64 decided symbols are traced in four groups of 16. Group ``g`` (1 to 4)
 decides steps ``16g`` to ``16g+15``. Its trace starts from the state with the
@@ -91,8 +99,9 @@ per edge, so the last row it needs survives only if
 
    S >= 16 + TRACE_READ_LAG + L + L/4
 
-This gives L = 16 at S = 40 to 44, L = 20 at S = 45 to 48, L = 24 at S = 49 to
-52, L = 28 at S = 53 to 56 and L = 32 from S = 57. A trace assertion in the RTL
+Over the allowed depths this gives L = 16 at S = 40, L = 20 at S = 44, L = 24
+at S = 48, L = 28 at S = 52 and 56, and L = 32 at S = 60 and 64. At S = 52 the
+last row has no spare edge. A trace assertion in the RTL
 fails if a row is overwritten before its last read.
 
 Sizing. ``S`` was set from the first synthesis of the tile in the flow
@@ -123,7 +132,7 @@ Tile
        decision bits per cycle
    * - SRF
      - ``S`` rows of 24 flops, a clock gate per row on the write pointer, four
-       ``S``:1 read multiplexers, placed as one fenced region abutting the ACS
+       ``S/4``:1 read multiplexers, placed as one fenced region abutting the ACS
    * - traceback
      - best-state search, four chained 8:1 state selections per cycle, row
        reads one stage ahead
@@ -308,7 +317,7 @@ edges counted from ``16w`` and the values of the schedule table.
 ``TILE_DEC_OFFSET`` is ``TILE_ACS_EDGE + 31 + L + TRACE_READ_LAG + L/4 + 1``:
 step ``k`` updates the ACS at ``T+4+k``, group 1's trace starts after step
 ``31+L`` and its first four decisions come out after ``L/4`` reads and one
-selection edge. With ``L = 16`` that is 57. From ``S = 57`` (``L = 32``) the
+selection edge. With ``L = 16`` that is 57. From ``S = 60`` (``L = 32``) the
 latency would be 130.
 
 Configuration and swap

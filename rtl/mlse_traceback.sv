@@ -171,6 +171,15 @@ module mlse_traceback
         else $error("traceback active while its clock gate is closed");
   end
 
+  // Port i stays on rows 4k+3-i, as the SRF's read multiplexers expect
+  for (genvar i = 0; i < 4; i++) begin : g_port_check
+    always @(posedge clk) begin
+      if (checks_armed && !reset && busy)
+        assert (read_row[i][1:0] == 2'(3 - i))
+          else $error("SRF read port %0d on row %0d", i, read_row[i]);
+    end
+  end
+
   // DR-2: no row that the trace still has to read is overwritten
   logic [SRF_ROW_BITS-1:0] bottom_row;
 

@@ -53,8 +53,8 @@ run() {
   return $status
 }
 
-# 57 is the smallest depth with L = 32, so its last row has no spare edge.
-for depth in 40 48 57 64; do
+# 52 is the smallest depth with L = 28, so its last row has no spare edge.
+for depth in 40 48 52 64; do
   build "s$depth" $depth
   for test in $tests; do
     if log=$(run "s$depth" "$test" $((depth + ${#test}))); then
@@ -95,13 +95,14 @@ else
 fi
 
 # DR-11: without the reset in its gate enable, a trace left busy at power-up
-# survives the reset. Some of these random starts must show it.
+# survives the reset. Some of these random starts must show it, by the DR-5
+# check or by the read-port check, which fires in the same cycle.
 build "s48_gate_without_reset" 48 "" rtl/mlse_traceback.sv \
   's/\.enable      (enable || reset),/.enable      (enable),/'
 caught=0
 for start in 1 2 3 4 5 6; do
   log=$(run "s48_gate_without_reset" "test=channel,seed=3" $start) || \
-    { grep -q "traceback active while its clock gate is closed" "$log" && caught=$((caught + 1)); }
+    { grep -q "traceback active while its clock gate is closed\|SRF read port" "$log" && caught=$((caught + 1)); }
 done
 if [ $caught -gt 0 ]; then
   echo "PASS traceback gate without reset: caught from $caught of 6 random starts"
