@@ -79,6 +79,14 @@ set_input_delay {*}$axi -min 0 [get_ports "scan_in\[$axi_chain\]"]
 set_output_delay {*}$axi -max $axi_scan_budget [get_ports "scan_out\[$axi_chain\]"]
 set_output_delay {*}$axi -min 0 [get_ports "scan_out\[$axi_chain\]"]
 
+if {[info exists ::env(MLSE_SCAN_EN_FREE)]} {
+  # Flow only. scan_en is left free there so that the shift paths get hold
+  # repair, but it never switches within a functional cycle, and its own
+  # timing belongs to shift mode at the scan clock. Without this the flow
+  # buffers it for a setup check at 850 MHz into the axi_clk domain.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Asynchronous resets into their two-flop synchronizers. They get an
 # arrival with no clock, because OpenSTA times a max delay only from a port
 # that has one.

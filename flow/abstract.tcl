@@ -10,9 +10,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(MLSE_STAGE).odb
+
+# From the clock tree on, the tile is timed with its tree, and once routed
+# with its extracted parasitics
+set spef $::env(RESULTS_DIR)/$::env(MLSE_STAGE).spef
+if {[regexp {^[456]_} $::env(MLSE_STAGE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model includes the source latency
 set_clock_latency -source 0 [all_clocks]

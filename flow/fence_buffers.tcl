@@ -4,7 +4,10 @@
 # cells on nets of that unit alone, join the fence's group. Otherwise the
 # placer keeps them out of the fence, away from the pins they serve.
 # Chains of buffers take one pass per buffer, so the search repeats until
-# nothing joins.
+# nothing joins. A member left outside its fence is moved to the nearest
+# point inside it first, because the detailed placer otherwise shifts
+# hundreds of the fence's cells to make room (legalized HPWL +68% on the
+# placed tile, against +6% with the move).
 
 set block [ord::get_db_block]
 
@@ -69,4 +72,26 @@ foreach region [$block getRegions] {
     incr adopted $joined
   }
   utl::info FLW 920 "$adopted flow cells joined the fence [$region getName]"
+}
+
+# Members outside their fence to its nearest point
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set group [lindex [$region getGroups] 0]
+  set moved 0
+  foreach inst [$group getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr moved
+    }
+  }
+  utl::info FLW 921 "$moved cells moved into the fence [$region getName]"
 }

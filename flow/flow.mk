@@ -38,6 +38,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/mlse_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-timing tile-image tile-check tile-abstract
+.PHONY: tile-cts tile-route tile-final top-cts top-route top-final top-bumps
 .PHONY: top-synth top-floorplan top-place top-timing top-image top-check flow-check
 
 # Tile
@@ -68,19 +69,33 @@ tile-check: tile-place
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  MLSE_STAGE=$(PLACED)
 
-# Timing views of the placed tile, one session per corner. They are
-# rewritten only when the placement changes, so that the top is not
+tile-cts: tile-place
+	$(TILE_ORFS) cts
+
+tile-route: tile-cts
+	$(TILE_ORFS) route
+
+tile-final: tile-route
+	$(TILE_ORFS) finish
+
+# Timing views of the tile, one session per corner: from the finished tile,
+# from its clock tree for an early start of the top, or from the placed tile
+# where only placement is wanted (CI). They are
+# rewritten only when that database changes, so that the top is not
 # synthesized again for nothing.
-tile-abstract: tile-place
+TILE_VIEW_STAGE ?= 6_final
+TILE_VIEW_TARGET := $(if $(filter 6_final,$(TILE_VIEW_STAGE)),tile-final,$(if $(filter 4_cts,$(TILE_VIEW_STAGE)),tile-cts,tile-place))
+
+tile-abstract: $(TILE_VIEW_TARGET)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TILE_VIEWS)/mlse_tile_fast.lib
 
-$(TILE_VIEWS)/mlse_tile_fast.lib: $(TILE_RESULTS)/$(PLACED).odb
+$(TILE_VIEWS)/mlse_tile_fast.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  MLSE_STAGE=$(PLACED) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=slow
+	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=slow
 	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  MLSE_STAGE=$(PLACED) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=fast
+	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=fast
 	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
-	  MLSE_STAGE=$(PLACED) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=typical
+	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=typical
 
 # Top, from the tile's views
 $(TOP_BUILD)/fakeram7_128x64_fast.lib: $(SRAM_LIB)
@@ -95,8 +110,22 @@ top-floorplan: top-synth
 	  --lef $(FLOW_LEFS) $(SRAM_LEF) $(TILE_VIEWS)/mlse_tile.lef --out $(TOP_BUILD)
 	$(TOP_ORFS) floorplan
 
+# Bump feed points for the top's sign-off configuration, from its grid
+top-bumps: top-floorplan
+	MLSE_DATABASE=$(TOP_RESULTS)/2_floorplan.odb MLSE_OUTPUT=$(CURDIR)/signoff/mlse_top.power.toml \
+	  openroad -exit -no_init -threads 1 flow/top/bump_sources.tcl
+
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 top-timing: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_gp MLSE_STAGE=$(GLOBAL_PLACED)

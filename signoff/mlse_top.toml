@@ -1,4 +1,4 @@
-include = "signoff/mlse_top.limits.toml"
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.power.toml"]
 design = "designs/mlse_top.json"
 patience = 8
 related_clocks = [["clk", "axi_clk"]]

@@ -43,10 +43,19 @@ export PDN_TCL = $(MLSE_ROOT)/flow/tile/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Placement
+# Placement, with eight scan chains on clk stitched after global placement
 export PLACE_DENSITY = 0.62
+export MLSE_SCAN_CHAINS = clk 0 8
+export POST_GLOBAL_PLACE_TCL = $(MLSE_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(MLSE_ROOT)/flow/fence_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(MLSE_ROOT)/flow/post_place.tcl
+
+# Clock tree, with timing repaired in our own hook once the SDC is read again
+export MLSE_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(MLSE_ROOT)/flow/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MLSE_ROOT)/flow/post_cts.tcl
 
 # Repair margins
 export HOLD_SLACK_MARGIN = 15

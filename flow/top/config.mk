@@ -22,6 +22,10 @@ export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export SRAM_FAST_LIB = $(MLSE_LEVEL_DIR)/fakeram7_128x64_fast.lib
 export ADDITIONAL_LEFS = $(MLSE_TILE_VIEWS)/mlse_tile.lef $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(MLSE_TILE_VIEWS)/mlse_tile_slow.lib $(SRAM_LIB)
+# The tile's layout is merged into the top's GDS. The SRAM has an abstract
+# only, with no layout.
+export ADDITIONAL_GDS = $(MLSE_ROOT)/build/flow/tile/results/asap7/mlse_tile/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram7_128x64
 
 # Libraries and corners
 export ASAP7_USE_VT = LVT SLVT
@@ -55,9 +59,24 @@ export PDN_TCL = $(MLSE_ROOT)/flow/top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement, with four scan chains on clk and one on axi_clk stitched after
+# global placement (chains 0 to 63 run through the tiles)
 export PLACE_DENSITY = 0.55
+export MLSE_SCAN_CHAINS = clk 64 4 axi_clk 68 1
+export POST_GLOBAL_PLACE_TCL = $(MLSE_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(MLSE_ROOT)/flow/post_place.tcl
+
+# Clock tree: SRAM clocks on the register tree, timing repaired in our own
+# hook once the SDC is read again
+export MLSE_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(MLSE_ROOT)/flow/top/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
+
+# Final report: M8 and M9 carry only the mesh, and the platform gives them
+# no resistance, which stops the grid analysis
+export PRE_FINAL_REPORT_TCL = $(MLSE_ROOT)/flow/top/upper_layers.tcl
 
 # Repair margins
 export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,19 @@
+# Timing repair after the clock tree
+#
+# The port budgets count from the mean arrival at the registers, which the
+# SDC can only compute once the tree exists, so it is read again here and
+# the stock repair after the tree is skipped.
+set ::clock_tree_built 1
+source $::env(MLSE_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+
+source $::env(MLSE_ROOT)/flow/fence_buffers.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,73 @@
+# Top clock tree, second part: SRAM clocks on the register tree, axi_clk
+# balanced against clk, then the same timing repair as the tile's
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock buffers of the register tree, by the clock root their net hangs on
+proc clock_root {net} {
+  for {set depth 0} {$depth < 512} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[lindex [$driver getITerms] 0] getNet]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+foreach entry $::mlse_sram_clocks {
+  lassign $entry name root_net
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set root [clock_root [$block findNet $root_net]]
+
+  # Nearest leaf net of the same clock that drives flops
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best == "" || $distance < $best_distance} {
+      if {[clock_root $leaf] eq $root} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best == ""} {
+    utl::error FLW 941 "no register leaf of $root for $name"
+  }
+  $pin connect $best
+  utl::info FLW 942 "$name clock on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
+}
+
+source $::env(MLSE_ROOT)/flow/top/balance_clocks.tcl
+source $::env(MLSE_ROOT)/flow/post_cts.tcl
