@@ -5,6 +5,7 @@ VENV := build/venv
 JOBS ?= 8
 
 .PHONY: all ci venv model-test vectors bench signoff-function signoff-early check-floorplan clean
+.PHONY: scan-shift four-state flat-timing targets signoff-tile signoff-top signoff
 
 all: ci
 
@@ -27,10 +28,10 @@ vectors: venv
 bench:
 	tb/run_bench.sh
 
-# Sign-off groups that need only the sources, with mutants
+# Sign-off groups that need only the sources, with coverage and mutants
 signoff-function:
-	signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function-tile
-	signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function-top
+	signoff run signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function-tile
+	signoff run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function-top
 
 # Constraints and taps of each placed level
 signoff-early:
@@ -48,6 +49,36 @@ top-ci-check: top-place
 	  MLSE_STAGE=$(PLACED)
 
 flow-ci: tile-check top-ci-check signoff-early
+
+# Own checks of what the sign-off command does not measure
+scan-shift:
+	SCAN_STAGE=6_final scripts/scan_shift.sh all
+
+four-state:
+	scripts/four_state.sh
+	scripts/four_state.sh --netlist
+
+flat-timing:
+	scripts/flat_timing.sh
+
+targets: bench
+	scripts/targets.sh
+
+# Whole sign-off: each level rebuilt to GDS and signed off, the tile first
+# because the top reads its views and its run. Every step runs, and the
+# target fails at the end if any of them failed.
+signoff-tile: tile-final tile-abstract
+	signoff run signoff/mlse_tile.toml -j $(JOBS)
+
+signoff-top: top-final
+	signoff run signoff/mlse_top.toml -j $(JOBS)
+
+signoff:
+	status=0; \
+	for step in signoff-tile signoff-top flat-timing scan-shift four-state targets; do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -51,9 +51,9 @@ foreach entry [lsort -index 0 $named] {
   [$scan_inst findITerm SE] connect $scan_enable
 
   if {$swapped % $flops_per_tie == 0} {
-    set tie_name "scan_tie_[expr {$swapped / $flops_per_tie}]"
-    set tie_net [odb::dbNet_create $block $tie_name]
-    set tie [odb::dbInst_create $block $tie_master $tie_name]
+    set tie_index [expr {$swapped / $flops_per_tie}]
+    set tie_net [odb::dbNet_create $block scan_tie_$tie_index]
+    set tie [odb::dbInst_create $block $tie_master scan_tie_cell_$tie_index]
     [$tie findITerm L] connect $tie_net
   }
   [$scan_inst findITerm SI] connect $tie_net
