@@ -97,8 +97,10 @@ assertions by the RTL unit that holds them.
      - moderate
      - A flop with a reset is on a free clock or its gate enable includes the
        reset.
-     - the tile's four-state Icarus bench (``tests/tile``); the top-level
-       four-state run on the netlist is not written yet
+     - the tile's four-state Icarus bench (``tests/tile``), and the top's
+       four-state run on the RTL and on both synthesized netlists
+       (``scripts/four_state.sh``), from an all-X start through resets of
+       exactly the minimum lengths
    * - DR-12
      - An AXI reset alone stopped the sample stream.
      - minor

@@ -41,12 +41,16 @@ module mlse_collector
     end
   end
 
-  // Checks start with the first core reset
-  logic checks_on;
+  // Checks start with the first core reset. The flag feeds only the checks, and a
+  // gate-level run with random flop values would otherwise arm them before
+  // the first reset, so it starts low in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
     if (core_reset) checks_on <= 1'b1;
   end
+  /* verilator lint_on PROCASSINIT */
 
   // The tile's dec_valid is not used, only checked against the schedule.
   always_ff @(posedge clk) begin

@@ -154,12 +154,16 @@ module mlse_feeder_reader
   assign sram_addr = write_enable ? write_addr : read_request[1] ? read_addr[1] : read_addr[0];
   assign sram_wdata = write_data;
 
-  // Checks start with the first core reset
-  logic checks_on;
+  // Checks start with the first core reset. The flag feeds only the checks, and a
+  // gate-level run with random flop values would otherwise arm them before
+  // the first reset, so it starts low in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
     if (core_reset) checks_on <= 1'b1;
   end
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (checks_on && !core_reset) begin

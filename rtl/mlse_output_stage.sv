@@ -67,12 +67,16 @@ module mlse_output_stage
     emission <= cycle[1:0];
   end
 
-  // Port checks start with the first core reset
-  logic checks_on;
+  // Port checks start with the first core reset. The flag feeds only the checks, and a
+  // gate-level run with random flop values would otherwise arm them before
+  // the first reset, so it starts low in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
     if (core_reset) checks_on <= 1'b1;
   end
+  /* verilator lint_on PROCASSINIT */
 
   // Reorder writes and reads
   logic       read_armed;
