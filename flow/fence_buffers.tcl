@@ -1,8 +1,9 @@
 # Flow cells inside the fences
 #
 # Flow cells that are named into a fenced unit, and buffers and scan tie
-# cells on nets of that unit alone, join the fence's group. Otherwise the
-# placer keeps them out of the fence, away from the pins they serve.
+# cells on nets of that unit alone, join the fence's group, clock buffers
+# behind the SRF's row gates too. Otherwise the placer keeps them out of the
+# fence, away from the pins they serve, and they line its sides.
 # Chains of buffers take one pass per buffer, so the search repeats until
 # nothing joins. A member left outside its fence is moved to the nearest
 # point inside it first, because the detailed placer otherwise shifts
@@ -48,7 +49,7 @@ foreach region [$block getRegions] {
       set neighbours 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+        if {$net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
           continue
         }
         if {[llength [$net getBTerms]] > 0} {

@@ -9,7 +9,12 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# A level may allow more repair buffers than the stock 20% of its cells
+if {[info exists ::mlse_repair_args]} {
+  repair_timing_helper {*}$::mlse_repair_args
+} else {
+  repair_timing_helper
+}
 
 source $::env(MLSE_ROOT)/flow/fence_buffers.tcl
 detailed_placement

@@ -4,11 +4,13 @@
 # into the chains that the domain owns (MLSE_SCAN_CHAINS gives
 # "clock first_index count" for each), in columns of equal flop count. A
 # chain runs down the west half of its column and back up the east half,
-# so that both of its ends lie near the scan pins on the north edge.
-# SDFH has only QN, so every chain inverts at each flop.
+# so that both of its ends lie near the scan pins on the north edge, and a
+# buffer at the port drives each scan output. SDFH has only QN, so every
+# chain inverts at each flop.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # Clock of a flop, through clock gates and buffers to a port
 proc scan_clock_root {net} {
@@ -132,7 +134,18 @@ foreach {clock first count} $::env(MLSE_SCAN_CHAINS) {
     if {[llength [$previous getBTerms]] > 0} {
       utl::error FLW 935 "scan_stitch: the last flop of chain $index already drives a port"
     }
-    $scan_out connect $previous
+
+    # A buffer at the port drives the scan output
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    lassign [$scan_out getFirstPinLocation] found port_x port_y
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max($port_x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
+      [expr {min(max($port_y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setPlacementStatus PLACED
     set loads [llength [$old getBTerms]]
     foreach iterm [$old getITerms] {
       if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {

@@ -42,6 +42,9 @@ export PRE_IO_PLACEMENT_TCL = $(MLSE_ROOT)/flow/tile/pins.tcl
 export PDN_TCL = $(MLSE_ROOT)/flow/tile/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# Clocks from M3: with the SRF's row clock buffers inside its fence and only
+# M5 vertical from M4 up, global routing stopped on GRT-0229 at the fence
+export MIN_CLK_ROUTING_LAYER = M3
 
 # Placement, with eight scan chains on clk stitched after global placement
 export PLACE_DENSITY = 0.62
@@ -57,6 +60,9 @@ export PRE_CTS_TCL = $(MLSE_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/post_cts.tcl
 
-# Repair margins
+# Repair margins. Sign-off's extraction read up to 44 ps over the 320 ps
+# slew limit on nets that the flow had repaired with no margin.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

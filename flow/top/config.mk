@@ -70,6 +70,11 @@ export POST_DETAIL_PLACE_TCL = $(MLSE_ROOT)/flow/post_place.tcl
 # hook once the SDC is read again
 export MLSE_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Small leaf clusters: the registers lie in long thin strips beside the
+# tiles, and the stock 20 sinks within 50 um gave leaf buffers of 100 ps and
+# three times the hold repair (trial runs in the top's run record)
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(MLSE_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
@@ -78,6 +83,9 @@ export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
 # no resistance, which stops the grid analysis
 export PRE_FINAL_REPORT_TCL = $(MLSE_ROOT)/flow/top/upper_layers.tcl
 
-# Repair margins
+# Repair margins. Sign-off's extraction read up to 44 ps over the 320 ps
+# slew limit on nets that the flow had repaired with no margin.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

@@ -70,4 +70,8 @@ foreach entry $::mlse_sram_clocks {
 }
 
 source $::env(MLSE_ROOT)/flow/top/balance_clocks.tcl
+
+# Hold at the SRAM inputs (50 ps in their Liberty) and across the long
+# clock branches takes more buffers than the stock limit of 20% of the cells
+set ::mlse_repair_args {-max_buffer_percent 60}
 source $::env(MLSE_ROOT)/flow/post_cts.tcl
