@@ -5,7 +5,7 @@ VENV := build/venv
 JOBS ?= 8
 
 .PHONY: all ci venv model-test vectors bench signoff-function signoff-early check-floorplan clean
-.PHONY: scan-shift four-state flat-timing targets signoff-tile signoff-top signoff
+.PHONY: scan-shift four-state flat-timing clock-report targets signoff-tile signoff-top signoff
 
 all: ci
 
@@ -40,15 +40,7 @@ signoff-early:
 
 ci: model-test signoff-function
 
-# The top's functional placement gate waits for the tile chains to be
-# stitched, because until then the tiles' scan outputs have no timing arcs.
-top-ci-check: top-place
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_shift \
-	  MLSE_STAGE=$(PLACED) MLSE_MODE=shift
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  MLSE_STAGE=$(PLACED)
-
-flow-ci: tile-check top-ci-check signoff-early
+flow-ci: tile-check top-check signoff-early
 
 # Own checks of what the sign-off command does not measure
 scan-shift:
@@ -60,6 +52,9 @@ four-state:
 
 flat-timing:
 	scripts/flat_timing.sh
+
+clock-report:
+	scripts/clock_tree.sh
 
 targets: bench
 	scripts/targets.sh
@@ -75,7 +70,7 @@ signoff-top: top-final
 
 signoff:
 	status=0; \
-	for step in signoff-tile signoff-top flat-timing scan-shift four-state targets; do \
+	for step in signoff-tile signoff-top flat-timing clock-report scan-shift four-state targets; do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -448,14 +448,49 @@ signals up to M7 and uses M7 straps over the tiles to reach their M6 pins,
 with an M8 and M9 mesh over the block. The static IR-drop limit of 3% is
 shared, 0.5% inside a tile and 2.5% at the top, using 2 mW per SRAM.
 
+The top's grid is fed at the chip's bump sites over the macro, one per rail
+every 50 um in both directions, with the VSS bumps 25 um from the VDD bumps
+in both directions. A bump is a 16 um pad, and the M8 and M9 straps come in
+VDD and VSS pairs every 10.8 um (1.6 um wide), so every pad has straps of its
+own rail under it. ``make top-bumps`` writes the feed points that sign-off
+uses from the top's grid.
+
 Every flop is a scan flop. Chains stay within one clock domain and hold at
-most 800 flops (700 planned). Each tile has ``TILE_SCAN_CHAINS`` chains on its
+most 800 flops (700 planned). They are stitched after global placement, in
+columns of equal flop count, each running down the west half of its column
+and back up the east half, so that both ends lie near the north edge. The
+tile has eight chains of 408 or 409 flops. The top has four chains of about
+550 flops on ``clk`` and one of 99 on ``axi_clk``, and a synchronizer's first
+stage is always followed by its second. A buffer drives each scan output
+port. Each tile has ``TILE_SCAN_CHAINS`` chains on its
 north edge, wired to top-level scan ports, and the top has its own chains.
 Clock gates (one wrapper, test enable on ``scan_en``) sit on the shadow table
 entries, the active tables, the SRF rows and the tile datapath while the tile
 is idle.
 
+Clock trees
+-----------
+
+Each level's tree is built by the flow, and timing is then repaired after
+the SDC is read again with the tree built, because the port budgets count
+from the mean arrival at the registers. In the tile the SRF's 40 row gates
+and the traceback, ACS, BMU and table gates sit on one tree from the
+north-edge ``clk`` pin. Its insertion delay came to about 210 to 300 ps at SS
+in the first routed tile, and the tile's timing views carry it.
+
+At the top the tiles are the macro sinks of ``clk``, and the tree builder
+delays the register tree to match their insertion delay, so that a top
+register and a tile's registers see the same edge. The SRAMs' clock pins are
+taken off the tree before it is built and joined afterwards to the register
+leaf nearest to each, so that an SRAM is clocked with the registers that
+write and read it, not with the tiles. ``axi_clk`` has a small tree of its
+own, which would arrive several hundred ps before ``clk`` at the registers.
+Because the two clocks are timed as synchronous, delay buffers are added at
+the ``axi_clk`` port until the mean register arrivals of the two clocks at
+SS are within 10 ps. Leaf clusters hold at most 12 sinks within 20 um,
+because the registers lie in long thin strips beside the tiles.
+
 Schedule constants
-------------------
+--------------------
 
 .. include:: schedule.rst

@@ -69,12 +69,15 @@ export POST_DETAIL_PLACE_TCL = $(MLSE_ROOT)/flow/post_place.tcl
 # Clock tree: SRAM clocks on the register tree, timing repaired in our own
 # hook once the SDC is read again
 export MLSE_SDC = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Small leaf clusters: the registers lie in long thin strips beside the
 # tiles, and the stock 20 sinks within 50 um gave leaf buffers of 100 ps and
-# three times the hold repair (trial runs in the top's run record)
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 20
+# three times the hold repair. Each tile gets a leaf buffer of its own,
+# because clusters of four tiles drove their clk pins with 250 ps of slew
+# (top runs 1 and 2 in the run record).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 1 -macro_clustering_max_diameter 10 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(MLSE_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
