@@ -15,6 +15,16 @@ set_clock_uncertainty -setup 55 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks clk]
 
+if {[info exists ::env(MLSE_CROSSING_HOLD_MARGIN)]} {
+  # Flow only. The axi_clk tree is balanced against clk from placement
+  # estimates, and the routed trees came apart by up to 66 ps at SS in the
+  # rehearsal run, so the flow repairs hold between the clocks with this
+  # much more margin.
+  set crossing_hold [expr {28 + $::env(MLSE_CROSSING_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold $crossing_hold -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_clock_uncertainty -hold $crossing_hold -from [get_clocks axi_clk] -to [get_clocks clk]
+}
+
 # On-chip variation, and 10% on the SRAMs, whose only view is typical
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -214,6 +214,12 @@ if {$level eq "mlse_tile"} {
       } elseif {[$inst getGroup] != $group && [overlaps $box $fence]} {
         lappend intruders $name
       }
+      # Clock, hold and repair buffers belong to no unit. The legalizer keeps
+      # them out of the exclusive fence, so they stand along its edge and
+      # are passed over here: the nearest unit cell must be the ACS's.
+      if {[string first / $name] < 0} {
+        continue
+      }
       if {[$box xMax] <= [$fence xMin] && [$box xMax] > [$fence xMin] - $strip} {
         set row [$box yMin]
         if {![dict exists $lining $row] || [$box xMax] > [lindex [dict get $lining $row] 0]} {

@@ -31,3 +31,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Asynchronous resets, each into the two-flop synchronizer of its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_core_sync.meta"]
+modes = ["func"]
+reason = "rst_n is asserted and released at any time and is synchronized to clk in two flops before it resets the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_reset_ctrl.u_axi_sync.meta"]
+modes = ["func"]
+reason = "axi_rst_n is asserted and released at any time and is synchronized to axi_clk in two flops before it resets the AXI domain"

@@ -87,8 +87,11 @@ export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(MLSE_ROOT)/flow/top/upper_layers.tcl
 
 # Repair margins. Sign-off's extraction read up to 44 ps over the 320 ps
-# slew limit on nets that the flow had repaired with no margin.
+# slew limit on nets that the flow had repaired with no margin, and still
+# 34 ps over on two long nets of the top with 20%.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
+# Extra hold margin between clk and axi_clk, read by the SDC in the flow only
+export MLSE_CROSSING_HOLD_MARGIN = 70

@@ -65,8 +65,25 @@ foreach entry $::mlse_sram_clocks {
   if {$best == ""} {
     utl::error FLW 941 "no register leaf of $root for $name"
   }
-  $pin connect $best
-  utl::info FLW 942 "$name clock on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
+  # The SRAM gets a buffer of its own beside it, driven from the net above
+  # that leaf, so that it sees as many buffer stages as the leaf's flops
+  # without loading the leaf (one leaf with an SRAM on it gave a flop 185 ps
+  # of clock slew in the rehearsal run).
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "${name}_clock_buffer"]
+  set sram_clock [odb::dbNet_create $block "${name}_clock"]
+  $sram_clock setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_clock
+  $pin connect $sram_clock
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 942 "$name clock from [$parent getName] through its own [[$leaf_driver getMaster] getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from the leaf"
 }
 
 source $::env(MLSE_ROOT)/flow/top/balance_clocks.tcl
