@@ -110,7 +110,10 @@ came to 33,683 cells at S = 40, 35,005 at S = 48 and 38,232 at S = 64, above
 the planned 27,000 at every depth, so ``S = 40`` (``L = 16``) is the nearest.
 The plan's estimate assumed a denser mapping. A Yosys run with ABC mapping
 gave 18,108 to 19,150 cells over the same range, and we keep the flow's
-mapping because it closes the ACS loop with margin.
+mapping because it closes the ACS loop with margin. Once the SRF's read
+multiplexers selected among ``S/4`` rows (design review DR-21), the tile
+came to 28,868 cells at S = 40. A deeper SRF only adds rows, so S = 40 is
+still the nearest to 27,000.
 
 Tile
 ----
@@ -422,17 +425,17 @@ applies from the first window ``w`` with ``16w >= h + SWAP_DETECT_CYCLES``
 Floorplan
 ---------
 
-The top is a long rectangle, 489.0 by 211.7 um in the first placement,
-with the tiles in two rows of four. The tile is a 93.69 um square at S = 40
-(51.8% starting utilization from 4,103 um2 of synthesized cells with scan
-flops), and the channels came to 11.72 um between columns and 9.99 um
-between the rows. These outlines are the first placement's and are not yet
-frozen. Column ``j``
-holds tiles ``2j`` (north row) and ``2j+1`` (south row), because feeder ``j``
-serves both. Channels between tiles are at most 12 um. The four feeder SRAMs
-stand in a column at the west end with the scheduler, input stage and feeder
-readers, their pins facing east. The two reorder SRAMs stand at the east end,
-one beside each row, pins facing west, with the collectors and the output
+The outlines below are frozen with the RTL (commit a0f6011). The tile is an
+88.560 um square die with an 86.40 um square core, at 52.0% starting
+utilization from the synthesized cells with scan flops (28,868 cells at
+S = 40). The top is a long rectangle of 469.152 by 200.880 um with the
+tiles in two rows of four, and the channels between tiles come to 10.80 to
+11.66 um. Column ``j`` holds tiles ``2j`` (north row) and ``2j+1`` (south
+row), because feeder ``j`` serves both. Channels between tiles are at most
+12 um. The four feeder SRAMs stand in a column at the west end with the
+scheduler, input stage and feeder readers, their pins facing east. The two
+reorder SRAMs stand at the east end, one beside each row, pins facing west,
+with the collectors and the output
 stage. The AXI4-Lite slave sits in the north-west corner.
 
 Inside the tile the BMU lies along the west edge, the ACS in the middle, the

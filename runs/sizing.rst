@@ -44,3 +44,10 @@ placement repair (top run 1), against about 14,000 planned. Its flops are
 what the schedule needs (feeder readers and holding registers, channel
 pipelines, collectors, the output stage and the 110-bit ``smp_valid``
 delay line), and we added no logic to reach the planned size.
+
+Later, the SRF's read multiplexers were cut to select among ``S/4`` rows each
+(design review DR-21, found in global routing). The flow's synthesis of the
+tile then gave 28,868 cells and 3,642 um2 at S = 40, with the SRF at 2,665
+cells instead of 6,851. A deeper SRF only adds rows and multiplexer inputs,
+so S = 40 stays the nearest to 27,000 and was not synthesized again at other
+depths.
