@@ -44,7 +44,7 @@ flow-ci: tile-check top-check signoff-early
 
 # Own checks of what the sign-off command does not measure
 scan-shift:
-	SCAN_STAGE=6_final scripts/scan_shift.sh all
+	SCAN_STAGE=6_final TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb scripts/scan_shift.sh all
 
 four-state:
 	scripts/four_state.sh
@@ -57,7 +57,7 @@ clock-report:
 	scripts/clock_tree.sh
 
 targets: bench
-	scripts/targets.sh
+	scripts/targets.sh --top $(TOP_ECO_RESULTS)/6_final.odb
 
 # Whole sign-off: each level rebuilt to GDS and signed off, the tile first
 # because the top reads its views and its run. Every step runs, and the
@@ -65,7 +65,7 @@ targets: bench
 signoff-tile: tile-final tile-abstract
 	signoff run signoff/mlse_tile.toml -j $(JOBS)
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/mlse_top.toml -j $(JOBS)
 
 signoff:

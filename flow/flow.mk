@@ -38,7 +38,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/mlse_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-timing tile-image tile-check tile-abstract
-.PHONY: tile-cts tile-route tile-final top-cts top-route top-final top-bumps
+.PHONY: tile-cts tile-route tile-final top-cts top-route top-final top-eco top-bumps
 .PHONY: top-synth top-floorplan top-place top-timing top-image top-check flow-check
 
 # Tile
@@ -126,6 +126,19 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# The last violations of the routed top, fixed on its database as a variant
+# of its own, from which the flow's final report and GDS steps take over
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/mlse_top/eco
+TOP_ECO_OBJECTS := $(TOP_BUILD)/objects/asap7/mlse_top/eco
+
+top-eco: top-final
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_OBJECTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp -r $(TOP_BUILD)/objects/asap7/mlse_top/base $(TOP_ECO_OBJECTS)
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  MLSE_ECO_SOURCE=$(TOP_RESULTS)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 top-timing: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_gp MLSE_STAGE=$(GLOBAL_PLACED)
