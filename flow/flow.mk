@@ -89,6 +89,18 @@ TILE_VIEW_TARGET := $(if $(filter 6_final,$(TILE_VIEW_STAGE)),tile-final,$(if $(
 tile-abstract: $(TILE_VIEW_TARGET)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TILE_VIEWS)/mlse_tile_fast.lib
 
+# The top reaches the tile only through these files. Calling the tile's
+# flow again from the top would merge the tile's GDS anew, and the top's
+# sign-off then finds a GDS that no tile run has judged.
+$(TILE_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-final
+
+$(TILE_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-cts
+
+$(TILE_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-place
+
 $(TILE_VIEWS)/mlse_tile_fast.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=slow
@@ -102,7 +114,7 @@ $(TOP_BUILD)/fakeram7_128x64_fast.lib: $(SRAM_LIB)
 	mkdir -p $(dir $@)
 	sed 's/^library *( *fakeram7_128x64 *)/library (fakeram7_128x64_fast)/' $< > $@
 
-top-synth: tile-abstract $(TOP_BUILD)/fakeram7_128x64_fast.lib
+top-synth: $(TILE_VIEWS)/mlse_tile_fast.lib $(TOP_BUILD)/fakeram7_128x64_fast.lib
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth

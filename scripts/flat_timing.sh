@@ -12,6 +12,11 @@ parasitics=1
 modes="func shift"
 corners="slow fast"
 
+# Sign-off names its parasitics by corner: SS.spef and FF.spef
+spef_name() {
+  if [ "$1" = fast ]; then echo FF.spef; else echo SS.spef; fi
+}
+
 usage() {
   echo "usage: $0 [--tile OUT] [--top OUT] [--out DIR] [--mode func|shift] [--corner slow|fast] [--no-spef]" >&2
   echo "FLAT TIMING FAIL"
@@ -57,7 +62,7 @@ done
 if [ $parasitics -eq 1 ]; then
   for corner in $corners; do
     for level in "$tile" "$top"; do
-      [ -s "$level/parasitics/$corner.spef" ] || missing "no $level/parasitics/$corner.spef"
+      [ -s "$level/parasitics/$(spef_name $corner)" ] || missing "no $level/parasitics/$(spef_name $corner)"
     done
   done
 else
@@ -97,8 +102,8 @@ for mode in $modes; do
     log=$out/$mode.$corner.log
     start=$(date +%s)
     if [ $parasitics -eq 1 ]; then
-      top_spef=$top/parasitics/$corner.spef
-      tile_spef=$tile/parasitics/$corner.spef
+      top_spef=$top/parasitics/$(spef_name $corner)
+      tile_spef=$tile/parasitics/$(spef_name $corner)
       clocks=propagated
     else
       top_spef=
