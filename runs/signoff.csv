@@ -27,7 +27,7 @@ mlse_top,exceptions,10
 mlse_top,hold_slack_ns,0.006419
 mlse_top,max_delays_ns,3.528
 mlse_top,period_ns,1.176
-mlse_top,power_mw,33.5082
+mlse_top,power_mw,98.9195
 mlse_top,setup_slack_ns,0.030601
 mlse_top,synth_cells,8939
 mlse_top,timed_endpoints,10882

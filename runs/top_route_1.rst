@@ -80,7 +80,14 @@ blocks break too). The levels check failed because the top's make targets
 had called the tile's finish step again, and ORFS merges a GDS on every
 call, so the tile GDS was newer than the tile's signed-off run. The top's
 targets now reach the tile only through its files, and the tile's sign-off
-was run again on the GDS in place.
+was run again on the GDS in place (SIGNOFF PASS). The top's run after it::
+
+   SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the levels check passing, the tiles' power comes from their own run,
+so the macro's workload power reads 98.9 mW at TT, and the static drop on
+VSS rose from 2.40% to 2.45% (VDD 1.43%), still within the top's 2.5%.
+Those figures are the ones in ``runs/signoff.csv``.
 
 Own scripts on this layout: flat timing passes in both modes at SS and FF
 (worst setup +12.4 ps inside a tile, worst hold +2.0 ps at FF, paths across
