@@ -1,4 +1,4 @@
-# Tile views for the top: LEF, and Liberty at one corner per session
+# Views of a level: LEF, and Liberty at one corner per session
 #
 # Run through ORFS (make run) with CORNERS set to the one corner to write
 # and MLSE_NO_PORT_DRIVER=1. With several corners loaded, every view would
@@ -17,6 +17,8 @@ set spef $::env(RESULTS_DIR)/$::env(MLSE_STAGE).spef
 if {[regexp {^[456]_} $::env(MLSE_STAGE)]} {
   set ::clock_tree_built 1
 }
+# The flow's extra hold margin between the top's clocks stays out of a view
+unset -nocomplain ::env(MLSE_CROSSING_HOLD_MARGIN)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $spef]} {
@@ -31,7 +33,8 @@ set_clock_latency -source 0 [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
 set views $::env(MLSE_VIEWS)
 file mkdir $views
-write_timing_model -library_name mlse_tile_$corner $views/mlse_tile_$corner.lib
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/mlse_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }

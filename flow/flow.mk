@@ -38,7 +38,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/mlse_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-timing tile-image tile-check tile-abstract
-.PHONY: tile-cts tile-route tile-final top-cts top-route top-final top-eco top-bumps
+.PHONY: tile-cts tile-route tile-final top-cts top-route top-final top-eco top-bumps handoff
 .PHONY: top-synth top-floorplan top-place top-timing top-image top-check flow-check
 
 # Tile
@@ -151,6 +151,30 @@ top-eco: top-final
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  MLSE_ECO_SOURCE=$(TOP_RESULTS)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Hand-off: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC of
+# both levels, the top's from its ECO variant
+HANDOFF := $(FLOW_BUILD)/handoff
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+
+$(TOP_ECO_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco
+
+handoff: $(TOP_ECO_RESULTS)/6_final.odb $(TILE_VIEWS)/mlse_tile_fast.lib
+	MLSE_NO_PORT_DRIVER=1 $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF)/mlse_top CORNERS=slow
+	MLSE_NO_PORT_DRIVER=1 $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF)/mlse_top CORNERS=fast
+	MLSE_NO_PORT_DRIVER=1 $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+	  MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF)/mlse_top CORNERS=typical
+	mkdir -p $(HANDOFF)/mlse_tile
+	cp $(TILE_VIEWS)/* $(HANDOFF)/mlse_tile/
+	for file in gds v spef; do \
+	  cp $(TILE_RESULTS)/6_final.$$file $(HANDOFF)/mlse_tile/mlse_tile.$$file; \
+	  cp $(TOP_ECO_RESULTS)/6_final.$$file $(HANDOFF)/mlse_top/mlse_top.$$file; \
+	done
+	cp constraints/mlse_tile.*.sdc $(HANDOFF)/mlse_tile/
+	cp constraints/mlse_top.*.sdc $(HANDOFF)/mlse_top/
 
 top-timing: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_gp MLSE_STAGE=$(GLOBAL_PLACED)

@@ -33,6 +33,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MLSE_TILE_VIEWS)/mlse_tile_slow.lib $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MLSE_TILE_VIEWS)/mlse_tile_fast.lib $(SRAM_FAST_LIB)
+# Only the typical timing view of the top reads this one
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MLSE_TILE_VIEWS)/mlse_tile_typical.lib $(SRAM_LIB)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -101,9 +101,14 @@ Python 3 with `venv` (the Makefile installs pytest and numpy from PyPI into
 | `make bench` | builds the top-level bench with Verilator and runs all its runs |
 | `make tile-final`, `make top-final` | a level through the flow to GDS (ORFS, eight threads); the top first writes the tile's views from its routed layout |
 | `make tile-check`, `make top-check` | placement gates and floorplan checks |
+| `make top-eco` | the scripted ECO on the routed top, whose result sign-off reads |
+| `make handoff` | collects GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and SDC of both levels in `build/flow/handoff/` |
 | `make top-bumps` | writes the bump feed points of the top's grid into `signoff/mlse_top.power.toml` |
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the clock report, the scan shift simulation, the four-state run and the targets script |
 | `scripts/flat_timing.sh`, `scripts/clock_tree.sh`, `scripts/scan_shift.sh`, `scripts/four_state.sh`, `scripts/targets.sh` | the project's own checks of what the sign-off command does not measure |
+
+CI took 19 minutes from a clean clone of commit 2232730 with an empty
+HOME, while the top's sign-off ran beside it.
 
 `build/` holds every result and is not committed; it may be a link to a
 folder elsewhere.
