@@ -60,3 +60,26 @@ Port timing
 
 Every port is driven by or drives a flop inside the macro, with no logic
 between the port and the flop.
+
+Power and bumps
+---------------
+
+The macro's grid is fed from the chip's bumps over it, one per rail every
+50 um in both directions. Sign-off assumed VDD bumps in columns from 10 um
+off the west edge and rows from 25 um off the south edge, and VSS bumps
+25 um east and north of them, each a 16 um pad over the M9 straps
+(``signoff/mlse_top.power.toml``, written by ``make top-bumps``). The chip's
+bump map must put both rails within 25 um of each end of the macro, where
+the SRAMs are, or the drop must be checked again. With 2 mW per SRAM the
+drop came to 2.45% on VSS and 1.43% on VDD at the top, and 0.17% inside a
+tile.
+
+Views
+-----
+
+``make handoff`` collects the GDS, abstract LEF, Liberty at SS, FF and TT,
+netlist, SPEF and SDC of the macro and of its tile. Each Liberty view was
+written in a session with only its own corner loaded and from the SDC
+without port drivers, because the timing model would otherwise add the
+clock port's driver to every arc. The SRAMs inside have a typical-only
+Liberty with a 10% derate, so every arc through them is an estimate.
