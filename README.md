@@ -107,8 +107,8 @@ Python 3 with `venv` (the Makefile installs pytest and numpy from PyPI into
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the clock report, the scan shift simulation, the four-state run and the targets script |
 | `scripts/flat_timing.sh`, `scripts/clock_tree.sh`, `scripts/scan_shift.sh`, `scripts/four_state.sh`, `scripts/targets.sh` | the project's own checks of what the sign-off command does not measure |
 
-CI took 19 minutes from a clean clone of commit 2232730 with an empty
-HOME, while the top's sign-off ran beside it.
+CI took 13 minutes from a clean clone of commit 6b6e688 with an empty
+HOME on this machine.
 
 `build/` holds every result and is not committed; it may be a link to a
 folder elsewhere.
