@@ -6,25 +6,21 @@ create_clock -name clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock-path transition limit, from the slew at the tile's clk pin in its
+# own sign-off (specification, section "Clock tree")
+set_max_transition -clock_path 40 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Scan enable
-if {![info exists ::env(MLSE_SCAN_EN_FREE)]} {
-  # Scan enable is low in functional mode. The flow sets MLSE_SCAN_EN_FREE
-  # to leave it free, so that hold is repaired on the shift paths too.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable is low in functional mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # Port drivers and loads
-if {![info exists ::env(MLSE_NO_PORT_DRIVER)]} {
-  # Timing views are written without drivers, because
-  # write_timing_model would add the clock port's driver to every arc.
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Channel registers at the top, west and north edges

@@ -6,6 +6,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock-path transition limit, from the slew at the tile's clk pin in its
+# own sign-off (specification, section "Clock tree")
+set_max_transition -clock_path 40 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -15,15 +15,9 @@ set_clock_uncertainty -setup 55 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks clk]
 
-if {[info exists ::env(MLSE_CROSSING_HOLD_MARGIN)]} {
-  # Flow only. The axi_clk tree is balanced against clk from placement
-  # estimates, and the routed trees came apart by up to 66 ps at SS in the
-  # rehearsal run, so the flow repairs hold between the clocks with this
-  # much more margin.
-  set crossing_hold [expr {28 + $::env(MLSE_CROSSING_HOLD_MARGIN)}]
-  set_clock_uncertainty -hold $crossing_hold -from [get_clocks clk] -to [get_clocks axi_clk]
-  set_clock_uncertainty -hold $crossing_hold -from [get_clocks axi_clk] -to [get_clocks clk]
-}
+# Clock-path transition limit, from the slew at the tile's clk pin in its
+# own sign-off (specification, section "Clock tree")
+set_max_transition -clock_path 40 [all_clocks]
 
 # On-chip variation, and 10% on the SRAMs, whose only view is typical
 set_timing_derate -early -cell_delay 0.95
@@ -33,19 +27,11 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
-# Scan enable
-if {![info exists ::env(MLSE_SCAN_EN_FREE)]} {
-  # Scan enable is low in functional mode. The flow sets MLSE_SCAN_EN_FREE
-  # to leave it free, so that hold is repaired on the shift paths too.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable is low in functional mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # Port drivers and loads
-if {![info exists ::env(MLSE_NO_PORT_DRIVER)]} {
-  # Timing views are written without drivers, because
-  # write_timing_model would add the clock port's driver to every arc.
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Samples from the equalizer
@@ -88,14 +74,6 @@ set_input_delay {*}$axi -max $axi_scan_budget [get_ports "scan_in\[$axi_chain\]"
 set_input_delay {*}$axi -min 0 [get_ports "scan_in\[$axi_chain\]"]
 set_output_delay {*}$axi -max $axi_scan_budget [get_ports "scan_out\[$axi_chain\]"]
 set_output_delay {*}$axi -min 0 [get_ports "scan_out\[$axi_chain\]"]
-
-if {[info exists ::env(MLSE_SCAN_EN_FREE)]} {
-  # Flow only. scan_en is left free there so that the shift paths get hold
-  # repair, but it never switches within a functional cycle, and its own
-  # timing belongs to shift mode at the scan clock. Without this the flow
-  # buffers it for a setup check at 850 MHz into the axi_clk domain.
-  set_false_path -setup -from [get_ports scan_en]
-}
 
 # Asynchronous resets into their two-flop synchronizers. They get an
 # arrival with no clock, because OpenSTA times a max delay only from a port

@@ -14,6 +14,10 @@ set_clock_uncertainty -setup 55 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks clk]
 
+# Clock-path transition limit, from the slew at the tile's clk pin in its
+# own sign-off (specification, section "Clock tree")
+set_max_transition -clock_path 40 [all_clocks]
+
 # On-chip variation, and 10% on the SRAMs, whose only view is typical
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -1,10 +1,9 @@
 # Views of a level: LEF, and Liberty at one corner per session
 #
-# Run through ORFS (make run) with CORNERS set to the one corner to write
-# and MLSE_NO_PORT_DRIVER=1. With several corners loaded, every view would
-# get the slow corner's clock-to-output, which hides hold at the top.
-# scan_en stays free, as in the flow, so that the views keep the scan arcs
-# for the top's shift mode.
+# Run through ORFS (make run) with CORNERS set to the one corner to write.
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output, which hides hold at the top. scan_en stays free, as in
+# the flow, so that the views keep the scan arcs for the top's shift mode.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -17,9 +16,13 @@ set spef $::env(RESULTS_DIR)/$::env(MLSE_STAGE).spef
 if {[regexp {^[456]_} $::env(MLSE_STAGE)]} {
   set ::clock_tree_built 1
 }
-# The flow's extra hold margin between the top's clocks stays out of a view
-unset -nocomplain ::env(MLSE_CROSSING_HOLD_MARGIN)
+# No port drivers in a view: write_timing_model would add the clock
+# port's driver to every arc
+rename set_driving_cell mlse_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename mlse_set_driving_cell set_driving_cell
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $spef]} {
   read_spef $spef

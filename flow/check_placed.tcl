@@ -15,9 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # Constraints of one mode, as sign-off reads them
-unset -nocomplain ::env(MLSE_SCAN_EN_FREE)
 set mode $::env(MLSE_MODE)
-set sdc [string map [list .func.sdc .$mode.sdc] $::env(SDC_FILE)]
+set sdc [string map [list .func.sdc .$mode.sdc] $::env(MLSE_SIGNOFF_SDC)]
 utl::teeStringBegin
 set read_failed [catch {read_sdc $sdc} message]
 set log [utl::teeStringEnd]

@@ -102,11 +102,11 @@ $(TILE_RESULTS)/3_place.odb:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-place
 
 $(TILE_VIEWS)/mlse_tile_fast.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
-	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=slow
-	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=fast
-	MLSE_NO_PORT_DRIVER=1 $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
 	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=typical
 
 # Top, from the tile's views
@@ -152,30 +152,6 @@ top-eco: top-final
 	  MLSE_ECO_SOURCE=$(TOP_RESULTS)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Hand-off: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC of
-# both levels, the top's from its ECO variant
-HANDOFF := $(FLOW_BUILD)/handoff
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
-
-$(TOP_ECO_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco
-
-handoff: $(TOP_ECO_RESULTS)/6_final.odb $(TILE_VIEWS)/mlse_tile_fast.lib
-	MLSE_NO_PORT_DRIVER=1 $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF)/mlse_top CORNERS=slow
-	MLSE_NO_PORT_DRIVER=1 $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF)/mlse_top CORNERS=fast
-	MLSE_NO_PORT_DRIVER=1 $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
-	  MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF)/mlse_top CORNERS=typical
-	mkdir -p $(HANDOFF)/mlse_tile
-	cp $(TILE_VIEWS)/* $(HANDOFF)/mlse_tile/
-	for file in gds v spef; do \
-	  cp $(TILE_RESULTS)/6_final.$$file $(HANDOFF)/mlse_tile/mlse_tile.$$file; \
-	  cp $(TOP_ECO_RESULTS)/6_final.$$file $(HANDOFF)/mlse_top/mlse_top.$$file; \
-	done
-	cp constraints/mlse_tile.*.sdc $(HANDOFF)/mlse_tile/
-	cp constraints/mlse_top.*.sdc $(HANDOFF)/mlse_top/
-
 top-timing: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_gp MLSE_STAGE=$(GLOBAL_PLACED)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing MLSE_STAGE=$(PLACED)
@@ -194,3 +170,5 @@ top-check: top-place
 
 # What CI runs: the tile through placement, held to its checks
 flow-check: tile-check
+
+include $(dir $(lastword $(MAKEFILE_LIST)))handoff.mk

@@ -9,6 +9,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Clock pins within the SDC's transition limit, with a margin for routing
+source $::env(MLSE_ROOT)/flow/clock_slew.tcl
+repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
+estimate_parasitics -placement
+
 # A level may allow more repair buffers than the stock 20% of its cells
 if {[info exists ::mlse_repair_args]} {
   repair_timing_helper {*}$::mlse_repair_args

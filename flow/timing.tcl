@@ -2,14 +2,13 @@
 #
 # Run through ORFS (make run) with MLSE_STAGE set to a result's stem, for
 # example 3_3_place_gp. The flow's own SDC leaves scan_en free, so the
-# committed one is read here with scan_en held low, as sign-off reads it.
+# sign-off one is read here, with scan_en held low.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(MLSE_STAGE).odb
-unset -nocomplain ::env(MLSE_SCAN_EN_FREE)
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(MLSE_SIGNOFF_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -73,4 +73,14 @@ module mlse_window_ctrl
   assign trace_group = trace_offset[5:4];
   assign trace_enable = cycle >= 8'(TRACE_START_CYCLE) && cycle <= 8'(TRACE_LAST_CYCLE);
 
+  // Traceback gate schedule
+  // The gate is open from group 0's start to group 3's last cycle and closed
+  // in every other cycle. The traceback holds its registers while idle, so an
+  // extra open cycle reaches no port and only this check shows it.
+  always @(posedge clk) begin
+    if (!reset)
+      assert (trace_enable == (trace_offset <= 8'(TRACE_LAST_CYCLE - TRACE_START_CYCLE)))
+        else $error("traceback clock gate off its schedule in window cycle %0d", cycle);
+  end
+
 endmodule

@@ -48,7 +48,6 @@ if {$level eq "top"} {
 read_spef $::env(CLOCK_SPEF)
 
 # Functional constraints with the tree built
-unset -nocomplain ::env(MLSE_SCAN_EN_FREE) ::env(MLSE_NO_PORT_DRIVER)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]

@@ -76,7 +76,6 @@ if {$with_parasitics} {
 }
 
 # Constraints as sign-off reads them, with scan_en held and port drivers in
-unset -nocomplain ::env(MLSE_SCAN_EN_FREE) ::env(MLSE_NO_PORT_DRIVER)
 set ::clock_tree_built $propagated
 
 # Sign-off takes the mean clock arrival over the top's own registers, with

@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: a square of 88.56 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7843.0

@@ -79,3 +79,9 @@ max = 256
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: 469.152 by 200.880 um, eight tiles in two rows
+# between the feeder and reorder SRAM columns, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 94244.0

@@ -10,8 +10,11 @@ export PLATFORM = asap7
 MLSE_DESIGN = $(MLSE_ROOT)/designs/mlse_tile.json
 export VERILOG_FILES = $(addprefix $(MLSE_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MLSE_DESIGN)))
-export SDC_FILE = $(MLSE_ROOT)/constraints/mlse_tile.func.sdc
-export MLSE_SCAN_EN_FREE = 1
+# The flow reads the sign-off SDC through a file of its own, which adds
+# what only the flow needs. Checks that judge a placed level read the
+# sign-off SDC itself.
+export SDC_FILE = $(MLSE_ROOT)/flow/tile/flow.sdc
+export MLSE_SIGNOFF_SDC = $(MLSE_ROOT)/constraints/mlse_tile.func.sdc
 
 # Libraries and corners
 export ASAP7_USE_VT = LVT SLVT
@@ -59,6 +62,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(MLSE_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/post_cts.tcl
+# Clock pins are repaired to this slew at SS after the tree and again at
+# global route, against the SDC's 40 ps, which leaves 15% for routing
+export MLSE_CLOCK_SLEW_TARGET = 34
+export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
 
 # Repair margins. Sign-off's extraction read up to 44 ps over the 320 ps
 # slew limit on nets that the flow had repaired with no margin.

@@ -11,8 +11,11 @@ export PLATFORM = asap7
 MLSE_DESIGN = $(MLSE_ROOT)/designs/mlse_top.json
 export VERILOG_FILES = $(addprefix $(MLSE_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MLSE_DESIGN)))
-export SDC_FILE = $(MLSE_ROOT)/constraints/mlse_top.func.sdc
-export MLSE_SCAN_EN_FREE = 1
+# The flow reads the sign-off SDC through a file of its own, which adds
+# what only the flow needs. Checks that judge a placed level read the
+# sign-off SDC itself.
+export SDC_FILE = $(MLSE_ROOT)/flow/top/flow.sdc
+export MLSE_SIGNOFF_SDC = $(MLSE_ROOT)/constraints/mlse_top.func.sdc
 
 # Macros: the tile's placed views and the SRAM, whose Liberty is typical
 # only. OpenSTA reads a library name once, so the fast corner gets a
@@ -83,6 +86,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(MLSE_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
+# Clock pins are repaired to this slew at SS after the tree and again at
+# global route, against the SDC's 40 ps, which leaves 15% for routing
+export MLSE_CLOCK_SLEW_TARGET = 34
+export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
 
 # Final report: M8 and M9 carry only the mesh, and the platform gives them
 # no resistance, which stops the grid analysis
@@ -95,5 +102,3 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
-# Extra hold margin between clk and axi_clk, read by the SDC in the flow only
-export MLSE_CROSSING_HOLD_MARGIN = 70

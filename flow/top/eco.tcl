@@ -12,9 +12,6 @@ read_db $::env(MLSE_ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(MLSE_ROOT)/flow/top/upper_layers.tcl
 
-# Sign-off's constraints: no extra hold margin between the clocks here,
-# because the parasitics are the extracted ones
-unset -nocomplain ::env(MLSE_CROSSING_HOLD_MARGIN)
 set ::clock_tree_built 1
 source $::env(MLSE_SDC)
 read_spef $::env(MLSE_ECO_SOURCE)/6_final.spef

@@ -1,0 +1,31 @@
+# Clock slew and timing at global route
+#
+# Global-route parasitics read the tree closer to the routed one than the
+# placement estimate did, so the clock slew repair runs again here, and a
+# level's own clock work (MLSE_GRT_CLOCK_TCL) with it, before timing is
+# repaired once more.
+source $::env(MLSE_ROOT)/flow/clock_slew.tcl
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+if {[info exists ::env(MLSE_GRT_CLOCK_TCL)]} {
+  source $::env(MLSE_GRT_CLOCK_TCL)
+}
+repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -global_routing clock_slew_grt
+estimate_parasitics -global_routing
+
+if {[info exists ::mlse_repair_args]} {
+  repair_timing_helper {*}$::mlse_repair_args
+} else {
+  repair_timing_helper
+}
+
+source $::env(MLSE_ROOT)/flow/fence_buffers.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_slew.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
