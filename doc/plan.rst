@@ -481,17 +481,64 @@ and the traceback, ACS, BMU and table gates sit on one tree from the
 north-edge ``clk`` pin. Its insertion delay came to about 210 to 300 ps at SS
 in the first routed tile, and the tile's timing views carry it.
 
-At the top the tiles are the macro sinks of ``clk``, and the tree builder
-delays the register tree to match their insertion delay, so that a top
-register and a tile's registers see the same edge. The SRAMs' clock pins are
-taken off the tree before it is built and joined afterwards to the register
-leaf nearest to each, so that an SRAM is clocked with the registers that
-write and read it, not with the tiles. ``axi_clk`` has a small tree of its
-own, which would arrive several hundred ps before ``clk`` at the registers.
-Because the two clocks are timed as synchronous, delay buffers are added at
-the ``axi_clk`` port until the mean register arrivals of the two clocks at
-SS are within 10 ps. Leaf clusters hold at most 12 sinks within 20 um,
-because the registers lie in long thin strips beside the tiles.
+Clock transition limit. Every pin of either level's clock tree (buffers,
+gates, macro and register clock pins, and the clock ports) must see at
+most 40 ps of transition at every corner, and both levels' SDC set it with
+``set_max_transition -clock_path``. The figure comes from the tile's own
+sign-off, which drives its ``clk`` pin from a BUFx4 as its port budget
+gives. At SS that edge reaches the pin at 38.1 ps (tile run 2), and 40 ps
+is the nearest round figure above it. The top must therefore hand each
+tile an edge no slower than the one the tile was signed off with. The flow
+repairs clock nets to 34 ps at SS after the tree and again at global route,
+which leaves 15% for the difference between those estimates and the
+extracted layout. A net over the target gets the next larger clock buffer
+while that buffer's own input stays below 80% of the target, and
+otherwise a buffer halfway to its far half of loads.
+
+Tiles at the top. The tiles are the macro sinks of ``clk``, and the tree
+builder delays the register tree to match their insertion delay, so that a
+top register and a tile's registers see the same edge. The tree builder's
+leaf nets for the tiles run about 100 um along the channels and each drives
+two tiles, which gave the tiles' pins 91 to 248 ps of slew at SS in the
+first top. After the tree is built, each tile gets a BUFx12f beside its
+``clk`` pin, fed from the net above the leaf buffer that drove it, so that
+the number of stages stays the same, and leaf buffers left with no load are
+removed.
+
+SRAM clocks. The SRAMs' clock pins are taken off the tree before it is
+built, because the tree builder would balance them with the tiles. Each
+SRAM is then clocked through its own BUFx8 beside its pin, fed from the
+tree buffer whose arrival puts the SRAM's clock ``MLSE_SRAM_CLOCK_LEAD``
+(80 ps) ahead of the mean arrival of the registers that drive its inputs at
+SS. The SRAM's view asks for 50 ps of hold at every corner, and the
+shortest path into it at FF is a register's clock-to-output and a short
+wire, about 22 ps, so with the 8 ps hold uncertainty its clock must lead by
+at least 36 ps at FF. The tree's delays scale by about 1.6 from FF to SS,
+which makes 58 ps at SS, and 80 ps leaves a margin for the tap's own
+buffer and wire. The lead costs the paths into the SRAM 80 ps of setup at
+SS, against about 300 ps of slack there at placement, and gives the same
+80 ps to the SRAM's read paths. In the first top, with the SRAMs clocked
+with their registers, hold repair added about 3,700 buffers after the tree,
+most of them at the SRAM inputs.
+
+``axi_clk``. The small ``axi_clk`` tree would arrive several hundred ps
+before ``clk`` at the registers, and the two clocks are timed as
+synchronous, so a delay chain at the ``axi_clk`` port makes up the
+difference. Mean register arrivals must agree within 15 ps at SS and at FF
+on the routed layout. A chain of one kind of buffer cannot do both, because
+a buffer's delay grows by 1.6 to 1.9 times from FF to SS, while the
+``clk`` tree, part of whose delay is wire, grows by less (1.48 in the
+first top, where ``axi_clk`` came out 73 ps late at SS and 1.5 ps early at
+FF). The chain therefore mixes BUFx4 in SLVT (1.63), BUFx12f (1.71), BUFx4
+(1.79) and BUFx2 (1.93) in LVT. It is built after the tree on placement
+parasitics and adjusted at global route on global-route parasitics, each
+step adding the kind, or removing the first buffer, that most reduces the
+larger of the two mismatches, with both corners measured again after every
+step. The 20 ps that ``axi_clk`` may stand apart from ``clk`` at the ports
+is the only allowance between the clocks in the SDC.
+
+Leaf clusters at the top hold at most 12 sinks within 20 um, because the
+registers lie in long thin strips beside the tiles.
 
 Schedule constants
 --------------------

@@ -94,8 +94,8 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
         }
       }
 
-      # Far loads, with their centre
-      if {[llength $loads] < 2} {
+      # Far loads, with their centre. A single load gets a repeater.
+      if {![llength $loads]} {
         continue
       }
       lassign [cell_location $cell] driver_x driver_y
@@ -105,7 +105,7 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
         lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin $x $y]
       }
       set ranked [lsort -integer -index 0 -decreasing $ranked]
-      set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+      set far [lrange $ranked 0 [expr {max(1, [llength $ranked] / 2) - 1}]]
       set far_pins {}
       set sum_x 0
       set sum_y 0

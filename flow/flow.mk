@@ -39,7 +39,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BU
 
 .PHONY: tile-synth tile-floorplan tile-place tile-timing tile-image tile-check tile-abstract
 .PHONY: tile-cts tile-route tile-final top-cts top-route top-final top-eco top-bumps handoff
-.PHONY: top-synth top-floorplan top-place top-timing top-image top-check flow-check
+.PHONY: top-synth top-floorplan top-place top-timing top-image top-check flow-check tile-final-image top-final-image
 
 # Tile
 tile-synth:
@@ -159,6 +159,16 @@ top-timing: top-place
 top-image: top-place
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
 	  RUN_LOG_NAME_STEM=image MLSE_STAGE=$(PLACED) MLSE_IMAGE=$(TOP_REPORTS)/placed.png
+
+# Pictures of the routed levels: the tile by unit, the top's own cells by
+# unit with its clock tree
+tile-final-image:
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=image_final MLSE_STAGE=6_final MLSE_IMAGE=$(TILE_REPORTS)/final.png
+
+top-final-image:
+	QT_QPA_PLATFORM=offscreen MLSE_IMAGE_CLOCKS=1 $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=image_final MLSE_STAGE=6_final MLSE_IMAGE=$(TOP_BUILD)/reports/asap7/mlse_top/eco/final.png
 
 top-check: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_func \

@@ -15,11 +15,7 @@ repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
 estimate_parasitics -placement
 
 # A level may allow more repair buffers than the stock 20% of its cells
-if {[info exists ::mlse_repair_args]} {
-  repair_timing_helper {*}$::mlse_repair_args
-} else {
-  repair_timing_helper
-}
+repair_timing_helper {*}$::env(MLSE_REPAIR_ARGS)
 
 source $::env(MLSE_ROOT)/flow/fence_buffers.tcl
 detailed_placement

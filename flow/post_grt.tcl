@@ -7,6 +7,8 @@
 source $::env(MLSE_ROOT)/flow/clock_slew.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(MLSE_SDC)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -16,11 +18,7 @@ if {[info exists ::env(MLSE_GRT_CLOCK_TCL)]} {
 repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -global_routing clock_slew_grt
 estimate_parasitics -global_routing
 
-if {[info exists ::mlse_repair_args]} {
-  repair_timing_helper {*}$::mlse_repair_args
-} else {
-  repair_timing_helper
-}
+repair_timing_helper {*}$::env(MLSE_REPAIR_ARGS)
 
 source $::env(MLSE_ROOT)/flow/fence_buffers.tcl
 detailed_placement

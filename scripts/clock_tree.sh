@@ -7,13 +7,14 @@ root=$(pwd)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 levels="tile top"
 corners="SS FF TT"
+modes="func shift"
 out=build/clock-report
 views=build/flow/tile/views
 declare -A folder=([tile]=build/signoff/mlse_tile [top]=build/signoff/mlse_top)
 declare -A netlist=() parasitics=() single_spef=()
 
 usage() {
-  echo "usage: $0 [--level tile|top] [--corner SS|FF|TT] [--out DIR] [--views DIR]" >&2
+  echo "usage: $0 [--level tile|top] [--corner SS|FF|TT] [--mode func|shift] [--out DIR] [--views DIR]" >&2
   echo "       [--tile DIR] [--tile-netlist FILE] [--tile-parasitics DIR] [--tile-spef FILE]" >&2
   echo "       [--top DIR] [--top-netlist FILE] [--top-parasitics DIR] [--top-spef FILE]" >&2
   echo "FAIL bad arguments"
@@ -25,6 +26,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --level) levels=$2 ;;
     --corner) corners=$2 ;;
+    --mode) modes=$2 ;;
     --out) out=$2 ;;
     --views) views=$2 ;;
     --tile|--top) folder[${1#--}]=$2 ;;
@@ -40,6 +42,9 @@ for level in $levels; do
 done
 for corner in $corners; do
   [[ $corner =~ ^(SS|FF|TT)$ ]] || usage
+done
+for mode in $modes; do
+  [[ $mode =~ ^(func|shift)$ ]] || usage
 done
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -62,8 +67,10 @@ sram_liberty=$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 for level in $levels; do
   verilog[$level]=${netlist[$level]:-${folder[$level]}/layout/final.v}
   [ -s "${verilog[$level]}" ] || missing "no ${verilog[$level]}"
-  sdc=constraints/${design[$level]}.func.sdc
-  [ -s "$sdc" ] || missing "no $sdc"
+  for mode in $modes; do
+    sdc=constraints/${design[$level]}.$mode.sdc
+    [ -s "$sdc" ] || missing "no $sdc"
+  done
 
   for corner in $corners; do
     if [ -n "${single_spef[$level]:-}" ]; then
@@ -108,14 +115,16 @@ for level in $levels; do
   done
 done
 
-# One session per level and corner
+# One session per level, corner and mode. Shift mode reads only slew.
 rows=()
 for level in $levels; do
   for corner in $corners; do
-    log=$out/$level.$corner.log
+  for mode in $modes; do
+    log=$out/$level.$corner.$mode.log
+    sdc=constraints/${design[$level]}.$mode.sdc
     start=$(date +%s)
-    CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_NETLIST=${verilog[$level]} CLOCK_SPEF=${spef[$level,$corner]} \
-    CLOCK_LIBERTY="${liberty[$level,$corner]}" CLOCK_SDC=constraints/${design[$level]}.func.sdc \
+    CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_NETLIST=${verilog[$level]} CLOCK_SPEF=${spef[$level,$corner]} \
+    CLOCK_LIBERTY="${liberty[$level,$corner]}" CLOCK_SDC=$sdc \
     CLOCK_TILE_LIBERTY=$views/mlse_tile_${view_name[$corner]}.lib CLOCK_SRAM_LIBERTY=$sram_liberty \
       timeout 1800 sta -threads 4 -no_splash -exit scripts/clock_tree.tcl > "$log" 2>&1
     status=$?
@@ -126,25 +135,26 @@ for level in $levels; do
     [ "$warnings" -eq 0 ] || echo "$warnings warnings, see $log"
 
     if [ $status -eq 124 ]; then
-      echo "FAIL $level $corner timed out after $seconds s"
+      echo "FAIL $level $corner $mode timed out after $seconds s"
       failed=1
-    elif [ $status -ne 0 ] || ! grep -q "^SESSION $level $corner errors 0" "$log" || grep -q '^Error' "$log"; then
-      echo "FAIL $level $corner: sta exit $status, see $log"
+    elif [ $status -ne 0 ] || ! grep -q "^SESSION $level $corner $mode errors 0" "$log" || grep -q '^Error' "$log"; then
+      echo "FAIL $level $corner $mode: sta exit $status, see $log"
       failed=1
     fi
-    slew=$(grep "^SLEW $level $corner " "$log" | tail -n 1)
+    slew=$(grep "^SLEW $level $corner $mode " "$log" | tail -n 1)
     if [ -n "$slew" ]; then
-      read -r _ _ _ value pin <<< "$slew"
+      read -r _ _ _ _ value limit over pin <<< "$slew"
     else
-      read -r value pin <<< "- -"
+      read -r value limit over pin <<< "- - - -"
     fi
-    rows+=("$(printf '%-5s %-6s %10s %6s  %s' "$level" "$corner" "$value" "$seconds" "$pin")")
+    rows+=("$(printf '%-5s %-6s %-5s %10s %6s %5s %6s  %s' "$level" "$corner" "$mode" "$value" "$limit" "$over" "$seconds" "$pin")")
+  done
   done
 done
 
 echo
-printf '%-5s %-6s %10s %6s  %s\n' level corner "max slew" time "pin"
-printf '%-5s %-6s %10s %6s\n' "" "" ps s
+printf '%-5s %-6s %-5s %10s %6s %5s %6s  %s\n' level corner mode "max slew" limit over time "pin"
+printf '%-5s %-6s %-5s %10s %6s %5s %6s\n' "" "" "" ps ps pins s
 printf '%s\n' "${rows[@]}"
 if [ $failed -ne 0 ]; then
   echo "CLOCK TREE REPORT FAIL"

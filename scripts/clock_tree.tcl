@@ -3,7 +3,8 @@
 set level $::env(CLOCK_LEVEL)
 set corner $::env(CLOCK_CORNER)
 set design [expr {$level eq "top" ? "mlse_top" : "mlse_tile"}]
-set slew_only [expr {$corner eq "TT"}]
+set mode $::env(CLOCK_MODE)
+set slew_only [expr {$corner eq "TT" || $mode ne "func"}]
 set failures 0
 
 proc fail {message} {
@@ -50,6 +51,15 @@ read_spef $::env(CLOCK_SPEF)
 # Functional constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
+
+# The SDC's clock-path transition limit, which every clock pin must meet
+set sdc_file [open $::env(CLOCK_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set slew_limit ""
+if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s} $sdc_text -> slew_limit]} {
+  fail "no set_max_transition -clock_path in $::env(CLOCK_SDC)"
+}
 set_propagated_clock [all_clocks]
 set clock_names [lsort [lmap clock [all_clocks] {get_name $clock}]]
 set expected [expr {$level eq "top" ? {axi_clk clk} : {clk}}]
@@ -264,21 +274,33 @@ if {$level eq "top" && !$slew_only} {
   }
 }
 
-# Worst clock slew over the tree, ports included
+# Slew at every pin of the clock network against the limit, ports included
 set worst -1
 set worst_pin ""
+set over {}
 foreach pin [concat $network [get_ports $clock_ports]] {
   set slew [get_property $pin slew_max]
   if {$slew > $worst} {
     set worst $slew
     set worst_pin $pin
   }
+  if {$slew_limit ne "" && $slew > $slew_limit} {
+    lappend over [list [get_full_name $pin] $slew]
+  }
 }
-if {$worst_pin ne ""} {
-  puts "\n$design $corner, worst clock slew [picoseconds $worst] ps at [get_full_name $worst_pin]\
-([join [pin_clocks $worst_pin] ,]), [llength $network] clock network pins"
-  puts "SLEW $level $corner [picoseconds $worst] [get_full_name $worst_pin]"
+if {$worst_pin eq ""} {
+  fail "no slew on the clock network"
+} else {
+  puts "\n$design $corner $mode, worst clock slew [picoseconds $worst] ps at [get_full_name $worst_pin]\
+([join [pin_clocks $worst_pin] ,]), [llength $network] clock network pins, limit $slew_limit ps"
+  puts "SLEW $level $corner $mode [picoseconds $worst] $slew_limit [llength $over] [get_full_name $worst_pin]"
+}
+if {[llength $over]} {
+  foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
+    puts [format "  over the limit: %-50s %8s ps" [lindex $entry 0] [picoseconds [lindex $entry 1]]]
+  }
+  fail "[llength $over] clock pins over the $slew_limit ps transition limit"
 }
 
-puts "SESSION $level $corner errors $failures"
+puts "SESSION $level $corner $mode errors $failures"
 exit [expr {$failures ? 1 : 0}]

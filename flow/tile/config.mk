@@ -66,6 +66,7 @@ export POST_CTS_TCL = $(MLSE_ROOT)/flow/post_cts.tcl
 # global route, against the SDC's 40 ps, which leaves 15% for routing
 export MLSE_CLOCK_SLEW_TARGET = 34
 export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
+export MLSE_REPAIR_ARGS =
 
 # Repair margins. Sign-off's extraction read up to 44 ps over the 320 ps
 # slew limit on nets that the flow had repaired with no margin.

@@ -2,34 +2,131 @@
 #
 # The two clocks leave one source with their rising edges aligned, and the
 # paths between them are timed as synchronous. The tree builder balances
-# each clock on its own, and the clk registers wait for the tiles' insertion
-# delay, so the small axi_clk tree arrives hundreds of ps early. Buffers go
-# in at the axi_clk port until the mean register arrivals at the slow
-# corner are within 10 ps.
-set ::clock_tree_built 1
-source $::env(MLSE_SDC)
-estimate_parasitics -placement
+# each clock on its own, and the clk registers wait for the tiles'
+# insertion delay, so the small axi_clk tree would arrive hundreds of ps
+# early. A delay chain at the axi_clk port makes up the difference at SS
+# and FF together. Buffers of one kind scale from FF to SS by a single
+# ratio, and the clk tree's ratio is lower, because part of its delay is
+# wire, so the chain mixes kinds whose ratios run from 1.6 to 1.9. Each
+# step adds a buffer, takes out the chain's first or swaps one for another
+# kind, whichever most reduces the larger of the two mismatches, and the arrivals are measured
+# again after every step. The flow runs this after the tree on placement
+# parasitics and again at global route.
+
+set kinds {
+  BUFx4_ASAP7_75t_SL {24.3 14.9}
+  BUFx12f_ASAP7_75t_L {17.3 10.1}
+  BUFx4_ASAP7_75t_L {29.0 16.2}
+  BUFx2_ASAP7_75t_L {26.6 13.8}
+}
 
 set block [ord::get_db_block]
 set port [$block findBTerm axi_clk]
 lassign [$port getFirstPinLocation] found port_x port_y
 set dbu [$block getDbUnitsPerMicron]
 set location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu - 4.0}]]
+set parasitics [expr {[info exists ::mlse_balance_parasitics] ? $::mlse_balance_parasitics : "-placement"}]
 
-set inserted 0
+proc axi_mismatch {} {
+  set mismatch {}
+  foreach corner {slow fast} {
+    lappend mismatch [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival axi_clk $corner]}]
+  }
+  return $mismatch
+}
+
+proc worse {slow fast} {
+  return [expr {max(abs($slow), abs($fast))}]
+}
+
+# The chain, port first
+proc axi_chain {block port} {
+  set chain {}
+  set net [$port getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match axi_clk_delay_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+set steps 0
+set count [llength [axi_chain $block $port]]
 while {1} {
-  set core [mean_clock_arrival clk slow]
-  set axi [mean_clock_arrival axi_clk slow]
-  if {$core - $axi < 10.0} {
+  lassign [axi_mismatch] slow fast
+  set now [worse $slow $fast]
+  set best ""
+  set best_value $now
+  foreach {kind delays} $kinds {
+    lassign $delays delay_slow delay_fast
+    set value [worse [expr {$slow - $delay_slow}] [expr {$fast - $delay_fast}]]
+    if {$value < $best_value - 0.5} {
+      set best [list add $kind]
+      set best_value $value
+    }
+  }
+  set chain [axi_chain $block $port]
+  if {[llength $chain]} {
+    set first [lindex $chain 0]
+    lassign [dict get $kinds [[$first getMaster] getName]] delay_slow delay_fast
+    set value [worse [expr {$slow + $delay_slow}] [expr {$fast + $delay_fast}]]
+    if {$value < $best_value - 0.5} {
+      set best [list remove $first]
+      set best_value $value
+    }
+  }
+
+  # One buffer of the chain swapped for another kind
+  set seen {}
+  foreach inst $chain {
+    set kind [[$inst getMaster] getName]
+    if {[dict exists $seen $kind]} {
+      continue
+    }
+    dict set seen $kind 1
+    lassign [dict get $kinds $kind] old_slow old_fast
+    foreach {other delays} $kinds {
+      if {$other eq $kind} {
+        continue
+      }
+      lassign $delays delay_slow delay_fast
+      set value [worse [expr {$slow - $delay_slow + $old_slow}] [expr {$fast - $delay_fast + $old_fast}]]
+      if {$value < $best_value - 0.5} {
+        set best [list swap [list $inst $other]]
+        set best_value $value
+      }
+    }
+  }
+  if {$best eq "" || $steps == 120} {
     break
   }
-  if {$inserted == 64} {
-    utl::error FLW 950 "balance_clocks: axi_clk still [format %.1f [expr {$core - $axi}]] ps early after $inserted buffers"
+
+  lassign $best action what
+  if {$action eq "add"} {
+    insert_buffer -buffer_cell $what -net [[$port getNet] getName] -location $location \
+      -buffer_name axi_clk_delay_$count
+    incr count
+  } elseif {$action eq "swap"} {
+    lassign $what inst kind
+    replace_cell [get_cells [$inst getName]] $kind
+  } else {
+    remove_buffers [get_cells [$what getName]]
   }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] -location $location \
-    -buffer_name axi_clk_delay_$inserted
-  estimate_parasitics -placement
-  incr inserted
+  estimate_parasitics $parasitics
+  incr steps
 }
-utl::info FLW 951 [format "balance_clocks: %d buffers, mean arrival clk %.1f ps, axi_clk %.1f ps" \
-  $inserted $core $axi]
+lassign [axi_mismatch] slow fast
+set kinds_used {}
+foreach inst [axi_chain $block $port] {
+  dict incr kinds_used [[$inst getMaster] getName]
+}
+utl::info FLW 951 [format "balance_clocks: %d steps, chain %s, clk - axi_clk mean register arrival %.1f ps at SS, %.1f ps at FF" \
+  $steps $kinds_used $slow $fast]

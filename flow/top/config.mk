@@ -90,6 +90,12 @@ export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
 # global route, against the SDC's 40 ps, which leaves 15% for routing
 export MLSE_CLOCK_SLEW_TARGET = 34
 export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
+export MLSE_GRT_CLOCK_TCL = $(MLSE_ROOT)/flow/top/grt_clocks.tcl
+# SRAM clocks lead their launching registers by this much at SS (ps), from
+# the SRAM's hold time (specification, section "Clock trees")
+export MLSE_SRAM_CLOCK_LEAD = 80
+# Repair may add buffers up to this share of the cells
+export MLSE_REPAIR_ARGS = -max_buffer_percent 60
 
 # Final report: M8 and M9 carry only the mesh, and the platform gives them
 # no resistance, which stops the grid analysis

@@ -1,94 +1,215 @@
-# Top clock tree, second part: SRAM clocks on the register tree, axi_clk
-# balanced against clk, then the same timing repair as the tile's
+# Top clock tree, second part: SRAM clocks tapped ahead of their registers,
+# a buffer beside each tile's clk pin, axi_clk balanced against clk, then
+# the same slew and timing repair as the tile's
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+source $::env(MLSE_SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
-# Clock buffers of the register tree, by the clock root their net hangs on
-proc clock_root {net} {
-  for {set depth 0} {$depth < 512} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver == "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[lindex [$driver getITerms] 0] getNet]
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
+# Mid-point arrival of clk at a clock pin, at one corner, in ps
+proc clk_arrival {pin corner} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found clk $corner]} {
+    return ""
   }
-  return ""
+  return [sta::time_sta_ui [dict get $found clk $corner]]
 }
 
+proc db_location {cell} {
+  return [[sta::sta_to_db_inst $cell] getLocation]
+}
+
+# Clock tree buffers of clk, the candidate taps
+set taps {}
+foreach pin [get_pins -hierarchical */Y] {
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {![string match BUF* [get_property $cell ref_name]]} {
+    continue
+  }
+  set arrival [clk_arrival $pin slow]
+  if {$arrival eq ""} {
+    continue
+  }
+  lappend taps [list [sta::sta_to_db_inst $cell] $arrival {*}[db_location $cell]]
+}
+utl::info FLW 943 "[llength $taps] clk tree buffers as taps"
+
+# SRAM taps
+#
+# Each SRAM's clock leads the mean arrival of the registers that drive its
+# inputs by MLSE_SRAM_CLOCK_LEAD at SS, which covers the SRAM's 50 ps hold
+# without hold buffers and gives the read paths the same time. Its own
+# buffer sits beside the clock pin, fed from the tree buffer whose output
+# arrival fits best, with a penalty for distance.
+set buffer_delay 20.0
+set tap_radius 40.0
+set lead $::env(MLSE_SRAM_CLOCK_LEAD)
+set sram_plans {}
+set used {}
 foreach entry $::mlse_sram_clocks {
   lassign $entry name root_net
-  set sram [$block findInst $name]
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set root [clock_root [$block findNet $root_net]]
+  set sram [get_cells $name]
+  set starts [get_fanin -flat -startpoints_only -only_cells -to [get_pins -of_objects $sram -filter "direction == input"]]
+  set arrivals {}
+  foreach cell $starts {
+    if {![string match SDF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [clk_arrival [get_pins -of_objects $cell -filter "is_clock"] slow]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 939 "no clk register drives $name"
+  }
+  set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$launch - $lead}]
 
-  # Nearest leaf net of the same clock that drives flops
+  set pin [[sta::sta_to_db_inst $sram] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+  set best_score 0
+  foreach tap $taps {
+    lassign $tap inst arrival x y
+    if {[dict exists $used [$inst getName]]} {
       continue
     }
-    set leaf [[$inst findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $tap_radius} {
       continue
     }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best == "" || $distance < $best_distance} {
-      if {[clock_root $leaf] eq $root} {
-        set best $leaf
-        set best_distance $distance
-      }
+    set score [expr {abs($arrival + $buffer_delay - $target) + 0.3 * $distance}]
+    if {$best eq "" || $score < $best_score} {
+      set best $tap
+      set best_score $score
     }
   }
-  if {$best == ""} {
-    utl::error FLW 941 "no register leaf of $root for $name"
+  if {$best eq ""} {
+    utl::error FLW 944 "no clk tree buffer within $tap_radius um of $name/clk"
   }
-  # The SRAM gets a buffer of its own beside it, driven from the net above
-  # that leaf, so that it sees as many buffer stages as the leaf's flops
-  # without loading the leaf (one leaf with an SRAM on it gave a flop 185 ps
-  # of clock slew in the rehearsal run).
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
-    }
-  }
-  set parent [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "${name}_clock_buffer"]
-  set sram_clock [odb::dbNet_create $block "${name}_clock"]
-  $sram_clock setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $sram_clock
-  $pin connect $sram_clock
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 942 "$name clock from [$parent getName] through its own [[$leaf_driver getMaster] getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from the leaf"
+  dict set used [[lindex $best 0] getName] 1
+  lappend sram_plans [list $name $pin $pin_x $pin_y [lindex $best 0] $launch $target [llength $arrivals] \
+    [lindex $best 1] [expr {(abs([lindex $best 2] - $pin_x) + abs([lindex $best 3] - $pin_y)) / double($dbu)}]]
 }
 
-source $::env(MLSE_ROOT)/flow/top/balance_clocks.tcl
+# Tiles' clk pins
+#
+# The tree builder's leaf nets for the tiles run along the channels and each
+# drives two tiles, at up to 250 ps of slew in the first top. Each tile
+# gets its own buffer beside its pin instead, fed from the net above its
+# leaf buffer, so that it keeps its number of stages. The tile was signed
+# off with a BUFx4 at its pin, and a BUFx12f gives it a sharper edge.
+set tile_plans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mlse_tile"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set leaf [$pin getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::error FLW 945 "[$inst getName]/clk is not driven by a clock buffer"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lappend tile_plans [list [$inst getName] $pin $pin_x $pin_y $driver]
+}
 
-# Hold at the SRAM inputs (50 ps in their Liberty) and across the long
-# clock branches takes more buffers than the stock limit of 20% of the cells
-set ::mlse_repair_args {-max_buffer_percent 60}
+# Netlist edits, all in the database before any repair
+proc hang_clock_pin {block pin pin_x pin_y feeder master name} {
+  set parent [[$feeder findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  return $parent
+}
+
+foreach plan $sram_plans {
+  lassign $plan name pin pin_x pin_y tap launch target count tap_arrival tap_distance
+  # The tap buffer's output net feeds the SRAM's buffer, so the SRAM is
+  # hung from the net that the tap drives
+  set tap_net [[$tap findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 946 [format "%s: %d launching registers at %.1f ps, clock aimed at %.1f ps, from %s at %.1f ps, %.1f um away" \
+    $name $count $launch $target [$tap getName] $tap_arrival $tap_distance]
+}
+
+set leaf_drivers {}
+foreach plan $tile_plans {
+  lassign $plan name pin pin_x pin_y driver
+  hang_clock_pin $block $pin $pin_x $pin_y $driver BUFx12f_ASAP7_75t_L [string map {/ _} $name]
+  dict set leaf_drivers [$driver getName] $driver
+}
+
+# Leaf buffers left with nothing but the tree builder's dummy loads go
+dict for {name driver} $leaf_drivers {
+  set net [[$driver findITerm Y] getNet]
+  set others {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others]} {
+    continue
+  }
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  utl::info FLW 947 "leaf buffer $name removed with [llength $dummies] dummy loads"
+}
+
+# Achieved figures
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach plan $sram_plans {
+  lassign $plan name pin pin_x pin_y tap launch target count tap_arrival tap_distance
+  set arrival [clk_arrival [get_pins $name/clk] slow]
+  utl::info FLW 948 [format "%s: clock at %.1f ps, %.1f ps ahead of its launching registers at SS" \
+    $name $arrival [expr {$launch - $arrival}]]
+}
+foreach plan $tile_plans {
+  set name [lindex $plan 0]
+  set pin [get_pins $name/clk]
+  utl::info FLW 949 [format "%s/clk: %.1f ps at SS, slew %.1f ps" $name [clk_arrival $pin slow] [get_property $pin slew_max]]
+}
+
+# Clock slew first, since it moves the clk tree's arrivals that axi_clk is
+# balanced against
+source $::env(MLSE_ROOT)/flow/clock_slew.tcl
+repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
+estimate_parasitics -placement
+source $::env(MLSE_ROOT)/flow/top/balance_clocks.tcl
 source $::env(MLSE_ROOT)/flow/post_cts.tcl
