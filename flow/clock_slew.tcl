@@ -116,8 +116,14 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
         set sum_y [expr {$sum_y + $y}]
       }
       # Halfway to the far loads, which serves a long wire and a wide
-      # cluster alike
+      # cluster alike. Loads within 12 um of a slow driver gain nothing
+      # from a repeater, and repeating there again and again would only
+      # stack buffers in front of them.
       set count [llength $far]
+      set reach [expr {(abs($sum_x / $count - $driver_x) + abs($sum_y / $count - $driver_y)) / double($dbu)}]
+      if {$reach < 12.0} {
+        continue
+      }
       set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
 
       # Far loads on a buffer of their own

@@ -29,51 +29,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Long clock wires
-#
-# A clock net that reaches a register more than 40 um from its driver gets
-# a repeater at the centre of its loads. One trunk net of the first top
-# drove a register directly 55 um away, at 158 ps of clock slew (limit 60
-# at TT). Trunk nets that reach only buffers are left as built.
-set repeated 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] == 0} {
-    continue
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  set far 0
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    set register [string match SDF* [[[$iterm getInst] getMaster] getName]]
-    if {$register && abs($x - $driver_x) + abs($y - $driver_y) > 40 * $dbu} {
-      set far 1
-    }
-  }
-  if {!$far} {
-    continue
-  }
-  set centre [list [expr {$sum_x / [llength $loads] / double($dbu)}] [expr {$sum_y / [llength $loads] / double($dbu)}]]
-  insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L -location $centre \
-    -buffer_name eco_clock_repeater_$repeated
-  incr repeated
+# Clock pins over the SDC's transition limit on the extracted layout. The
+# repair before routing aims 15% below it, so none is expected here, and
+# one that is left fails sign-off.
+source $::env(MLSE_ROOT)/flow/clock_slew.tcl
+set offenders [clock_slew_offenders 40]
+dict for {net slew} $offenders {
+  utl::warn FLW 962 "eco: clock net [get_full_name $net] at [format %.1f $slew] ps"
 }
-utl::info FLW 960 "eco: $repeated clock repeaters"
+utl::info FLW 960 "eco: [dict size $offenders] clock nets over 40 ps"
 
 # Timing
 repair_timing -setup -setup_margin 10 -skip_last_gasp

@@ -22,6 +22,89 @@ proc db_location {cell} {
   return [[sta::sta_to_db_inst $cell] getLocation]
 }
 
+# Tiles' clk pins
+#
+# The tree builder's leaf nets for the tiles run along the channels and each
+# drives two tiles, at up to 250 ps of slew in the first top. Each tile
+# gets its own buffer beside its pin instead, fed from the net above its
+# leaf buffer, so that it keeps its number of stages. The tile was signed
+# off with a BUFx4 at its pin, and a BUFx12f gives it a sharper edge.
+set tile_plans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mlse_tile"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set leaf [$pin getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::error FLW 945 "[$inst getName]/clk is not driven by a clock buffer"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lappend tile_plans [list [$inst getName] $pin $pin_x $pin_y $driver]
+}
+
+# A clock pin on a buffer of its own, fed from the net above a tree buffer
+proc hang_clock_pin {block pin pin_x pin_y feeder master name} {
+  set parent [[$feeder findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  return $parent
+}
+
+set leaf_drivers {}
+foreach plan $tile_plans {
+  lassign $plan name pin pin_x pin_y driver
+  hang_clock_pin $block $pin $pin_x $pin_y $driver BUFx12f_ASAP7_75t_L [string map {/ _} $name]
+  dict set leaf_drivers [$driver getName] $driver
+}
+
+# Leaf buffers left with nothing but the tree builder's dummy loads go
+dict for {name driver} $leaf_drivers {
+  set net [[$driver findITerm Y] getNet]
+  set others {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others]} {
+    continue
+  }
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  utl::info FLW 947 "leaf buffer $name removed with [llength $dummies] dummy loads"
+}
+
+# Clock slew before the SRAM taps are chosen, since the tree's arrivals
+# are not worth reading with slow edges
+source $::env(MLSE_ROOT)/flow/clock_slew.tcl
+estimate_parasitics -placement
+repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # Clock tree buffers of clk, the candidate taps
 set taps {}
 foreach pin [get_pins -hierarchical */Y] {
@@ -48,7 +131,7 @@ utl::info FLW 943 "[llength $taps] clk tree buffers as taps"
 # buffer sits beside the clock pin, fed from the tree buffer whose output
 # arrival fits best, with a penalty for distance.
 set buffer_delay 20.0
-set tap_radius 40.0
+set tap_radius 60.0
 set lead $::env(MLSE_SRAM_CLOCK_LEAD)
 set sram_plans {}
 set used {}
@@ -99,48 +182,6 @@ foreach entry $::mlse_sram_clocks {
     [lindex $best 1] [expr {(abs([lindex $best 2] - $pin_x) + abs([lindex $best 3] - $pin_y)) / double($dbu)}]]
 }
 
-# Tiles' clk pins
-#
-# The tree builder's leaf nets for the tiles run along the channels and each
-# drives two tiles, at up to 250 ps of slew in the first top. Each tile
-# gets its own buffer beside its pin instead, fed from the net above its
-# leaf buffer, so that it keeps its number of stages. The tile was signed
-# off with a BUFx4 at its pin, and a BUFx12f gives it a sharper edge.
-set tile_plans {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mlse_tile"} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  set leaf [$pin getNet]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    utl::error FLW 945 "[$inst getName]/clk is not driven by a clock buffer"
-  }
-  lassign [$pin getAvgXY] found pin_x pin_y
-  lappend tile_plans [list [$inst getName] $pin $pin_x $pin_y $driver]
-}
-
-# Netlist edits, all in the database before any repair
-proc hang_clock_pin {block pin pin_x pin_y feeder master name} {
-  set parent [[$feeder findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin disconnect
-  $pin connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  return $parent
-}
-
 foreach plan $sram_plans {
   lassign $plan name pin pin_x pin_y tap launch target count tap_arrival tap_distance
   # The tap buffer's output net feeds the SRAM's buffer, so the SRAM is
@@ -158,39 +199,6 @@ foreach plan $sram_plans {
     $name $count $launch $target [$tap getName] $tap_arrival $tap_distance]
 }
 
-set leaf_drivers {}
-foreach plan $tile_plans {
-  lassign $plan name pin pin_x pin_y driver
-  hang_clock_pin $block $pin $pin_x $pin_y $driver BUFx12f_ASAP7_75t_L [string map {/ _} $name]
-  dict set leaf_drivers [$driver getName] $driver
-}
-
-# Leaf buffers left with nothing but the tree builder's dummy loads go
-dict for {name driver} $leaf_drivers {
-  set net [[$driver findITerm Y] getNet]
-  set others {}
-  set dummies {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {[string match clkload* [[$iterm getInst] getName]]} {
-      lappend dummies [$iterm getInst]
-    } else {
-      lappend others $iterm
-    }
-  }
-  if {[llength $others]} {
-    continue
-  }
-  foreach dummy $dummies {
-    odb::dbInst_destroy $dummy
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  utl::info FLW 947 "leaf buffer $name removed with [llength $dummies] dummy loads"
-}
-
 # Achieved figures
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -206,9 +214,7 @@ foreach plan $tile_plans {
   utl::info FLW 949 [format "%s/clk: %.1f ps at SS, slew %.1f ps" $name [clk_arrival $pin slow] [get_property $pin slew_max]]
 }
 
-# Clock slew first, since it moves the clk tree's arrivals that axi_clk is
-# balanced against
-source $::env(MLSE_ROOT)/flow/clock_slew.tcl
+# axi_clk against the repaired clk tree
 repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
 estimate_parasitics -placement
 source $::env(MLSE_ROOT)/flow/top/balance_clocks.tcl
