@@ -171,4 +171,18 @@ module mlse_feeder_reader
     end
   end
 
+  // Swap flag of each lane
+  // A lane loads its flag on its own window issue, the cycle before its phase
+  // reaches LEAD, and issue_swap then holds for 16 cycles, so the two agree at
+  // that phase. A flag loaded one cycle late still agrees a cycle later, when
+  // first_now reads it, so no port shows that fault and only this check does.
+  // The compare is a case equality, because issue_swap stays unknown in a
+  // four-state run for the first eight windows after power-up.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_swap_check
+    always_ff @(posedge clk) begin
+      if (checks_on && !core_reset && g_lane[lane].phase == 7'(8 * lane))
+        assert (g_lane[lane].swap === issue_swap) else $error("feeder lane %0d swap flag differs from its window issue", lane);
+    end
+  end
+
 endmodule

@@ -94,6 +94,26 @@ else
   failures=$((failures + 1))
 fi
 
+# Either bound of the traceback gate stuck true opens it in idle cycles, which
+# no output shows, so the gate schedule check must fire.
+for bound in lower upper; do
+  if [ $bound = lower ]; then
+    edit="s/assign trace_enable = cycle >= 8'(TRACE_START_CYCLE) \&\&/assign trace_enable = 1'b1 \&\&/"
+  else
+    edit="s/\&\& cycle <= 8'(TRACE_LAST_CYCLE);/\&\& 1'b1;/"
+  fi
+  build "s48_gate_${bound}_open" 48 "" rtl/mlse_window_ctrl.sv "$edit"
+  if log=$(run "s48_gate_${bound}_open" "test=channel,seed=3"); then
+    echo "FAIL traceback gate without its $bound bound: the run passed"
+    failures=$((failures + 1))
+  elif grep -q "traceback clock gate off its schedule" "$log"; then
+    echo "PASS traceback gate without its $bound bound: schedule check fired"
+  else
+    echo "FAIL traceback gate without its $bound bound: failed without the schedule check (log $log)"
+    failures=$((failures + 1))
+  fi
+done
+
 # DR-11: without the reset in its gate enable, a trace left busy at power-up
 # survives the reset. Some of these random starts must show it, by the DR-5
 # check or by the read-port check, which fires in the same cycle.
