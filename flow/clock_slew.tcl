@@ -37,6 +37,7 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set resized 0
   set inserted 0
+  set worked {}
 
   for {set round 0} {$round < 12} {incr round} {
     set offenders [clock_slew_offenders $target]
@@ -60,6 +61,28 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
       }
 
       set driver_name [expr {$driver eq "" ? "port" : [get_full_name $driver]}]
+
+      # A slow edge into the driver is mended upstream first, and a driver
+      # is worked on three times at most, so that no net is split again
+      # and again for a slew that is not its own
+      if {$driver ne ""} {
+        set driver_cell [get_cells -of_objects $driver]
+        set driver_inputs [get_pins -of_objects $driver_cell -filter "direction == input"]
+        set input_slew 0.0
+        foreach input $driver_inputs {
+          if {[sta::is_clock $input]} {
+            set input_slew [expr {max($input_slew, [get_property $input slew_max])}]
+          }
+        }
+        if {$input_slew > $target} {
+          continue
+        }
+        set key [get_full_name $driver_cell]
+        if {[dict exists $worked $key] && [dict get $worked $key] >= 3} {
+          continue
+        }
+        dict incr worked $key
+      }
       utl::info FLW 972 "$label: [get_full_name $net] [format %.1f $slew] ps, driver $driver_name, [llength $loads] loads"
 
       # Port driven: a buffer beside the port
@@ -80,54 +103,84 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
         continue
       }
 
-      # A larger buffer, while its own input stays sharp
+      # A larger buffer, while its own input stays sharp and comes from
+      # another buffer. A clock gate's output slows with every fF, so the
+      # buffer behind a gate is made smaller instead, as long as it is
+      # larger than a BUFx4.
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
       set index [lsearch -exact $sizes $master]
       if {$index >= 0} {
         set input [get_pins -of_objects $cell -filter "direction == input"]
         set input_slew [get_property $input slew_max]
-        if {$index < [llength $sizes] - 1 && $input_slew < 0.8 * $target} {
+        set feeder [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        set fed_by_buffer [expr {$feeder ne "" &&
+          [lsearch -exact $sizes [get_property [get_cells -of_objects $feeder] ref_name]] >= 0}]
+        if {$fed_by_buffer && $index < [llength $sizes] - 1 && $input_slew < 0.8 * $target} {
           replace_cell $cell [lindex $sizes [expr {$index + 1}]]
           incr resized
           continue
         }
+      } elseif {[llength $loads] == 1} {
+        set load_cell [get_cells -of_objects $loads]
+        set load_index [lsearch -exact $sizes [get_property $load_cell ref_name]]
+        if {$load_index > 2} {
+          replace_cell $load_cell [lindex $sizes [expr {$load_index - 1}]]
+          incr resized
+          continue
+        }
       }
-
-      # Far loads, with their centre. A single load gets a repeater.
       if {![llength $loads]} {
         continue
       }
       lassign [cell_location $cell] driver_x driver_y
-      set ranked {}
-      foreach pin $loads {
-        lassign [cell_location [get_cells -of_objects $pin]] x y
-        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin $x $y]
-      }
-      set ranked [lsort -integer -index 0 -decreasing $ranked]
-      set far [lrange $ranked 0 [expr {max(1, [llength $ranked] / 2) - 1}]]
-      set far_pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach entry $far {
-        lassign $entry distance pin x y
-        lappend far_pins $pin
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      # Halfway to the far loads, which serves a long wire and a wide
-      # cluster alike. Loads within 12 um of a slow driver gain nothing
-      # from a repeater, and repeating there again and again would only
-      # stack buffers in front of them.
-      set count [llength $far]
-      set reach [expr {(abs($sum_x / $count - $driver_x) + abs($sum_y / $count - $driver_y)) / double($dbu)}]
-      if {$reach < 12.0} {
+
+      # A single far load gets a repeater halfway. One within 12 um of its
+      # driver gains nothing from it, and repeating there again and again
+      # would only stack buffers in front of it.
+      if {[llength $loads] == 1} {
+        lassign [cell_location [get_cells -of_objects $loads]] x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) < 12.0} {
+          continue
+        }
+        insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
+          -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]] \
+          -buffer_name ${label}_repeat_$inserted
+        incr inserted
         continue
       }
-      set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
 
-      # Far loads on a buffer of their own
-      insert_buffer -load_pins $far_pins -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
+      # Several loads are split at the median along their wider spread, and
+      # the half farther from the driver gets a buffer at its centre
+      set points {}
+      foreach pin $loads {
+        lassign [cell_location [get_cells -of_objects $pin]] x y
+        lappend points [list $pin $x $y]
+      }
+      set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+      set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+      set points [lsort -integer -index $axis $points]
+      set half [expr {[llength $points] / 2}]
+      set best_pins {}
+      set best_reach -1
+      foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+          set sum_x [expr {$sum_x + [lindex $point 1]}]
+          set sum_y [expr {$sum_y + [lindex $point 2]}]
+        }
+        set centre_x [expr {double($sum_x) / [llength $group]}]
+        set centre_y [expr {double($sum_y) / [llength $group]}]
+        set reach [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        if {$reach > $best_reach} {
+          set best_reach $reach
+          set best_pins [lmap point $group {lindex $point 0}]
+          set location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+        }
+      }
+      insert_buffer -load_pins $best_pins -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
         -buffer_name ${label}_split_$inserted
       incr inserted
     }

@@ -127,14 +127,36 @@ utl::info FLW 943 "[llength $taps] clk tree buffers as taps"
 #
 # Each SRAM's clock leads the mean arrival of the registers that drive its
 # inputs by MLSE_SRAM_CLOCK_LEAD at SS, which covers the SRAM's 50 ps hold
-# without hold buffers and gives the read paths the same time. Its own
-# buffer sits beside the clock pin, fed from the tree buffer whose output
-# arrival fits best, with a penalty for distance.
-set buffer_delay 20.0
-set tap_radius 60.0
+# without hold buffers and gives the read paths the same time. A BUFx16f
+# beside the clock pin drives its 25 fF, fed from the tree buffer whose
+# output arrival fits best, with a penalty for distance. The delay from
+# the tap to the pin is taken as 35 ps at first, then measured, and each
+# SRAM is moved once to a better tap with the delay it showed.
+set tap_radius 80.0
 set lead $::env(MLSE_SRAM_CLOCK_LEAD)
+
+proc choose_tap {taps used pin_x pin_y target radius dbu} {
+  set best ""
+  set best_score 0
+  foreach tap $taps {
+    lassign $tap inst arrival x y
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $radius} {
+      continue
+    }
+    set score [expr {abs($arrival - $target) + 0.3 * $distance}]
+    if {$best eq "" || $score < $best_score} {
+      set best $tap
+      set best_score $score
+    }
+  }
+  return $best
+}
+
 set sram_plans {}
-set used {}
 foreach entry $::mlse_sram_clocks {
   lassign $entry name root_net
   set sram [get_cells $name]
@@ -153,61 +175,72 @@ foreach entry $::mlse_sram_clocks {
     utl::error FLW 939 "no clk register drives $name"
   }
   set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$launch - $lead}]
-
   set pin [[sta::sta_to_db_inst $sram] findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_score 0
-  foreach tap $taps {
-    lassign $tap inst arrival x y
-    if {[dict exists $used [$inst getName]]} {
-      continue
-    }
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance > $tap_radius} {
-      continue
-    }
-    set score [expr {abs($arrival + $buffer_delay - $target) + 0.3 * $distance}]
-    if {$best eq "" || $score < $best_score} {
-      set best $tap
-      set best_score $score
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 944 "no clk tree buffer within $tap_radius um of $name/clk"
-  }
-  dict set used [[lindex $best 0] getName] 1
-  lappend sram_plans [list $name $pin $pin_x $pin_y [lindex $best 0] $launch $target [llength $arrivals] \
-    [lindex $best 1] [expr {(abs([lindex $best 2] - $pin_x) + abs([lindex $best 3] - $pin_y)) / double($dbu)}]]
-}
-
-foreach plan $sram_plans {
-  lassign $plan name pin pin_x pin_y tap launch target count tap_arrival tap_distance
-  # The tap buffer's output net feeds the SRAM's buffer, so the SRAM is
-  # hung from the net that the tap drives
-  set tap_net [[$tap findITerm Y] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ${name}_clock_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 946 [format "%s: %d launching registers at %.1f ps, clock aimed at %.1f ps, from %s at %.1f ps, %.1f um away" \
-    $name $count $launch $target [$tap getName] $tap_arrival $tap_distance]
+  dict set sram_plans $name [list $buffer $pin_x $pin_y $launch [llength $arrivals] 35.0]
 }
 
-# Achieved figures
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach plan $sram_plans {
-  lassign $plan name pin pin_x pin_y tap launch target count tap_arrival tap_distance
-  set arrival [clk_arrival [get_pins $name/clk] slow]
-  utl::info FLW 948 [format "%s: clock at %.1f ps, %.1f ps ahead of its launching registers at SS" \
-    $name $arrival [expr {$launch - $arrival}]]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set used {}
+  dict for {name plan} $sram_plans {
+    lassign $plan buffer pin_x pin_y launch count delay
+    set target [expr {$launch - $lead - $delay}]
+    set tap [choose_tap $taps $used $pin_x $pin_y $target $tap_radius $dbu]
+    if {$tap eq ""} {
+      utl::error FLW 944 "no clk tree buffer within $tap_radius um of $name/clk"
+    }
+    lassign $tap inst arrival x y
+    dict set used [$inst getName] 1
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [[$inst findITerm Y] getNet]
+    dict set sram_plans $name [list $buffer $pin_x $pin_y $launch $count $delay $inst $arrival]
+    utl::info FLW 946 [format "%s pass %d: %d launching registers at %.1f ps, tap aimed at %.1f ps, %s at %.1f ps" \
+      $name $pass $count $launch $target [$inst getName] $arrival]
+  }
+
+  estimate_parasitics -placement
+  repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement clock_slew_sram_$pass
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {name plan} $sram_plans {
+    lassign $plan buffer pin_x pin_y launch count delay inst arrival
+    set at [clk_arrival [get_pins $name/clk] slow]
+    utl::info FLW 948 [format "%s pass %d: clock at %.1f ps, %.1f ps ahead of its launching registers at SS, %.1f ps after its tap" \
+      $name $pass $at [expr {$launch - $at}] [expr {$at - $arrival}]]
+    dict set sram_plans $name [list $buffer $pin_x $pin_y $launch $count [expr {$at - $arrival}]]
+  }
 }
+
+# Repeaters left with no load once an SRAM moved to another tap
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_slew_sram_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+}
+estimate_parasitics -placement
+
 foreach plan $tile_plans {
   set name [lindex $plan 0]
   set pin [get_pins $name/clk]
