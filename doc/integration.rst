@@ -3,83 +3,501 @@ Doronicum-MLSE integration notes
 
 ``mlse_top`` is a hard macro for the row between the equalizer and the
 demapper. Samples enter on the west edge, decisions leave on the east edge,
-and the AXI4-Lite port, scan, clocks and resets enter on the north edge. The
-macro routes signals on M1 to M7 and brings its supply out on an M8 and M9
-mesh.
+and the AXI4-Lite port, scan, clocks and resets enter on the north edge.
+Inside it, eight ``mlse_tile`` macros stand in two rows of four between a
+column of four feeder SRAMs at the west end and two reorder SRAMs at the
+east end. These notes give what chip integration needs to place, power,
+clock and time the macro. The functions of the ports and the register map
+are in the interface specification, and the reasons behind the floorplan
+and the clock trees are in the specification (sections "Floorplan" and
+"Clock trees").
+
+Figures that depend on a layout (slack, clock arrivals, power, IR drop)
+are collected in the last section, one table per level, each with the run
+record that produced it.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Core (um)
+     - Signal routing
+     - Supply pins
+     - Obstruction in the LEF
+   * - ``mlse_top``
+     - 469.152 by 200.880
+     - 1.080 to 468.072 by 1.080 to 199.800
+     - M2 to M7
+     - VDD and VSS on M9
+     - M1 to M9 and the Vt layers, over the whole outline from 0.526 um
+       above the south edge
+   * - ``mlse_tile``
+     - 88.560 by 88.560
+     - 1.080 to 87.480 by 1.080 to 87.480
+     - M2 to M6
+     - VDD and VSS on M6
+     - M1 to M6 and the Vt layers, over the whole outline from 1.057 um
+       above the south edge
+
+The macro is a block with its origin at the south-west corner. Its LEF gives
+no symmetry, so it is placed in its north orientation only. Its grid uses M7
+straps over the tiles and an M8 and M9 mesh over the whole outline, and the
+LEF obstructs every layer up to M9, so no chip wiring may cross the macro.
+The chip's grid meets the macro only at its M9 supply pins. The tile is
+given for reference and is not placed by the chip.
+
+Pins
+----
+
+Signal pins are 24 nm wide and 84 nm deep at the outline, on M4 on the west
+and east edges and on M5 on the north edge. The LEF gives every pin's exact
+position, and the hand-off checks compare its edges and layers with the
+tables below.
+
+.. list-table:: ``mlse_top`` pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``smp_valid``, ``smp_data``
+     - west
+     - M4
+     - anywhere along the edge
+   * - ``dec_valid``, ``dec_data``
+     - east
+     - M4
+     - anywhere along the edge
+   * - ``s_axil_*``
+     - north
+     - M5
+     - over the west strip, above the AXI4-Lite slave in the north-west
+       corner
+   * - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - north
+     - M5
+     - anywhere along the edge
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - anywhere along the edge
+   * - ``VDD``, ``VSS``
+     - none
+     - M9
+     - 43 straps of each rail, 1.6 um wide, running south to north over the
+       whole height, pairs every 10.8 um
+
+.. list-table:: ``mlse_tile`` pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``smp_valid``, ``smp_first``, ``smp_swap``, ``smp_data``
+     - west
+     - M4
+     - anywhere along the edge
+   * - ``dec_valid``, ``dec_data``
+     - east
+     - M4
+     - anywhere along the edge
+   * - ``clk``, ``rst_n``, ``cfg_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - anywhere along the edge
+   * - ``VDD``, ``VSS``
+     - none
+     - M6
+     - 16 straps of each rail, 0.288 um high, running west to east over the
+       core
 
 Clocks
 ------
 
-``clk`` runs at 850 MHz (1176 ps). ``axi_clk`` is ``clk`` divided by two in
-the chip's clock generator, with its rising edges aligned to every other
-rising edge of ``clk``. The macro times the crossing between the two clocks as
-a synchronous path, so ``axi_clk`` must reach its port within 20 ps of
-``clk``'s arrival at its own port, early or late. The macro's constraints add
-those 20 ps to the setup and hold uncertainty of every path between the
-clocks. In scan shift both clocks run at 10 ns.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Shift mode
+     - Source
+   * - ``clk``
+     - 1176 ps (850 MHz)
+     - 10 ns
+     - the chip's core clock
+   * - ``axi_clk``
+     - 2352 ps (425 MHz)
+     - 10 ns
+     - ``clk`` divided by two in the chip's clock generator, its rising edges
+       on every other rising edge of ``clk``
+
+The macro times every path between the two clocks as synchronous and has no
+synchronizer between them. ``axi_clk`` must therefore reach its port within
+20 ps of ``clk``'s arrival at its own port, early or late, and the
+constraints add those 20 ps to the uncertainty of every path between the
+clocks (55 ps for setup and 28 ps for hold, against 35 and 8 ps within a
+clock). In scan shift both clocks run at 10 ns with their rising edges
+aligned.
+
+Each clock port must see at most 40 ps of transition at every corner. This
+is the clock-path limit of both levels' constraints, and it holds for the
+ports as well as for every pin of the macro's own trees. The constraints
+drive every input, clocks included, from a BUFx4_ASAP7_75t_L, and the timing
+views leave that driver out, so the chip's own driver counts in full.
+
+The port budgets below count from the mean clock arrival at the macro's own
+registers, not from the clock port. The chip's clock tree must therefore
+treat ``clk`` and ``axi_clk`` as sinks with that insertion delay, so that
+the chip's registers and the macro's registers see the same edge. The
+figures tables give the mean, earliest and latest arrival at SS and FF.
+Balance to the mean. Note that the top's Liberty views give ``clk`` a
+``max_clock_tree_path`` below its ``min_clock_tree_path`` (see "What the
+views rest on"), so the tree builder must be given the insertion delay from
+the figures table, not from those values.
 
 Resets
 ------
 
-``rst_n`` (core) and ``axi_rst_n`` (register interface) are asynchronous,
-active low, and synchronized inside the macro. At power-up both must be
-asserted together. Each must stay low for at least its minimum length
-(``MIN_CORE_RESET_CYCLES`` cycles of ``clk`` and ``MIN_AXI_RESET_CYCLES``
-cycles of ``axi_clk``, listed in the schedule table of the specification).
-An AXI reset alone leaves the sample stream running. A core reset stops the
-stream, and the decisions restart with the first samples after it.
+``rst_n`` (core) and ``axi_rst_n`` (register interface) are asynchronous
+and active low. Each goes through a two-flop synchronizer in its own clock
+domain, and the constraints bound the wire from each port to its first
+synchronizer stage to one period of that clock, with no hold check. At
+power-up both resets must be asserted together.
 
-Tables after power-up
----------------------
+.. list-table::
+   :header-rows: 1
 
-The level and prior tables have no reset. After power-up they are undefined
-until software writes all 72 entries and requests a swap. Decisions before
-that swap has rolled out are not meaningful.
+   * - Reset
+     - Minimum length
+     - While asserted
+   * - ``rst_n``
+     - 15 ``clk`` cycles
+     - samples are ignored, ``dec_valid`` is low, the AXI4-Lite channels
+       are not ready
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - the AXI4-Lite channels are not ready, and the stream runs on
 
-Port timing
------------
+The core figure covers the synchronizer, the core reset delay that lets a
+write accepted in the last ready cycle reach the tiles, the tiles' reset
+pipeline and the one-cycle clear. If ``rst_n`` rises just after ``clk``
+edge ``e``, the first sample cycle that counts is captured at edge
+``e + 15``. After a core reset, table writes are held off until the
+scheduler has started window 7, and software should poll bit 0 of
+``STATUS`` before writing.
+
+The level and prior tables have no reset. After power-up they hold no
+defined values until software writes all 72 entries and requests a swap,
+and decisions before that swap has rolled out mean nothing.
+
+Stream and latency
+------------------
+
+Every ``clk`` cycle carries four samples on ``smp_data`` with ``smp_valid``
+and four decisions on ``dec_data`` with ``dec_valid``. There is no
+backpressure. The decisions of the samples captured at edge ``n`` leave the
+output flops at edge ``n + 110``, and ``dec_valid`` at that edge is the
+``smp_valid`` captured at edge ``n``. The macro delays ``smp_valid``
+through a line of its own, so the latency is the same 110 cycles for every
+symbol. A cycle with ``smp_valid`` low enters four zero samples, and its
+decisions leave 110 cycles later with ``dec_valid`` low.
+
+For example, with ``rst_n`` released just after edge ``e`` and
+``smp_valid`` high from then on, the first samples are captured at edge
+``e + 15`` and their decisions, with the first high ``dec_valid``, leave at
+edge ``e + 125``. ``dec_valid`` is low from the assertion of ``rst_n``
+until then.
+
+Port budgets
+------------
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the macro
+     - Input delay, max
+     - Output delay, max
+     - Delay, min
    * - ``smp_valid``, ``smp_data``
      - ``clk``
-     - input arrives up to 470 ps after the clock edge
+     - 470 ps
+     -
+     - 0
    * - ``dec_valid``, ``dec_data``
      - ``clk``
-     - output must be captured 530 ps before the next edge
+     -
+     - 530 ps
+     - 0
    * - ``s_axil_*``
      - ``axi_clk``
-     - 1180 ps in and out
-   * - ``scan_*``
-     - ``clk`` or ``axi_clk``
-     - 30% of the period in both modes
+     - 1180 ps
+     - 1180 ps
+     - 0
+   * - ``scan_en``, ``scan_in[67:0]``, ``scan_out[67:0]``
+     - ``clk``
+     - 352.8 ps
+     - 352.8 ps
+     - 0
+   * - ``scan_in[68]``, ``scan_out[68]``
+     - ``axi_clk``
+     - 705.6 ps
+     - 705.6 ps
+     - 0
+   * - every port in shift mode
+     - ``clk`` or ``axi_clk``, as above, at 10 ns
+     - 3000 ps
+     - 3000 ps
+     - 0
+   * - ``rst_n``, ``axi_rst_n``
+     - none
+     - asynchronous
+     -
+     -
 
-Every port is driven by or drives a flop inside the macro, with no logic
-between the port and the flop.
+An input delay is the time from the clock edge at the macro's registers to
+the data at the port, and an output delay is what the chip needs from the
+port to the next such edge. Every output comes from a flop through buffers
+and inverters only. Every input goes to flops in the same way, except for
+the five AXI4-Lite handshake inputs (``s_axil_awvalid``, ``s_axil_wvalid``,
+``s_axil_arvalid``, ``s_axil_bready`` and ``s_axil_rready``), which pass a
+few gates first, and ``scan_en``, which also drives the clock gates' test
+enable. Each input is driven from a BUFx4_ASAP7_75t_L and each output sees
+5 fF.
+
+The hand-off's plain SDC gives the same budgets against the clock edge at
+the clock port. It adds the clock arrival at the register nearest the mean,
+late for a maximum and early for a minimum, to an input delay and takes it
+off an output delay, so it holds for one corner only. For example, at SS
+``clk`` reaches that register of the top at 516.0 ps late and 450.2 ps
+early, so ``smp_data`` must arrive between 450.2 and 986.0 ps after the
+``clk`` edge at the port.
+
+Scan
+----
+
+Every flop is a scan flop, and the clock gates take ``scan_en`` as their
+test enable, so every register shifts. Shift runs both clocks at 10 ns
+(100 MHz) with ``scan_en`` high. Capture runs the functional clocks with
+``scan_en`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - ``scan_in`` and ``scan_out`` bits
+     - Clock
+     - Flops per chain
+   * - tile ``t``, its chain ``c`` (``t`` and ``c`` from 0 to 7)
+     - ``8t + c``
+     - ``clk``
+     - 408 for even ``c``, 409 for odd ``c``
+   * - the top's own
+     - 64 to 67
+     - ``clk``
+     - 553, 554, 554 and 554
+   * - the AXI4-Lite domain
+     - 68
+     - ``axi_clk``
+     - 99
+
+The 69 chains hold 28,458 flops. The scan flop has only an inverting
+output, so a chain of ``n`` flops returns its input ``n`` shifts later,
+inverted when ``n`` is odd. Each chain starts and ends near the north edge,
+and a buffer drives each ``scan_out`` port.
+
+``scan_en`` is held by case analysis in both modes, so no timing run covers
+its change. To enter scan mode, stop both clocks or run them at the 10 ns
+shift period, and change ``scan_en`` just after a rising edge, a whole
+shift period before the next one. Leave scan mode the same way before
+capture. Shifting leaves every flop with scan data, the tables included, so
+both resets at their minimum lengths and a full table load must follow
+scan before the stream is used.
 
 Power and bumps
 ---------------
 
-The macro's grid is fed from the chip's bumps over it, one per rail every
-50 um in both directions. Sign-off assumed VDD bumps in columns from 10 um
-off the west edge and rows from 25 um off the south edge, and VSS bumps
-25 um east and north of them, each a 16 um pad over the M9 straps
-(``signoff/mlse_top.power.toml``, written by ``make top-bumps``). The chip's
-bump map must put both rails within 25 um of each end of the macro, where
-the SRAMs are, or the drop must be checked again. With 2 mW per SRAM the
-drop came to 2.45% on VSS and 1.43% on VDD at the top, and 0.17% inside a
-tile.
+The figures tables give the power on the workload run and the static IR
+drop, which the specification shares out as 2.5% to the top's grid and 0.5%
+to each tile's, of the 3% allowed per rail. The SRAMs count with 2 mW each.
+
+The drop was computed with the grid fed only at the chip's bump sites over
+the macro. Each rail has a 16 um pad every 50 um in both directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres (um from the south-west corner)
+     - Pads
+   * - VDD
+     - x = 10, 60, ... 460 and y = 25, 75, 125, 175
+     - 40
+   * - VSS
+     - x = 35, 85, ... 435 and y = 50, 100, 150
+     - 27
+
+The VDD columns start 10 um from the west edge so that both rails have a
+column within 25 um of the SRAMs at each end. Under each pad the rail's M9
+straps are fed at the pad's centre and 6 um above and below it
+(``make top-bumps`` writes these feed points from the grid). A bump map
+with fewer sites over the macro, or none near its ends, needs the drop
+checked again.
 
 Views
 -----
 
-``make handoff`` collects the GDS, abstract LEF, Liberty at SS, FF and TT,
-netlist, SPEF and SDC of the macro and of its tile. Each Liberty view was
-written in a session with only its own corner loaded and from the SDC
-without port drivers, because the timing model would otherwise add the
-clock port's driver to every arc. The SRAMs inside have a typical-only
-Liberty with a 10% derate, so every arc through them is an estimate.
+``make handoff`` writes into ``build/flow/handoff/`` (or the folder named by
+``HANDOFF``) a folder for each level and a manifest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - layout, the top's with the tiles' layouts merged in
+   * - ``NAME.lef``
+     - abstract with pins, supply straps and obstructions
+   * - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
+     - timing model at SS, FF and TT
+   * - ``NAME.v``
+     - final netlist, with scan stitched
+   * - ``NAME.spef``
+     - extracted parasitics, the same at every corner
+   * - ``NAME_MODE_CORNER.sdc``
+     - plain constraints for ``func`` and ``shift`` at ``slow``, ``fast``
+       and ``typical``, with every exception's reason as a comment
+   * - ``manifest.csv``
+     - every file with its size, SHA-256, the run and the commit that made
+       it, and whether it is an estimate
+
+The target reads each plain SDC back in OpenSTA with the level's netlist,
+parasitics and Liberty, one corner a session. It fails when the worst setup
+or hold slack differs by more than 1 ps from sign-off's own run, or when
+that or the slack at any port differs by more than 1 ps from the committed
+constraints read the same way. The netlists and parasitics in the hand-off
+are the ones sign-off timed. The target then checks that each Liberty view
+has an arc or constraint for every connected port and carries the layout's
+clock insertion delay, and that each LEF pin lies on the edge and layer
+given above.
+
+What the views rest on
+^^^^^^^^^^^^^^^^^^^^^^
+
+- The Liberty views come from ``write_timing_model`` on the routed and
+  extracted layout, one corner a session and without port drivers. The
+  top's views time the tiles by the tiles' own Liberty views, and their
+  arcs include each level's clock tree.
+- The SRAMs have a typical Liberty view only, which every corner uses with
+  a 10% derate. Slack on paths through an SRAM, and the power, are
+  estimates for that reason. Every port meets a register before any SRAM,
+  so no arc of the top's views passes through one. The hand-off checks
+  find no register on an SRAM's clock net and no clock insertion figure
+  set by an SRAM pin, and the manifest marks a view as an estimate where
+  they do.
+- The SRAMs have no layout, so their cells in the top's GDS are empty.
+- The top's views give ``clk`` a ``max_clock_tree_path`` that is the
+  arrival at the latest tile's ``clk`` pin, without that tile's own tree
+  (307.2 ps at SS against a ``min_clock_tree_path`` of 391.3 ps). The
+  latest register is inside that tile, at 581.4 ps. The hand-off check of
+  the top's views fails on this, and the figures table gives the
+  insertion delay to use.
+- The current layouts were built before the 40 ps clock-path limit. In the
+  top of run 1 the tiles' ``clk`` pins see 91 to 248 ps of transition at
+  SS, while the tiles' views were written for a sharp edge at the pin.
+- The plain SDC's port delays include the mean clock arrival of one layout
+  at one corner, and are written again for every new layout.
+- Sign-off ran the DRC deck on its default sample of windows (36 of the
+  tile's 81 and 198 of the top's 987).
+
+Figures
+-------
+
+Each table holds the figures of one level's current layout. The run record
+named in the source column made the layout, and the figures come from that
+run's sign-off, from the scan shift simulation on it, or from the hand-off
+checks on it. Clock arrivals run from the clock port to the registers'
+clock pins. The mean comes from sign-off, with the 5% derates. The earliest
+and latest are without derates, as a Liberty view's clock tree paths are.
+
+.. list-table:: ``mlse_top`` figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - setup slack at SS, hold slack at FF (worst corner)
+     - +30.6 ps, +6.4 ps
+     - Top to GDS, run 1 (sign-off)
+   * - ``clk`` mean arrival at the top's registers, SS and FF
+     - 483.1 ps, 326.0 ps
+     - Top to GDS, run 1 (sign-off)
+   * - ``axi_clk`` mean arrival at the top's registers, SS and FF
+     - 556.5 ps, 324.4 ps
+     - Top to GDS, run 1 (sign-off)
+   * - ``clk`` earliest and latest register, tiles included, SS
+     - 391.3 to 581.4 ps
+     - Top to GDS, run 1 (hand-off checks)
+   * - ``clk`` earliest and latest register, tiles included, FF
+     - 254.4 to 412.4 ps
+     - Top to GDS, run 1 (hand-off checks)
+   * - ``axi_clk`` earliest and latest register, SS and FF
+     - 544.6 to 558.6 ps, 318.3 to 326.0 ps
+     - Top to GDS, run 1 (hand-off checks)
+   * - ``clk`` at the register nearest the mean, late and early, SS and FF
+     - 516.0 and 450.2 ps, 348.8 and 303.1 ps
+     - Top to GDS, run 1 (plain SDC)
+   * - ``axi_clk`` at the register nearest the mean, late and early, SS
+       and FF
+     - 590.0 and 523.0 ps, 343.3 and 305.5 ps
+     - Top to GDS, run 1 (plain SDC)
+   * - clock pin load at SS, ``clk`` and ``axi_clk``
+     - 8.9 fF, 0.9 fF
+     - Top to GDS, run 1 (Liberty view)
+   * - power on the workload at TT, the whole macro
+     - 98.9 mW
+     - Top to GDS, run 1 (sign-off)
+   * - static IR drop, VSS and VDD (limit 2.5%)
+     - 2.45%, 1.43%
+     - Top to GDS, run 1 (sign-off)
+   * - scan chains, longest
+     - 69 chains, 554 flops
+     - Top to GDS, run 1 (scan shift simulation)
+
+.. list-table:: ``mlse_tile`` figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - setup slack at SS, hold slack at FF (worst corner)
+     - +12.4 ps, +10.1 ps
+     - Tile to GDS, run 2 (sign-off)
+   * - ``clk`` mean arrival at the registers, SS and FF
+     - 260.9 ps, 154.0 ps
+     - Tile to GDS, run 2 (sign-off)
+   * - ``clk`` earliest and latest register, SS and FF
+     - 208.9 to 274.1 ps, 127.7 to 165.0 ps
+     - Tile to GDS, run 2 (hand-off checks)
+   * - ``clk`` at the register nearest the mean, late and early, SS and FF
+     - 279.3 and 242.4 ps, 164.8 and 143.0 ps
+     - Tile to GDS, run 2 (plain SDC)
+   * - clock pin load at SS
+     - 10.8 fF
+     - Tile to GDS, run 2 (Liberty view)
+   * - power on the workload at TT
+     - 8.18 mW
+     - Tile to GDS, run 2 (sign-off)
+   * - static IR drop, worst rail (limit 0.5%)
+     - 0.17%
+     - Tile to GDS, run 2 (sign-off)
+   * - scan chains, longest
+     - 8 chains, 409 flops
+     - Tile to GDS, run 2 (scan shift simulation)

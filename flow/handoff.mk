@@ -1,23 +1,40 @@
-# Hand-off: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC of
-# both levels, the top's from its ECO variant
+# Hand-off views of both levels, the top's from its ECO variant
 HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_DIR = $(abspath $(HANDOFF))
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+
+# Run records that built the layouts, where not the last of each level in runs/runs.csv
+HANDOFF_TILE_RUN ?=
+HANDOFF_TOP_RUN ?=
 
 $(TOP_ECO_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco
 
 handoff: $(TOP_ECO_RESULTS)/6_final.odb $(TILE_VIEWS)/mlse_tile_fast.lib
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF)/mlse_top CORNERS=slow
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF)/mlse_top CORNERS=fast
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
-	  MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF)/mlse_top CORNERS=typical
-	mkdir -p $(HANDOFF)/mlse_tile
-	cp $(TILE_VIEWS)/* $(HANDOFF)/mlse_tile/
-	for file in gds v spef; do \
-	  cp $(TILE_RESULTS)/6_final.$$file $(HANDOFF)/mlse_tile/mlse_tile.$$file; \
-	  cp $(TOP_ECO_RESULTS)/6_final.$$file $(HANDOFF)/mlse_top/mlse_top.$$file; \
+	$(if $(HANDOFF_DIR),,$(error HANDOFF names no folder))
+	rm -rf $(HANDOFF_DIR)/mlse_tile $(HANDOFF_DIR)/mlse_top $(HANDOFF_DIR)/manifest.csv
+	mkdir -p $(HANDOFF_DIR)/mlse_tile $(HANDOFF_DIR)/mlse_top
+
+# Top views from its layout, one corner a session
+	for corner in slow fast typical; do \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    LOG_DIR=$(HANDOFF_DIR)/logs MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF_DIR)/mlse_top CORNERS=$$corner \
+	    || exit 1; \
 	done
-	cp constraints/mlse_tile.*.sdc $(HANDOFF)/mlse_tile/
-	cp constraints/mlse_top.*.sdc $(HANDOFF)/mlse_top/
+
+# Tile views, layouts, netlists and parasitics
+	cp $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_*.lib $(HANDOFF_DIR)/mlse_tile/
+	for file in gds v spef; do \
+	  cp $(TILE_RESULTS)/6_final.$$file $(HANDOFF_DIR)/mlse_tile/mlse_tile.$$file || exit 1; \
+	  cp $(TOP_ECO_RESULTS)/6_final.$$file $(HANDOFF_DIR)/mlse_top/mlse_top.$$file || exit 1; \
+	done
+
+# Plain SDC, read back against the committed SDC and sign-off
+	flow/handoff/plain_sdc.sh --views $(HANDOFF_DIR) --tile $(TILE_RESULTS)/6_final.odb \
+	  --top $(TOP_ECO_RESULTS)/6_final.odb
+	flow/handoff/read_back.sh --views $(HANDOFF_DIR)
+
+# Liberty and LEF against the layout and the documents, then the manifest
+	flow/handoff/check_views.sh --views $(HANDOFF_DIR)
+	$(FLOW_PYTHON) flow/handoff/manifest.py --views $(HANDOFF_DIR) \
+	  --tile-run '$(HANDOFF_TILE_RUN)' --top-run '$(HANDOFF_TOP_RUN)'
