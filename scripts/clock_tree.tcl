@@ -173,20 +173,23 @@ foreach clock $clock_names {
   dict set registers $clock {}
   dict set gates $clock {}
 }
-foreach pin [all_registers -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] ||
-      [get_property $cell ref_name] in {mlse_tile fakeram7_128x64}} {
-    continue
-  }
-  foreach clock [pin_clocks $pin] {
-    dict lappend registers $clock [list [get_full_name $pin] [arrival $pin $clock]]
-  }
-}
-foreach pin $network {
-  if {[get_property $pin direction] eq "input" && [get_property [get_cells -of_objects $pin] is_clock_gate]} {
+# Arrivals are read in func mode only
+if {!$slew_only} {
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] ||
+        [get_property $cell ref_name] in {mlse_tile fakeram7_128x64}} {
+      continue
+    }
     foreach clock [pin_clocks $pin] {
-      dict lappend gates $clock [list [get_full_name $pin] [arrival $pin $clock]]
+      dict lappend registers $clock [list [get_full_name $pin] [arrival $pin $clock]]
+    }
+  }
+  foreach pin $network {
+    if {[get_property $pin direction] eq "input" && [get_property [get_cells -of_objects $pin] is_clock_gate]} {
+      foreach clock [pin_clocks $pin] {
+        dict lappend gates $clock [list [get_full_name $pin] [arrival $pin $clock]]
+      }
     }
   }
 }
