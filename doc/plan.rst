@@ -505,21 +505,22 @@ first top. After the tree is built, each tile gets a BUFx12f beside its
 the number of stages stays the same, and leaf buffers left with no load are
 removed.
 
-SRAM clocks. The SRAMs' clock pins are taken off the tree before it is
-built, because the tree builder would balance them with the tiles. Each
-SRAM is then clocked through its own BUFx8 beside its pin, fed from the
-tree buffer whose arrival puts the SRAM's clock ``MLSE_SRAM_CLOCK_LEAD``
-(80 ps) ahead of the mean arrival of the registers that drive its inputs at
-SS. The SRAM's view asks for 50 ps of hold at every corner, and the
-shortest path into it at FF is a register's clock-to-output and a short
-wire, about 22 ps, so with the 8 ps hold uncertainty its clock must lead by
-at least 36 ps at FF. The tree's delays scale by about 1.6 from FF to SS,
-which makes 58 ps at SS, and 80 ps leaves a margin for the tap's own
-buffer and wire. The lead costs the paths into the SRAM 80 ps of setup at
-SS, against about 300 ps of slack there at placement, and gives the same
-80 ps to the SRAM's read paths. In the first top, with the SRAMs clocked
-with their registers, hold repair added about 3,700 buffers after the tree,
-most of them at the SRAM inputs.
+SRAM clocks. The tree builder puts the SRAMs on its macro tree with the
+tiles' clock pins, which would clock them a tile's insertion delay (about
+240 ps at SS) ahead of the registers that write them. Each SRAM is instead
+clocked ``MLSE_SRAM_CLOCK_LEAD`` (80 ps) ahead of the mean arrival of the
+registers that drive its inputs at SS, through a BUFx16f beside its 25 fF
+clock pin and BUFx4 delay buffers ahead of that. The SRAM's view asks for
+50 ps of hold at every corner, and the shortest path into it at FF is a
+register's clock-to-output and a short wire, about 22 ps, so with the 8 ps
+hold uncertainty its clock must lead by at least 36 ps at FF. The tree's
+delays scale by about 1.6 from FF to SS, which makes 58 ps at SS, and 80 ps
+leaves a margin for the delay buffers' steps. The lead comes off the setup
+slack of the paths into the SRAMs, which was at least 557 ps at placement,
+and is added to the read paths, whose hold the SRAM's own clock-to-output
+covers. In the first top the SRAMs were clocked with their registers, and
+hold repair added about 3,700 buffers after the tree, most of them at the
+SRAM inputs.
 
 ``axi_clk``. The small ``axi_clk`` tree would arrive several hundred ps
 before ``clk`` at the registers, and the two clocks are timed as

@@ -39,7 +39,7 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
   set inserted 0
   set worked {}
 
-  for {set round 0} {$round < 12} {incr round} {
+  for {set round 0} {$round < 20} {incr round} {
     set offenders [clock_slew_offenders $target]
     if {![dict size $offenders]} {
       break
@@ -63,8 +63,8 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
       set driver_name [expr {$driver eq "" ? "port" : [get_full_name $driver]}]
 
       # A slow edge into the driver is mended upstream first, and a driver
-      # is worked on three times at most, so that no net is split again
-      # and again for a slew that is not its own
+      # is worked on once a call, so that no net is split again and again
+      # for a slew that is not its own
       if {$driver ne ""} {
         set driver_cell [get_cells -of_objects $driver]
         set driver_inputs [get_pins -of_objects $driver_cell -filter "direction == input"]
@@ -78,10 +78,10 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
           continue
         }
         set key [get_full_name $driver_cell]
-        if {[dict exists $worked $key] && [dict get $worked $key] >= 3} {
+        if {[dict exists $worked $key]} {
           continue
         }
-        dict incr worked $key
+        dict set worked $key 1
       }
       utl::info FLW 972 "$label: [get_full_name $net] [format %.1f $slew] ps, driver $driver_name, [llength $loads] loads"
 
@@ -116,7 +116,10 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
         set feeder [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
         set fed_by_buffer [expr {$feeder ne "" &&
           [lsearch -exact $sizes [get_property [get_cells -of_objects $feeder] ref_name]] >= 0}]
-        if {$fed_by_buffer && $index < [llength $sizes] - 1 && $input_slew < 0.8 * $target} {
+        # The tree builder's delay buffers keep their size, since they hold
+        # its balance
+        set delay_buffer [string match delaybuf_* [get_full_name $cell]]
+        if {$fed_by_buffer && !$delay_buffer && $index < [llength $sizes] - 1 && $input_slew < 0.8 * $target} {
           replace_cell $cell [lindex $sizes [expr {$index + 1}]]
           incr resized
           continue
@@ -151,7 +154,8 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
       }
 
       # Several loads are split at the median along their wider spread, and
-      # the half farther from the driver gets a buffer at its centre
+      # the half farther from the driver gets a buffer at its centre, or
+      # halfway to it when that lies more than 20 um away
       set points {}
       foreach pin $loads {
         lassign [cell_location [get_cells -of_objects $pin]] x y
@@ -177,7 +181,12 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
         if {$reach > $best_reach} {
           set best_reach $reach
           set best_pins [lmap point $group {lindex $point 0}]
-          set location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+          # A far group is met halfway, so that the long wire is split too
+          if {$reach > 20.0 * $dbu} {
+            set location [list [expr {($centre_x + $driver_x) / 2.0 / $dbu}] [expr {($centre_y + $driver_y) / 2.0 / $dbu}]]
+          } else {
+            set location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+          }
         }
       }
       insert_buffer -load_pins $best_pins -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
@@ -188,6 +197,13 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
   }
 
   set left [clock_slew_offenders $target]
+  set shown 0
+  foreach {net slew} [lsort -stride 2 -index 1 -real -decreasing $left] {
+    if {[incr shown] > 10} {
+      break
+    }
+    utl::info FLW 973 "$label: left [get_full_name $net] at [format %.1f $slew] ps"
+  }
   utl::info FLW 971 "$label: $resized buffers resized, $inserted inserted, [dict size $left] clock nets still over $target ps"
   return [dict size $left]
 }

@@ -1,5 +1,5 @@
-# Top clock tree, second part: SRAM clocks tapped ahead of their registers,
-# a buffer beside each tile's clk pin, axi_clk balanced against clk, then
+# Top clock tree, second part: a buffer beside each tile's clk pin, SRAM
+# clocks delayed to their lead over their registers, axi_clk balanced against clk, then
 # the same slew and timing repair as the tile's
 
 set block [ord::get_db_block]
@@ -97,69 +97,101 @@ dict for {name driver} $leaf_drivers {
   utl::info FLW 947 "leaf buffer $name removed with [llength $dummies] dummy loads"
 }
 
-# Clock slew before the SRAM taps are chosen, since the tree's arrivals
-# are not worth reading with slow edges
+# SRAM clock pins on the net that feeds the nearest tile's clock buffer,
+# which arrives about a tile's insertion delay ahead of the registers, each
+# through a BUFx16f beside its 25 fF pin
+foreach entry $::mlse_sram_clocks {
+  lassign $entry name root_net
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach plan $tile_plans {
+    lassign $plan tile tile_pin tile_x tile_y
+    set distance [expr {abs($tile_x - $pin_x) + abs($tile_y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $tile
+      set nearest_distance $distance
+    }
+  }
+  set tile_buffer [$block findInst "[string map {/ _} $nearest]_clock_buffer"]
+  set tap [[$tile_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 942 "$name clock from [$tap getName], the net of ${nearest}'s clock buffer"
+}
+
+# Clock slew first, so that the arrivals below are read on sharp edges
 source $::env(MLSE_ROOT)/flow/clock_slew.tcl
 estimate_parasitics -placement
 repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# Clock tree buffers of clk, the candidate taps
-set taps {}
-foreach pin [get_pins -hierarchical */Y] {
-  if {![sta::is_clock $pin]} {
-    continue
+# Delay buffers ahead of a clock pin's driver until the pin's arrival at
+# SS reaches a target, measured after each one
+proc delay_clock_pin {pin target location label} {
+  set count 0
+  while {$count < 16 && [clk_arrival $pin slow] < $target - 12.0} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    insert_buffer -load_pins [get_pins -of_objects $driver -filter "direction == input"] \
+      -buffer_cell BUFx4_ASAP7_75t_L -location $location -buffer_name ${label}_clock_delay
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    incr count
   }
-  set cell [get_cells -of_objects $pin]
-  if {![string match BUF* [get_property $cell ref_name]]} {
-    continue
-  }
-  set arrival [clk_arrival $pin slow]
-  if {$arrival eq ""} {
-    continue
-  }
-  lappend taps [list [sta::sta_to_db_inst $cell] $arrival {*}[db_location $cell]]
+  return $count
 }
-utl::info FLW 943 "[llength $taps] clk tree buffers as taps"
 
-# SRAM taps
+# Tiles against the top's registers
 #
-# Each SRAM's clock leads the mean arrival of the registers that drive its
-# inputs by MLSE_SRAM_CLOCK_LEAD at SS, which covers the SRAM's 50 ps hold
-# without hold buffers and gives the read paths the same time. A BUFx16f
-# beside the clock pin drives its 25 fF, fed from the tree buffer whose
-# output arrival fits best, with a penalty for distance. The delay from
-# the tap to the pin is taken as 35 ps at first, then measured, and each
-# SRAM is moved once to a better tap with the delay it showed.
-set tap_radius 80.0
-set lead $::env(MLSE_SRAM_CLOCK_LEAD)
-
-proc choose_tap {taps used pin_x pin_y target radius dbu} {
-  set best ""
-  set best_score 0
-  foreach tap $taps {
-    lassign $tap inst arrival x y
-    if {[dict exists $used [$inst getName]]} {
-      continue
-    }
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance > $radius} {
-      continue
-    }
-    set score [expr {abs($arrival - $target) + 0.3 * $distance}]
-    if {$best eq "" || $score < $best_score} {
-      set best $tap
-      set best_score $score
-    }
+# The tree builder and the slew repair leave the tiles' pins up to 160 ps
+# apart. A tile's registers sit at its pin arrival plus the view's mid
+# insertion delay, and they should meet the top's registers there, or the
+# latest tile's pin where that comes later, since no pin can be made
+# earlier. The earlier tiles get delay buffers.
+set view [open $::env(MLSE_TILE_VIEWS)/mlse_tile_slow.lib]
+set text [read $view]
+close $view
+set tree {}
+foreach side {min max} {
+  if {![regexp "timing_type\\s*:\\s*${side}_clock_tree_path\\s*;\\s*cell_rise\\(scalar\\)\\s*\{\\s*values\\(\"(\[-0-9.eE\]+)\"\\)" $text -> value]} {
+    utl::error FLW 938 "no ${side}_clock_tree_path in the tile's slow view"
   }
-  return $best
+  dict set tree $side $value
+}
+set tile_middle [expr {([dict get $tree min] + [dict get $tree max]) / 2.0}]
+set registers [mean_clock_arrival clk slow]
+set latest 0.0
+foreach plan $tile_plans {
+  set latest [expr {max($latest, [clk_arrival [get_pins [lindex $plan 0]/clk] slow])}]
+}
+set tile_target [expr {max($latest, $registers - $tile_middle)}]
+foreach plan $tile_plans {
+  lassign $plan name pin pin_x pin_y
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  set before [clk_arrival [get_pins $name/clk] slow]
+  set count [delay_clock_pin [get_pins $name/clk] $tile_target $location [string map {/ _} $name]]
+  utl::info FLW 937 [format "%s/clk: %.1f ps, %d delay buffers to %.1f ps, aimed at %.1f ps (registers %.1f ps, tile view mid-insertion %.1f ps)" \
+    $name $before $count [clk_arrival [get_pins $name/clk] slow] $tile_target $registers $tile_middle]
 }
 
+# SRAM clocks
+#
+# Each SRAM's clock should lead the registers that drive its inputs by
+# MLSE_SRAM_CLOCK_LEAD at SS, which covers the SRAM's 50 ps hold without
+# hold buffers and keeps the read paths' hold. BUFx4 delay buffers ahead
+# of its BUFx16f take it from the tile's early tap to that lead, measured
+# after each one.
+set lead $::env(MLSE_SRAM_CLOCK_LEAD)
 set sram_plans {}
-foreach entry $::mlse_sram_clocks {
-  lassign $entry name root_net
-  set sram [get_cells $name]
+foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] {
+  set name [get_full_name $sram]
   set starts [get_fanin -flat -startpoints_only -only_cells -to [get_pins -of_objects $sram -filter "direction == input"]]
   set arrivals {}
   foreach cell $starts {
@@ -175,80 +207,37 @@ foreach entry $::mlse_sram_clocks {
     utl::error FLW 939 "no clk register drives $name"
   }
   set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set pin [[sta::sta_to_db_inst $sram] findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  dict set sram_plans $name [list $buffer $pin_x $pin_y $launch [llength $arrivals] 35.0]
+  lappend sram_plans [list $name $launch [llength $arrivals]]
 }
 
-for {set pass 0} {$pass < 2} {incr pass} {
-  set used {}
-  dict for {name plan} $sram_plans {
-    lassign $plan buffer pin_x pin_y launch count delay
-    set target [expr {$launch - $lead - $delay}]
-    set tap [choose_tap $taps $used $pin_x $pin_y $target $tap_radius $dbu]
-    if {$tap eq ""} {
-      utl::error FLW 944 "no clk tree buffer within $tap_radius um of $name/clk"
-    }
-    lassign $tap inst arrival x y
-    dict set used [$inst getName] 1
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [[$inst findITerm Y] getNet]
-    dict set sram_plans $name [list $buffer $pin_x $pin_y $launch $count $delay $inst $arrival]
-    utl::info FLW 946 [format "%s pass %d: %d launching registers at %.1f ps, tap aimed at %.1f ps, %s at %.1f ps" \
-      $name $pass $count $launch $target [$inst getName] $arrival]
-  }
-
-  estimate_parasitics -placement
-  repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement clock_slew_sram_$pass
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  dict for {name plan} $sram_plans {
-    lassign $plan buffer pin_x pin_y launch count delay inst arrival
-    set at [clk_arrival [get_pins $name/clk] slow]
-    utl::info FLW 948 [format "%s pass %d: clock at %.1f ps, %.1f ps ahead of its launching registers at SS, %.1f ps after its tap" \
-      $name $pass $at [expr {$launch - $at}] [expr {$at - $arrival}]]
-    dict set sram_plans $name [list $buffer $pin_x $pin_y $launch $count [expr {$at - $arrival}]]
-  }
+foreach plan $sram_plans {
+  lassign $plan name launch count
+  set pin [get_pins $name/clk]
+  lassign [[[sta::sta_to_db_inst [get_cells $name]] findITerm clk] getAvgXY] found pin_x pin_y
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  set delays [delay_clock_pin $pin [expr {$launch - $lead}] $location $name]
+  set at [clk_arrival $pin slow]
+  utl::info FLW 946 [format "%s: %d launching registers at %.1f ps, clock at %.1f ps with %d delay buffers, %.1f ps ahead at SS" \
+    $name $count $launch $at $delays [expr {$launch - $at}]]
 }
 
-# Repeaters left with no load once an SRAM moved to another tap
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clock_slew_sram_* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1} {
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      incr removed
-    }
-  }
-}
+# Clock slew again, then the figures reached
 estimate_parasitics -placement
-
+repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach plan $sram_plans {
+  lassign $plan name launch count
+  set at [clk_arrival [get_pins $name/clk] slow]
+  utl::info FLW 948 [format "%s: clock at %.1f ps, %.1f ps ahead of its launching registers at SS" \
+    $name $at [expr {$launch - $at}]]
+}
 foreach plan $tile_plans {
   set name [lindex $plan 0]
   set pin [get_pins $name/clk]
-  utl::info FLW 949 [format "%s/clk: %.1f ps at SS, slew %.1f ps" $name [clk_arrival $pin slow] [get_property $pin slew_max]]
+  utl::info FLW 949 "$name/clk: [clk_arrival $pin slow] ps at SS, slew [get_property $pin slew_max] ps"
 }
 
 # axi_clk against the repaired clk tree
-repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
-estimate_parasitics -placement
 source $::env(MLSE_ROOT)/flow/top/balance_clocks.tcl
 source $::env(MLSE_ROOT)/flow/post_cts.tcl

@@ -1,9 +1,8 @@
 # Top clock tree, first part
 #
-# The tree builder would put the SRAMs on the tiles' macro tree, balanced
-# against the tiles' insertion delay, and so clock them long before the
-# flops that write and read them. Their clock pins are taken off here and
-# joined to the register tree's leaves after it is built.
+# The tree builder stops with a segmentation fault in writeClockNetsToDb
+# when the SRAMs are on its macro tree with the tiles, so their clock pins
+# are taken off here and joined again after the tree is built.
 source $::env(MLSE_ROOT)/flow/pre_cts.tcl
 
 set block [ord::get_db_block]
