@@ -45,6 +45,7 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
       break
     }
     utl::info FLW 970 "$label round $round: [dict size $offenders] clock nets over $target ps"
+    set worked {}
     dict for {net slew} $offenders {
       set pins [get_pins -quiet -of_objects $net]
       set driver ""
@@ -63,8 +64,8 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
       set driver_name [expr {$driver eq "" ? "port" : [get_full_name $driver]}]
 
       # A slow edge into the driver is mended upstream first, and a driver
-      # is worked on once a call, so that no net is split again and again
-      # for a slew that is not its own
+      # is worked on once a round, so that no net is split for a slew that
+      # is not its own
       if {$driver ne ""} {
         set driver_cell [get_cells -of_objects $driver]
         set driver_inputs [get_pins -of_objects $driver_cell -filter "direction == input"]
@@ -138,12 +139,12 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
       }
       lassign [cell_location $cell] driver_x driver_y
 
-      # A single far load gets a repeater halfway. One within 12 um of its
+      # A single far load gets a repeater halfway. One within 24 um of its
       # driver gains nothing from it, and repeating there again and again
       # would only stack buffers in front of it.
       if {[llength $loads] == 1} {
         lassign [cell_location [get_cells -of_objects $loads]] x y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) < 12.0} {
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) < 24.0} {
           continue
         }
         insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \

@@ -64,37 +64,11 @@ proc hang_clock_pin {block pin pin_x pin_y feeder master name} {
   return $parent
 }
 
-set leaf_drivers {}
+# A leaf buffer left with no load stays in place: removing it from the
+# database here upsets the parasitics estimator (EST-0104).
 foreach plan $tile_plans {
   lassign $plan name pin pin_x pin_y driver
   hang_clock_pin $block $pin $pin_x $pin_y $driver BUFx12f_ASAP7_75t_L [string map {/ _} $name]
-  dict set leaf_drivers [$driver getName] $driver
-}
-
-# Leaf buffers left with nothing but the tree builder's dummy loads go
-dict for {name driver} $leaf_drivers {
-  set net [[$driver findITerm Y] getNet]
-  set others {}
-  set dummies {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {[string match clkload* [[$iterm getInst] getName]]} {
-      lappend dummies [$iterm getInst]
-    } else {
-      lappend others $iterm
-    }
-  }
-  if {[llength $others]} {
-    continue
-  }
-  foreach dummy $dummies {
-    odb::dbInst_destroy $dummy
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  utl::info FLW 947 "leaf buffer $name removed with [llength $dummies] dummy loads"
 }
 
 # SRAM clock pins on the net that feeds the nearest tile's clock buffer,
