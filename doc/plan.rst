@@ -491,9 +491,12 @@ is the nearest round figure above it. The top must therefore hand each
 tile an edge no slower than the one the tile was signed off with. The flow
 repairs clock nets to 34 ps at SS after the tree and again at global route,
 which leaves 15% for the difference between those estimates and the
-extracted layout. A net over the target gets the next larger clock buffer
-while that buffer's own input stays below 80% of the target, and
-otherwise a buffer halfway to its far half of loads.
+extracted layout. A net over the target is mended upstream first. It gets
+the next larger clock buffer while that buffer's own input stays below 80%
+of the target, and otherwise half its loads, split at the median along
+their wider spread, move to a buffer of their own. A single load more than
+24 um away gets a repeater halfway. The buffer behind a clock gate and the
+tree builder's delay buffers keep their size.
 
 Tiles at the top. The tiles are the macro sinks of ``clk``, and the tree
 builder delays the register tree to match their insertion delay, so that a
@@ -502,8 +505,11 @@ leaf nets for the tiles run about 100 um along the channels and each drives
 two tiles, which gave the tiles' pins 91 to 248 ps of slew at SS in the
 first top. After the tree is built, each tile gets a BUFx12f beside its
 ``clk`` pin, fed from the net above the leaf buffer that drove it, so that
-the number of stages stays the same, and leaf buffers left with no load are
-removed.
+the number of stages stays the same. The tree builder and the slew repair
+leave the tiles' pins up to 160 ps apart, so BUFx4 delay buffers ahead of
+each tile's BUFx12f bring every pin to one arrival at SS: the top's mean
+register arrival less the tile view's mid insertion delay, or the latest
+tile's pin where that is later.
 
 SRAM clocks. The tree builder puts the SRAMs on its macro tree with the
 tiles' clock pins, which would clock them a tile's insertion delay (about

@@ -106,8 +106,7 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
 
       # A larger buffer, while its own input stays sharp and comes from
       # another buffer. A clock gate's output slows with every fF, so the
-      # buffer behind a gate is made smaller instead, as long as it is
-      # larger than a BUFx4.
+      # buffer behind a gate keeps its size.
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
       set index [lsearch -exact $sizes $master]
@@ -122,14 +121,6 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
         set delay_buffer [string match delaybuf_* [get_full_name $cell]]
         if {$fed_by_buffer && !$delay_buffer && $index < [llength $sizes] - 1 && $input_slew < 0.8 * $target} {
           replace_cell $cell [lindex $sizes [expr {$index + 1}]]
-          incr resized
-          continue
-        }
-      } elseif {[llength $loads] == 1} {
-        set load_cell [get_cells -of_objects $loads]
-        set load_index [lsearch -exact $sizes [get_property $load_cell ref_name]]
-        if {$load_index > 2} {
-          replace_cell $load_cell [lindex $sizes [expr {$load_index - 1}]]
           incr resized
           continue
         }
