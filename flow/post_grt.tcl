@@ -15,7 +15,7 @@ report_worst_slack -min
 if {[info exists ::env(MLSE_GRT_CLOCK_TCL)]} {
   source $::env(MLSE_GRT_CLOCK_TCL)
 }
-repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -global_routing clock_slew_grt
+repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET_GRT) -global_routing clock_slew_grt
 estimate_parasitics -global_routing
 
 repair_timing_helper {*}$::env(MLSE_REPAIR_ARGS)
