@@ -489,12 +489,13 @@ sign-off, which drives its ``clk`` pin from a BUFx4 as its port budget
 gives. At SS that edge reaches the pin at 38.1 ps (tile run 2), and 40 ps
 is the nearest round figure above it. The top must therefore hand each
 tile an edge no slower than the one the tile was signed off with. The flow
-repairs clock nets to 26 ps at SS after the tree, on placement parasitics,
-because global routing reads some clock nets up to 40% slower, and timing
-repair after the tree then works on the changed tree in full. At global
-route only pins over 38 ps are mended, since every change there moves the
-tree under a finished timing repair (a split root net of the traceback
-gate once cost 1,700 hold buffers there). A net over the target is mended upstream first. It gets
+repairs clock nets to 34 ps at SS after the tree, on placement parasitics,
+and timing repair after the tree then works on the changed tree in full.
+At global route, which reads some clock nets up to 40% slower, only pins
+over 38 ps are mended, each driver once, since every change there moves
+the tree under a finished timing repair (splitting the root net of the
+traceback gate again and again there once cost 1,700 hold buffers).
+A net over the target is mended upstream first. It gets
 the next larger clock buffer while that buffer's own input stays below 80%
 of the target, and otherwise half its loads, split at the median along
 their wider spread, move to a buffer of their own. A single load more than

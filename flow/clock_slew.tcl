@@ -32,7 +32,7 @@ proc cell_location {cell} {
   return [[sta::sta_to_db_inst $cell] getLocation]
 }
 
-proc repair_clock_slew {target parasitics {label clock_slew}} {
+proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
   set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set resized 0
@@ -45,7 +45,9 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
       break
     }
     utl::info FLW 970 "$label round $round: [dict size $offenders] clock nets over $target ps"
-    set worked {}
+    if {$per_round} {
+      set worked {}
+    }
     dict for {net slew} $offenders {
       set pins [get_pins -quiet -of_objects $net]
       set driver ""
@@ -64,8 +66,9 @@ proc repair_clock_slew {target parasitics {label clock_slew}} {
       set driver_name [expr {$driver eq "" ? "port" : [get_full_name $driver]}]
 
       # A slow edge into the driver is mended upstream first, and a driver
-      # is worked on once a round, so that no net is split for a slew that
-      # is not its own
+      # is worked on once a call, or once a round where the caller asks for
+      # it, so that no net is split again and again for a slew that is not
+      # its own
       if {$driver ne ""} {
         set driver_cell [get_cells -of_objects $driver]
         set driver_inputs [get_pins -of_objects $driver_cell -filter "direction == input"]

@@ -62,12 +62,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(MLSE_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/post_cts.tcl
-# Clock pins are repaired to 26 ps at SS after the tree, on placement
-# parasitics, where timing repair follows in full, since global routing
-# reads clock nets up to 40% slower. At global route only pins over 38 ps
-# are mended, against the SDC's 40 ps, because each change there moves
+# Clock pins are repaired to 34 ps at SS after the tree, against the SDC's
+# 40 ps, where timing repair follows in full. At global route only pins
+# over 38 ps are mended, once a driver, because each change there moves
 # the tree under a finished repair.
-export MLSE_CLOCK_SLEW_TARGET = 26
+export MLSE_CLOCK_SLEW_TARGET = 34
 export MLSE_CLOCK_SLEW_TARGET_GRT = 38
 export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
 export MLSE_REPAIR_ARGS =

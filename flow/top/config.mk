@@ -86,12 +86,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(MLSE_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
-# Clock pins are repaired to 26 ps at SS after the tree, on placement
-# parasitics, where timing repair follows in full, since global routing
-# reads clock nets up to 40% slower. At global route only pins over 38 ps
-# are mended, against the SDC's 40 ps, because each change there moves
+# Clock pins are repaired to 34 ps at SS after the tree, against the SDC's
+# 40 ps, where timing repair follows in full. At global route only pins
+# over 38 ps are mended, once a driver, because each change there moves
 # the tree under a finished repair.
-export MLSE_CLOCK_SLEW_TARGET = 26
+export MLSE_CLOCK_SLEW_TARGET = 34
 export MLSE_CLOCK_SLEW_TARGET_GRT = 38
 export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
 export MLSE_GRT_CLOCK_TCL = $(MLSE_ROOT)/flow/top/grt_clocks.tcl

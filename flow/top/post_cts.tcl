@@ -26,52 +26,24 @@ proc db_location {cell} {
 #
 # The tree builder's leaf nets for the tiles run along the channels and each
 # drives two tiles, at up to 250 ps of slew in the first top. Each tile
-# gets its own buffer beside its pin instead, fed from the net above its
-# leaf buffer, so that it keeps its number of stages. The tile was signed
-# off with a BUFx4 at its pin, and a BUFx12f gives it a sharper edge.
+# gets its own BUFx12f beside its pin. The tile was signed off with a BUFx4
+# at its pin, and the BUFx12f gives it a sharper edge. Cells go in with
+# insert_buffer only: new nets made in the database here upset the
+# parasitics estimator later (EST-0104).
 set tile_plans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mlse_tile"} {
     continue
   }
-  set pin [$inst findITerm clk]
-  set leaf [$pin getNet]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    utl::error FLW 945 "[$inst getName]/clk is not driven by a clock buffer"
-  }
-  lassign [$pin getAvgXY] found pin_x pin_y
-  lappend tile_plans [list [$inst getName] $pin $pin_x $pin_y $driver]
+  set name [$inst getName]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  insert_buffer -load_pins [get_pins $name/clk] -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
+    -buffer_name ${name}_clock_buffer
+  lappend tile_plans [list $name $pin_x $pin_y]
 }
 
-# A clock pin on a buffer of its own, fed from the net above a tree buffer
-proc hang_clock_pin {block pin pin_x pin_y feeder master name} {
-  set parent [[$feeder findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin disconnect
-  $pin connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  return $parent
-}
-
-# A leaf buffer left with no load stays in place: removing it from the
-# database here upsets the parasitics estimator (EST-0104).
-foreach plan $tile_plans {
-  lassign $plan name pin pin_x pin_y driver
-  hang_clock_pin $block $pin $pin_x $pin_y $driver BUFx12f_ASAP7_75t_L [string map {/ _} $name]
-}
-
-# SRAM clock pins on the net that feeds the nearest tile's clock buffer,
+# SRAM clock pins on the leaf net that feeds the nearest tile's buffer,
 # which arrives about a tile's insertion delay ahead of the registers, each
 # through a BUFx16f beside its 25 fF pin
 foreach entry $::mlse_sram_clocks {
@@ -80,30 +52,26 @@ foreach entry $::mlse_sram_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   foreach plan $tile_plans {
-    lassign $plan tile tile_pin tile_x tile_y
+    lassign $plan tile tile_x tile_y
     set distance [expr {abs($tile_x - $pin_x) + abs($tile_y - $pin_y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $tile
       set nearest_distance $distance
     }
   }
-  set tile_buffer [$block findInst "[string map {/ _} $nearest]_clock_buffer"]
-  set tap [[$tile_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 942 "$name clock from [$tap getName], the net of ${nearest}'s clock buffer"
+  set tap [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects \
+    [get_pins -of_objects [get_nets -of_objects [get_pins $nearest/clk]] -filter "direction == output"]] -filter "direction == input"]]
+  $pin connect [sta::sta_to_db_net $tap]
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  insert_buffer -load_pins [get_pins $name/clk] -buffer_cell BUFx16f_ASAP7_75t_L -location $location \
+    -buffer_name [string map {/ _} $name]_clock_buffer
+  utl::info FLW 942 "$name clock from [get_full_name $tap], the net of ${nearest}'s clock buffer"
 }
 
 # Clock slew first, so that the arrivals below are read on sharp edges
 source $::env(MLSE_ROOT)/flow/clock_slew.tcl
 estimate_parasitics -placement
-repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
+repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement clock_slew 1
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
@@ -147,7 +115,7 @@ foreach plan $tile_plans {
 }
 set tile_target [expr {max($latest, $registers - $tile_middle)}]
 foreach plan $tile_plans {
-  lassign $plan name pin pin_x pin_y
+  lassign $plan name pin_x pin_y
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
   set before [clk_arrival [get_pins $name/clk] slow]
   set count [delay_clock_pin [get_pins $name/clk] $tile_target $location [string map {/ _} $name]]
@@ -197,7 +165,7 @@ foreach plan $sram_plans {
 
 # Clock slew again, then the figures reached
 estimate_parasitics -placement
-repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
+repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement clock_slew 1
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach plan $sram_plans {
