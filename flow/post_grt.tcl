@@ -18,6 +18,9 @@ if {[info exists ::env(MLSE_GRT_CLOCK_TCL)]} {
 repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET_GRT) -global_routing clock_slew_grt
 estimate_parasitics -global_routing
 
+if {$::env(SKIP_INCREMENTAL_REPAIR)} {
+  repair_design_helper
+}
 repair_timing_helper {*}$::env(MLSE_REPAIR_ARGS)
 
 # The new hold buffers by the SRF fence can leave the incremental route
