@@ -92,6 +92,9 @@ export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
 # the tree under a finished repair.
 export MLSE_CLOCK_SLEW_TARGET = 34
 export MLSE_CLOCK_SLEW_TARGET_GRT = 38
+# The top's long clock branches need more than one repeater each, so its
+# repair works on a driver once a round at global route too
+export MLSE_CLOCK_SLEW_EACH_ROUND = 1
 export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
 export MLSE_GRT_CLOCK_TCL = $(MLSE_ROOT)/flow/top/grt_clocks.tcl
 # The stock repair at global route runs before the hook that moves the SRAM
