@@ -63,6 +63,10 @@ export PRE_IO_PLACEMENT_TCL = $(MLSE_ROOT)/flow/top/pins.tcl
 export PDN_TCL = $(MLSE_ROOT)/flow/top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets on M4 and up, whose resistance (20 ohm/um on M4, 19 on M5) is
+# what the tree is sized for. On M2 and M3 (46 and 36) global routing read
+# the SRAMs' clock branches 60 to 100 ps slower than placement had.
+export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement, with four scan chains on clk and one on axi_clk stitched after
 # global placement (chains 0 to 63 run through the tiles)
