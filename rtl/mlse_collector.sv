@@ -43,12 +43,17 @@ module mlse_collector
 
   // Checks start with the first core reset. The flag feeds only the checks, and a
   // gate-level run with random flop values would otherwise arm them before
-  // the first reset, so it starts low in simulation.
+  // the first reset, so it starts low in simulation. A random start can also
+  // leave short pulses in the reset controller's delay line, so the flag
+  // waits for core_reset to stay high longer than that line.
   /* verilator lint_off PROCASSINIT */
   logic checks_on = 1'b0;
+  logic [3:0] reset_run = '0;
 
   always_ff @(posedge clk) begin
-    if (core_reset) checks_on <= 1'b1;
+    if (!core_reset) reset_run <= '0;
+    else if (reset_run != '1) reset_run <= reset_run + 4'd1;
+    if (core_reset && reset_run >= 4'(CORE_RESET_DELAY)) checks_on <= 1'b1;
   end
   /* verilator lint_on PROCASSINIT */
 

@@ -10,3 +10,9 @@ tile_route_1,45242fc+e5718d7,mlse_tile,6 GDS and sign-off (FAIL: electrical gate
 tile_route_2,a0f6011+7504fce,mlse_tile,6 GDS and sign-off (PASS),12.4,0,10.1,0,0,4086
 top_rehearsal,a0f6011+761452d,mlse_top,6 GDS and partial sign-off (FAIL: crossings ir slack clocks electrical),107.8,0,-53.9,0,0,
 top_route_1,a0f6011+c7739e7,mlse_top,6 GDS and ECO and sign-off (FAIL: levels only),30.6,0,6.4,0,0,1886
+tile_route_3_trial_1,c597f0f+c97caaf,mlse_tile,6 GDS and sign-off (FAIL: clocks port skew 114 ps at SS; record),46.0,0,12.4,0,0,4117
+tile_route_3_trial_2,c597f0f+a04b4ae,mlse_tile,5_1 global route (stopped: GRT-0116 after the clock slew repair),,,,,,
+tile_route_3_trial_3,c597f0f+4ef0e45,mlse_tile,5_1 global route (stopped: -71.9 ps setup after 1713 hold buffers),-71.9,,13.1,,,
+tile_route_3_trial_4,c597f0f+aa37558,mlse_tile,5_1 global route (stopped: -57.6 ps setup after 1714 hold buffers),-57.6,,13.2,,,
+tile_route_3_trial_5,c597f0f+f28c73e,mlse_tile,4_1 clock tree (stopped: 5962 hold buffers at a 26 ps slew target),,,,,,
+top_cts_trials,a2e43ef+4f88324..1c46ff1,mlse_top,4_1 clock tree on the views of tile run 2 (eight trials of the SRAM and tile clock hook-up),179.8,,-33.6,,,
