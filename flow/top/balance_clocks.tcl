@@ -8,8 +8,9 @@
 # and FF together. Buffers of one kind scale from FF to SS by a single
 # ratio, and the clk tree's ratio is lower, because part of its delay is
 # wire, so the chain mixes kinds whose ratios run from 1.6 to 1.9. Each
-# step adds a buffer, takes out the chain's first or swaps one for another
-# kind, whichever most reduces the larger of the two mismatches, and the arrivals are measured
+# step adds a buffer or swaps one for another kind, whichever most reduces
+# the larger of the two mismatches (no buffer is taken out, since a net
+# deleted there upsets the parasitics estimator), and the arrivals are measured
 # again after every step. The flow runs this after the tree on placement
 # parasitics and again at global route.
 
@@ -74,15 +75,6 @@ while {1} {
     }
   }
   set chain [axi_chain $block $port]
-  if {[llength $chain]} {
-    set first [lindex $chain 0]
-    lassign [dict get $kinds [[$first getMaster] getName]] delay_slow delay_fast
-    set value [worse [expr {$slow + $delay_slow}] [expr {$fast + $delay_fast}]]
-    if {$value < $best_value - 0.5} {
-      set best [list remove $first]
-      set best_value $value
-    }
-  }
 
   # One buffer of the chain swapped for another kind
   set seen {}
@@ -114,11 +106,9 @@ while {1} {
     insert_buffer -buffer_cell $what -net [[$port getNet] getName] -location $location \
       -buffer_name axi_clk_delay_$count
     incr count
-  } elseif {$action eq "swap"} {
+  } else {
     lassign $what inst kind
     replace_cell [get_cells [$inst getName]] $kind
-  } else {
-    remove_buffers [get_cells [$what getName]]
   }
   estimate_parasitics $parasitics
   incr steps

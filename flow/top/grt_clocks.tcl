@@ -12,8 +12,10 @@ proc clk_arrival {pin corner} {
 # SRAM clocks
 #
 # Global routing reads the SRAMs' clock branches slower than placement did,
-# so each SRAM's delay buffers are taken out, or more put in, until its
-# clock leads its launching registers by MLSE_SRAM_CLOCK_LEAD at SS again
+# so each SRAM's BUFx4 delay buffers become BUFx12f, or more go in, until
+# its clock leads its launching registers by MLSE_SRAM_CLOCK_LEAD at SS
+# again. No buffer is taken out: a net deleted here upsets the parasitics
+# estimator (EST-0104).
 sta::worst_slack_cmd max
 set lead $::env(MLSE_SRAM_CLOCK_LEAD)
 foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] {
@@ -35,10 +37,22 @@ foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] {
   for {set step 0} {$step < 16} {incr step} {
     set at [clk_arrival $pin slow]
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    set feeder [get_cells -quiet -of_objects [get_pins -quiet -of_objects \
-      [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]] -filter "direction == output"]]
-    if {$at > $launch - $lead + 12.0 && $feeder ne "" && [string match *clock_delay* [get_full_name $feeder]]} {
-      remove_buffers [get_full_name $feeder]
+    # The nearest BUFx4 delay buffer up the SRAM's own branch
+    set faster ""
+    set cell $driver
+    for {set depth 0} {$depth < 24} {incr depth} {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+      if {$cell eq "" || ![string match *clock_delay* [get_full_name $cell]]} {
+        break
+      }
+      if {[get_property $cell ref_name] eq "BUFx4_ASAP7_75t_L"} {
+        set faster $cell
+        break
+      }
+    }
+    if {$at > $launch - $lead + 12.0 && $faster ne ""} {
+      replace_cell $faster BUFx12f_ASAP7_75t_L
       incr removed
     } elseif {$at < $launch - $lead - 12.0} {
       lassign [[sta::sta_to_db_inst $driver] getLocation] x y
@@ -54,7 +68,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] {
     sta::worst_slack_cmd max
   }
   set at [clk_arrival $pin slow]
-  utl::info FLW 952 [format "%s: clock at %.1f ps (%.1f before), %.1f ps ahead of its launching registers at SS, %d delay buffers out, %d in" \
+  utl::info FLW 952 [format "%s: clock at %.1f ps (%.1f before), %.1f ps ahead of its launching registers at SS, %d delay buffers made faster, %d added" \
     $name $at $before [expr {$launch - $at}] $removed $added]
 }
 
