@@ -101,9 +101,6 @@ export MLSE_CLOCK_SLEW_TARGET_GRT = 38
 export MLSE_CLOCK_SLEW_EACH_ROUND = 1
 export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
 export MLSE_GRT_CLOCK_TCL = $(MLSE_ROOT)/flow/top/grt_clocks.tcl
-# The stock repair at global route runs before the hook that moves the SRAM
-# and axi_clk clocks, so the hook repairs instead, once the clocks are set
-export SKIP_INCREMENTAL_REPAIR = 1
 # SRAM clocks lead their launching registers by this much at SS (ps), from
 # the SRAM's hold time (specification, section "Clock trees")
 export MLSE_SRAM_CLOCK_LEAD = 80
