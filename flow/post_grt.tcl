@@ -15,8 +15,10 @@ report_worst_slack -min
 if {[info exists ::env(MLSE_GRT_CLOCK_TCL)]} {
   source $::env(MLSE_GRT_CLOCK_TCL)
 }
-set per_round [expr {[info exists ::env(MLSE_CLOCK_SLEW_EACH_ROUND)] ? $::env(MLSE_CLOCK_SLEW_EACH_ROUND) : 0}]
-repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET_GRT) -global_routing clock_slew_grt $per_round
+if {[info exists ::env(MLSE_CLOCK_SLEW_TARGET_GRT)]} {
+  set per_round [expr {[info exists ::env(MLSE_CLOCK_SLEW_EACH_ROUND)] ? $::env(MLSE_CLOCK_SLEW_EACH_ROUND) : 0}]
+  repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET_GRT) -global_routing clock_slew_grt $per_round
+}
 estimate_parasitics -global_routing
 
 if {$::env(SKIP_INCREMENTAL_REPAIR)} {

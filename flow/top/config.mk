@@ -95,12 +95,10 @@ export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
 # over 38 ps are mended, once a driver, because each change there moves
 # the tree under a finished repair.
 export MLSE_CLOCK_SLEW_TARGET = 34
-export MLSE_CLOCK_SLEW_TARGET_GRT = 38
-# The top's long clock branches need more than one repeater each, so its
-# repair works on a driver once a round at global route too
-export MLSE_CLOCK_SLEW_EACH_ROUND = 1
-export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
-export MLSE_GRT_CLOCK_TCL = $(MLSE_ROOT)/flow/top/grt_clocks.tcl
+# No clock edits at the top's global route: every form tried there (the
+# axi_clk chain, the SRAM delay buffers, the slew repair) stopped the run on
+# EST-0104 in top run 2. The global-route figures are only reported.
+export MLSE_GRT_CLOCK_TCL = $(MLSE_ROOT)/flow/top/grt_report.tcl
 # SRAM clocks lead their launching registers by this much at SS (ps), from
 # the SRAM's hold time (specification, section "Clock trees")
 export MLSE_SRAM_CLOCK_LEAD = 80
