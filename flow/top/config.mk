@@ -91,9 +91,7 @@ export PRE_CTS_TCL = $(MLSE_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
 # Clock pins are repaired to 34 ps at SS after the tree, against the SDC's
-# 40 ps, where timing repair follows in full. At global route only pins
-# over 38 ps are mended, once a driver, because each change there moves
-# the tree under a finished repair.
+# 40 ps, where timing repair follows in full
 export MLSE_CLOCK_SLEW_TARGET = 34
 # No clock edits at the top's global route: every form tried there (the
 # axi_clk chain, the SRAM delay buffers, the slew repair) stopped the run on
