@@ -16,3 +16,4 @@ tile_route_3_trial_3,c597f0f+4ef0e45,mlse_tile,5_1 global route (stopped: -71.9 
 tile_route_3_trial_4,c597f0f+aa37558,mlse_tile,5_1 global route (stopped: -57.6 ps setup after 1714 hold buffers),-57.6,,13.2,,,
 tile_route_3_trial_5,c597f0f+f28c73e,mlse_tile,4_1 clock tree (stopped: 5962 hold buffers at a 26 ps slew target),,,,,,
 top_cts_trials,a2e43ef+4f88324..1c46ff1,mlse_top,4_1 clock tree on the views of tile run 2 (eight trials of the SRAM and tile clock hook-up),179.8,,-33.6,,,
+tile_route_3,c597f0f+57f8f0b,mlse_tile,6 GDS and sign-off (PASS; own clock report 1 pin at 42.0 ps),24.5,0,7.7,0,0,4103

@@ -11,6 +11,8 @@ decisions back in order through two reorder SRAMs.
 
 ![Routed top](runs/top_route_1.png)
 
+The routed top of run 1 (tiles teal, SRAMs green and olive).
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst) and the design review in
@@ -18,70 +20,84 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-Both levels are **signed off**: `signoff run` gave SIGNOFF PASS for
-`mlse_tile` (26 checks passed) and for `mlse_top` (29 checks passed, the
-levels check included), and the project's own scripts (flat timing, scan
-shift simulation, four-state run after reset, targets) pass on the same
-layouts. These are the first such runs, made one level at a time on this
-machine.
+The constraints now carry a 40 ps clock-path transition limit in both
+levels' SDC, and hold no flow-only branch (the flow adds its own in
+`flow/*/flow.sdc`), so both levels are being rebuilt and signed off again
+on them.
 
-**RTL freeze.** The RTL is frozen from commit a0f6011. The outlines that the
-runs settled are a tile of 88.560 by 88.560 um and a top of 469.152 by
-200.880 um. From here an RTL change needs a reason from a report, a review
-finding or a failing test.
+* `mlse_tile`: **signed off** again, SIGNOFF PASS (27 checks) on tile run 3
+  (`runs/tile_route_3.rst`, layout of flow commit 57f8f0b, sign-off on
+  commit 669f59e). The project's clock report still finds one register
+  clock pin over the 40 ps limit at SS (`sample_q[0]`, 42.0 ps); sign-off's
+  own clock slew and electrical checks pass.
+* `mlse_top`: **not signed off on the current constraints.** Top run 1
+  (`runs/top_route_1.rst`, commit 2232730) passed sign-off on the earlier
+  SDC, with the flow-only crossing hold margin and 91 to 248 ps of slew at
+  the tiles' clock pins. Top run 2 on tile run 3 is recorded in
+  `runs/top_route_2.rst`.
 
-Figures come from the sign-off runs of commit 2232730 (tile run 2 and top
-run 1 in `runs/`, their main figures in `runs/signoff.csv`), the own scripts
-run on the same layouts, and the bench on the same RTL.
+**RTL freeze.** The RTL is frozen from commit a0f6011. Since then only
+assertions and the arming of a simulation check have changed (commits
+c597f0f, a2e43ef, 669f59e), and synthesis removes both. The outlines are a
+tile of 88.560 by 88.560 um and a top of 469.152 by 200.880 um, which the
+specification's limits now hold as goals.
+
+Tile figures come from tile run 3; top figures marked run 1 come from the
+top's sign-off of commit 2232730 on the earlier SDC.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +12.4 ps, top +30.6 ps, flat +12.4 ps | sign-off runs, `scripts/flat_timing.sh` |
-| Hold at SS, TT and FF | slack at least 0 | tile +10.1 ps, top +6.4 ps, flat +2.0 ps (FF) | sign-off runs, flat timing |
+| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +24.5 ps; top +30.6 ps (run 1) | sign-off runs |
+| Hold at SS, TT and FF | slack at least 0 | tile +7.7 ps (FF); top +6.4 ps (run 1, FF) | sign-off runs |
+| Clock-path transition | at most 40 ps at every clock pin, every corner | tile 42.0 ps at one pin at SS, 33.7 ps at FF, 36.2 ps at TT; top see run 2 | `scripts/clock_tree.sh` |
 | Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both levels' SDC, judged by sign-off (sdc) | `constraints/` |
-| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | top sign-off run |
+| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (run 1) | top sign-off run |
 | Throughput | 4 decisions per cycle | 4.00 | bench `test=workload` |
-| Latency, port to port | one value, at most 256 cycles | 110 cycles, spread 0 | bench `test=workload`, `scripts/targets.sh` |
+| Latency, port to port | one value, at most 256 cycles | 110 cycles, spread 0 | bench `test=workload` |
 | Survivor depth | 40 to 64, nearest 27,000 cells per tile | S = 40, 28,868 cells | `runs/sizing.rst` |
-| Top's own logic | about 14,000 cells | 8,939 cells synthesized, 14,387 placed with 4,900 hold buffers | top sign-off run |
-| SLVT share | at most 28% of cells | tile 19.9%, top 15.9%, whole macro 19.6% | `scripts/targets.sh` |
-| Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_2.rst` |
-| Channels between tiles | at most 12 um | 10.80 to 11.66 um | `scripts/targets.sh` |
-| Routing layers | tile M1 to M6, top to M7, M8 and M9 for power | as specified, judged by sign-off (routing) | sign-off runs |
-| Static IR drop | 0.5% tile, 2.5% top (3% per rail), 2 mW per SRAM | tile 0.17%, top 2.45% (VSS) and 1.43% (VDD) | sign-off runs |
-| Power, workload at TT | reported | tile 8.18 mW, whole macro 98.9 mW with 2 mW per SRAM | sign-off runs |
-| Scan chains | at most 800 flops | tile 409, top 554, all 69 top chains and the tile's 8 shifted in simulation | `scripts/scan_shift.sh` |
-| Reset, four-state | no control output unknown after reset | passes on the RTL and both netlists | `scripts/four_state.sh` |
-| SRF fence | one fence abutting the ACS | all SRF cells inside, ACS on its west side in 160 of 189 rows | `scripts/targets.sh` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS passed at both levels | sign-off runs |
-| Mutants | 85% of all, 70% of control | tile 30 of 30 and 17 of 20, top 27 of 30 and 16 of 20 | sign-off runs |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.52% | sign-off runs, in CI |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `runs/tile_route_2.rst`, `runs/top_route_1.rst` |
+| Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_3.rst` |
+| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.20%; top 2.45% VSS, 1.43% VDD (run 1) | sign-off runs |
+| Power, workload at TT | reported | tile 8.27 mW; whole macro 98.9 mW (run 1) | sign-off runs |
+| Scan chains | at most 800 flops | tile 8 chains, longest 409, shifted in simulation | `scripts/scan_shift.sh` |
+| DRC, LVS | no class of error beyond a stock block's | tile 0 violations, LVS passed | sign-off run |
+| Mutants | 85% of all, 70% of control | tile 30 of 30 and 17 of 20 | tile sign-off run |
+| Coverage | 90% of lines and branches | tile 100% and 100% | tile sign-off run |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (run 3); top open on the current SDC | `runs/` |
 
 Closed: specification, interface and design review; reference model and
-vectors; RTL of both levels at full size, frozen; the top-level bench with
-twelve runs; sizing; constraints by level and mode; scan chains stitched by
-placement with their shift simulation; the four-state run after reset;
-clock trees, routing and GDS at both levels; the tile's views from its
-routed layout; power grids with static IR drop; a whole sign-off run at
-each level; flat timing; coverage in CI.
+vectors; RTL of both levels, frozen; the top-level bench; constraints by
+level and mode with no flow-only branch; scan chains and their shift
+simulation; the four-state run after reset; the tile to GDS and sign-off on
+the current constraints; the project's own checks seen to fail on bad
+inputs (`runs/check_faults_1.rst`, and the clock report in
+`runs/top_route_2.rst`); the hand-off scripts (plain SDC with read-back,
+view checks, manifest) and the integration notes.
 
-Open and weak points. The tiles' `clk` pins see 91 to 248 ps of clock
-slew at SS, because the tree builder's leaf nets for the tiles run about
-100 um along the channels and each drives two tiles. Sign-off judges
-register clock pins only (worst 28.7 ps at TT), and the tile views time
-their arcs at the slew given, so it passes, but a buffer beside each tile's
-pin is the next fix (`scripts/clock_tree.sh`). The `axi_clk` registers are
-balanced against `clk` from placement estimates and came out 73 ps later
-at SS and 1.5 ps earlier at FF. Hold margins are thin: +6.4 ps at the top
-and +2.0 ps in the flat run, both at FF. SRAM timing rests on a typical-only
-Liberty with a 10% derate, so every figure through an SRAM is an estimate.
-The DRC deck ran on its default sample of windows (36 of 81 in the tile,
-198 of 987 at the top). Surviving mutants that no input reaches are listed
-in `runs/function_1.rst`. `make signoff` has not yet been run in one go from
-a clean checkout; its steps were run one at a time on the layouts above.
-The top's last violations are fixed by the scripted ECO (`make top-eco`),
-which the sign-off configuration reads.
+Open and weak points:
+
+* The top's sign-off on the current constraints (see above).
+* One tile clock pin at 42.0 ps at SS, against the 40 ps limit.
+* The top's hold buffers: removing the crossing margin and planning the
+  SRAM clocks did not bring them to a few hundred; most now guard scan
+  shift paths and the SRAM inputs whose clock lead global routing eroded
+  (`runs/top_route_2.rst`).
+* `axi_clk` against `clk` comes to about 20 ps apart at SS and FF in
+  opposite directions, because a chain of buffers scales by 1.6 to 1.9
+  from FF to SS and the `clk` tree by less; the aim was 15 ps.
+* Clock edits in the top's global-route step stop OpenROAD on EST-0104, so
+  the top's clocks are set after the tree only.
+* The top's Liberty view gives a `clk` max_clock_tree_path below its min,
+  because it leaves out the tiles' own trees, so `make handoff` stops at
+  its view check.
+* SRAM timing rests on a typical-only Liberty with a 10% derate, so every
+  figure through an SRAM is an estimate.
+* The DRC deck runs on its default sample of windows.
+* Mutant survivors that no port shows (tile 104, 107 and 110, top 0, 6, 13,
+  96, 100, 105 and 107) are listed in `runs/function_2.rst`; the
+  assertions added for 104, 107 and 96 catch them in RTL simulation, but
+  the sign-off's mutant check reads the RTL without assertions.
+* `make signoff` has not been run in one go from a clean checkout, and
+  release 1.0 is not declared.
 
 ## Tools
 
@@ -102,10 +118,12 @@ Python 3 with `venv` (the Makefile installs pytest and numpy from PyPI into
 | `make tile-final`, `make top-final` | a level through the flow to GDS (ORFS, eight threads); the top first writes the tile's views from its routed layout |
 | `make tile-check`, `make top-check` | placement gates and floorplan checks |
 | `make top-eco` | the scripted ECO on the routed top, whose result sign-off reads |
-| `make handoff` | collects GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and SDC of both levels in `build/flow/handoff/` |
+| `make handoff` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and a plain SDC per mode and corner of both levels in `build/flow/handoff/`, the SDC read back against sign-off's figures, the views checked against the layout and the documents, and a manifest |
+| `make tile-final-image`, `make top-final-image` | pictures of the routed levels, the top's with its clock wiring |
 | `make top-bumps` | writes the bump feed points of the top's grid into `signoff/mlse_top.power.toml` |
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the clock report, the scan shift simulation, the four-state run and the targets script |
-| `scripts/flat_timing.sh`, `scripts/clock_tree.sh`, `scripts/scan_shift.sh`, `scripts/four_state.sh`, `scripts/targets.sh` | the project's own checks of what the sign-off command does not measure |
+| `scripts/flat_timing.sh`, `scripts/clock_tree.sh`, `scripts/scan_shift.sh`, `scripts/four_state.sh`, `scripts/targets.sh` | the project's own checks of what the sign-off command does not measure; the clock report fails on any clock pin over the SDC's transition limit |
+| `scripts/check_faults.sh` | plants the bad inputs of `tests/faults/` in a scratch copy and requires each own check to fail on them |
 
 CI took 13 minutes from a clean clone of commit 6b6e688 with an empty
 HOME on this machine.
