@@ -78,7 +78,36 @@ dict for {name net} $touched {
 utl::info FLW 961 "eco: [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Detailed routing of the ECO can stop on DRT-1231 at a pin whose access the
+# untouched wiring around it blocks. The wires of every net on that pin's
+# cell are taken up too, and routing runs again.
+set block [ord::get_db_block]
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set log [open $::env(LOG_DIR)/eco.log]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt == 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::warn FLW 963 "eco: detailed routing stopped on DRT-1231, wires of [expr {[llength $pins] / 2}] pins' cells taken up, attempt [expr {$attempt + 2}]"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
