@@ -17,3 +17,4 @@ tile_route_3_trial_4,c597f0f+aa37558,mlse_tile,5_1 global route (stopped: -57.6 
 tile_route_3_trial_5,c597f0f+f28c73e,mlse_tile,4_1 clock tree (stopped: 5962 hold buffers at a 26 ps slew target),,,,,,
 top_cts_trials,a2e43ef+4f88324..1c46ff1,mlse_top,4_1 clock tree on the views of tile run 2 (eight trials of the SRAM and tile clock hook-up),179.8,,-33.6,,,
 tile_route_3,c597f0f+57f8f0b,mlse_tile,6 GDS and sign-off (PASS; own clock report 1 pin at 42.0 ps),24.5,0,7.7,0,0,4103
+top_route_2,669f59e+407f36d,mlse_top,6 GDS and ECO and sign-off (FAIL: clocks port skew 73.2 ps at SS),124.0,0,2.2,0,0,1924

@@ -9,9 +9,10 @@ each decoding one window of 112 symbols at one symbol per cycle, under a top
 (`mlse_top`) that schedules the windows through four feeder SRAMs and puts the
 decisions back in order through two reorder SRAMs.
 
-![Routed top](runs/top_route_1.png)
+![Routed top](runs/top_route_2.png)
 
-The routed top of run 1 (tiles teal, SRAMs green and olive).
+The routed top of run 2: the top's own cells by unit and its clock wiring,
+beside the tiles and SRAMs drawn as outlines.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -30,11 +31,13 @@ on them.
   commit 669f59e). The project's clock report still finds one register
   clock pin over the 40 ps limit at SS (`sample_q[0]`, 42.0 ps); sign-off's
   own clock slew and electrical checks pass.
-* `mlse_top`: **not signed off on the current constraints.** Top run 1
-  (`runs/top_route_1.rst`, commit 2232730) passed sign-off on the earlier
-  SDC, with the flow-only crossing hold margin and 91 to 248 ps of slew at
-  the tiles' clock pins. Top run 2 on tile run 3 is recorded in
-  `runs/top_route_2.rst`.
+* `mlse_top`: **not signed off on the current constraints.** Top run 2 on
+  tile run 3 (`runs/top_route_2.rst`, flow commit 407f36d) failed one
+  sign-off item, the port skew at SS (73.2 ps against 58.8), with every
+  other check passing; the project's clock report finds 34 clock pins over
+  40 ps at SS on it. Top run 1 (`runs/top_route_1.rst`, commit 2232730)
+  passed sign-off on the earlier SDC, with the flow-only crossing hold
+  margin and 91 to 248 ps of slew at the tiles' clock pins.
 
 **RTL freeze.** The RTL is frozen from commit a0f6011. Since then only
 assertions and the arming of a simulation check have changed (commits
@@ -42,27 +45,28 @@ c597f0f, a2e43ef, 669f59e), and synthesis removes both. The outlines are a
 tile of 88.560 by 88.560 um and a top of 469.152 by 200.880 um, which the
 specification's limits now hold as goals.
 
-Tile figures come from tile run 3; top figures marked run 1 come from the
-top's sign-off of commit 2232730 on the earlier SDC.
+Tile figures come from tile run 3 and top figures from top run 2 (runs
+marked run 1 come from the top's sign-off of commit 2232730 on the earlier
+SDC).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +24.5 ps; top +30.6 ps (run 1) | sign-off runs |
-| Hold at SS, TT and FF | slack at least 0 | tile +7.7 ps (FF); top +6.4 ps (run 1, FF) | sign-off runs |
-| Clock-path transition | at most 40 ps at every clock pin, every corner | tile 42.0 ps at one pin at SS, 33.7 ps at FF, 36.2 ps at TT; top see run 2 | `scripts/clock_tree.sh` |
+| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +24.5 ps; top +124.0 ps | sign-off runs |
+| Hold at SS, TT and FF | slack at least 0 | tile +7.7 ps (FF); top +2.2 ps | sign-off runs |
+| Clock-path transition | at most 40 ps at every clock pin, every corner | tile 42.0 ps at one pin at SS (33.7 at FF, 36.2 at TT); top 34 pins over at SS, worst 129.2 ps; tiles' clk pins 10.5 ps (91 to 248 in run 1) | `scripts/clock_tree.sh` |
 | Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both levels' SDC, judged by sign-off (sdc) | `constraints/` |
-| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (run 1) | top sign-off run |
+| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | top sign-off run |
 | Throughput | 4 decisions per cycle | 4.00 | bench `test=workload` |
 | Latency, port to port | one value, at most 256 cycles | 110 cycles, spread 0 | bench `test=workload` |
 | Survivor depth | 40 to 64, nearest 27,000 cells per tile | S = 40, 28,868 cells | `runs/sizing.rst` |
 | Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_3.rst` |
-| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.20%; top 2.45% VSS, 1.43% VDD (run 1) | sign-off runs |
-| Power, workload at TT | reported | tile 8.27 mW; whole macro 98.9 mW (run 1) | sign-off runs |
+| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.20%; top 2.46% | sign-off runs |
+| Power, workload at TT | reported | tile 8.27 mW; whole macro 100.8 mW with 2 mW per SRAM | sign-off runs |
 | Scan chains | at most 800 flops | tile 8 chains, longest 409, shifted in simulation | `scripts/scan_shift.sh` |
-| DRC, LVS | no class of error beyond a stock block's | tile 0 violations, LVS passed | sign-off run |
-| Mutants | 85% of all, 70% of control | tile 30 of 30 and 17 of 20 | tile sign-off run |
-| Coverage | 90% of lines and branches | tile 100% and 100% | tile sign-off run |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (run 3); top open on the current SDC | `runs/` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS passed at both levels | sign-off run |
+| Mutants | 85% of all, 70% of control | tile 30 of 30 and 17 of 20, top 27 of 30 and 16 of 20 | sign-off runs |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (run 3); top FAIL on port skew (run 2) | `runs/` |
 
 Closed: specification, interface and design review; reference model and
 vectors; RTL of both levels, frozen; the top-level bench; constraints by
@@ -75,17 +79,20 @@ view checks, manifest) and the integration notes.
 
 Open and weak points:
 
-* The top's sign-off on the current constraints (see above).
+* The top's sign-off on the current constraints: port skew at SS, and 34
+  clock pins over 40 ps, mostly on the SRAM branches, because every clock
+  edit in the top's global-route step stopped OpenROAD on EST-0104 and the
+  ECO only reports slow clock nets (`runs/top_route_2.rst`).
 * One tile clock pin at 42.0 ps at SS, against the 40 ps limit.
-* The top's hold buffers: removing the crossing margin and planning the
-  SRAM clocks did not bring them to a few hundred; most now guard scan
-  shift paths and the SRAM inputs whose clock lead global routing eroded
-  (`runs/top_route_2.rst`).
-* `axi_clk` against `clk` comes to about 20 ps apart at SS and FF in
-  opposite directions, because a chain of buffers scales by 1.6 to 1.9
-  from FF to SS and the `clk` tree by less; the aim was 15 ps.
-* Clock edits in the top's global-route step stop OpenROAD on EST-0104, so
-  the top's clocks are set after the tree only.
+* The top's hold buffers: 4,580, against 4,888 in run 1; removing the
+  crossing margin and planning the SRAM clocks did not bring them to a few
+  hundred, because global routing eroded the SRAMs' clock lead and the
+  repaired tree spreads the registers over 179 ps.
+* `axi_clk` registers arrive 62 ps after `clk` at SS and 0.3 ps before it
+  at FF on the routed top; the chain was balanced on placement parasitics
+  only (the aim is 15 ps at both corners). A chain of buffers scales by 1.6
+  to 1.9 from FF to SS and the `clk` tree by less, so even balanced it
+  comes to about 20 ps apart at the two corners.
 * The top's Liberty view gives a `clk` max_clock_tree_path below its min,
   because it leaves out the tiles' own trees, so `make handoff` stops at
   its view check.
