@@ -32,6 +32,12 @@ proc cell_location {cell} {
   return [[sta::sta_to_db_inst $cell] getLocation]
 }
 
+# parasitics names the estimate made after each round (-placement,
+# -global_routing). With -extracted the caller has read parasitics of the
+# routed wires, which new nets do not have, so one round is made; a net is
+# then mended even where its driver's input is slow too, unless the net
+# adds under 5 ps to that slew, and a far single load gets as many
+# repeaters as its distance needs at 45 um a stage.
 proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
   set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -39,7 +45,9 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
   set inserted 0
   set worked {}
 
-  for {set round 0} {$round < 20} {incr round} {
+  set extracted [expr {$parasitics eq "-extracted"}]
+  set rounds [expr {$extracted ? 1 : 20}]
+  for {set round 0} {$round < $rounds} {incr round} {
     set offenders [clock_slew_offenders $target]
     if {![dict size $offenders]} {
       break
@@ -78,7 +86,7 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
             set input_slew [expr {max($input_slew, [get_property $input slew_max])}]
           }
         }
-        if {$input_slew > $target} {
+        if {$input_slew > $target && (!$extracted || $slew < $input_slew + 5.0)} {
           continue
         }
         set key [get_full_name $driver_cell]
@@ -135,10 +143,24 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
 
       # A single far load gets a repeater halfway. One within 24 um of its
       # driver gains nothing from it, and repeating there again and again
-      # would only stack buffers in front of it.
+      # would only stack buffers in front of it. On routed wires, a load
+      # farther than 45 um gets one repeater for each 45 um, evenly spaced,
+      # those nearer the driver first.
       if {[llength $loads] == 1} {
         lassign [cell_location [get_cells -of_objects $loads]] x y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) < 24.0} {
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {$distance < 24.0} {
+          continue
+        }
+        if {$extracted && $distance > 45.0} {
+          set stages [expr {int(ceil($distance / 45.0))}]
+          for {set stage 1} {$stage < $stages} {incr stage} {
+            set f [expr {double($stage) / $stages}]
+            insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
+              -location [list [expr {($driver_x + $f * ($x - $driver_x)) / $dbu}] [expr {($driver_y + $f * ($y - $driver_y)) / $dbu}]] \
+              -buffer_name ${label}_repeat_$inserted
+            incr inserted
+          }
           continue
         }
         insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
@@ -188,7 +210,9 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
         -buffer_name ${label}_split_$inserted
       incr inserted
     }
-    estimate_parasitics $parasitics
+    if {!$extracted} {
+      estimate_parasitics $parasitics
+    }
   }
 
   set left [clock_slew_offenders $target]

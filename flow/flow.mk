@@ -148,7 +148,7 @@ top-eco: top-final
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_OBJECTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp -r $(TOP_BUILD)/objects/asap7/mlse_top/base $(TOP_ECO_OBJECTS)
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  MLSE_ECO_SOURCE=$(TOP_RESULTS)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

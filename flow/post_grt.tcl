@@ -1,9 +1,8 @@
 # Clock slew and timing at global route
 #
 # Global-route parasitics read the tree closer to the routed one than the
-# placement estimate did, so the clock slew repair runs again here, and a
-# level's own clock work (MLSE_GRT_CLOCK_TCL) with it, before timing is
-# repaired once more.
+# placement estimate did, so the clock slew repair runs again here, before
+# timing is repaired once more.
 source $::env(MLSE_ROOT)/flow/clock_slew.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -12,9 +11,6 @@ source $::env(MLSE_SDC)
 report_worst_slack -max
 report_worst_slack -min
 
-if {[info exists ::env(MLSE_GRT_CLOCK_TCL)]} {
-  source $::env(MLSE_GRT_CLOCK_TCL)
-}
 if {[info exists ::env(MLSE_CLOCK_SLEW_TARGET_GRT)]} {
   set per_round [expr {[info exists ::env(MLSE_CLOCK_SLEW_EACH_ROUND)] ? $::env(MLSE_CLOCK_SLEW_EACH_ROUND) : 0}]
   repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET_GRT) -global_routing clock_slew_grt $per_round

@@ -69,6 +69,11 @@ export POST_CTS_TCL = $(MLSE_ROOT)/flow/post_cts.tcl
 export MLSE_CLOCK_SLEW_TARGET = 34
 export MLSE_CLOCK_SLEW_TARGET_GRT = 38
 export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
+# Once routed, clock pins are repaired again on extracted wires, to 38 ps
+# at SS against the SDC's 40 ps, and timing after them
+export POST_DETAIL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_route.tcl
+export MLSE_ECO_SLEW_TARGET = 38
+export MLSE_ECO_ROUNDS = 2
 export MLSE_REPAIR_ARGS =
 
 # Repair margins. Sign-off's extraction read up to 44 ps over the 320 ps

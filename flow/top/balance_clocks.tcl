@@ -12,7 +12,9 @@
 # the larger of the two mismatches (no buffer is taken out, since a net
 # deleted there upsets the parasitics estimator), and the arrivals are measured
 # again after every step. The flow runs this after the tree on placement
-# parasitics and again at global route.
+# parasitics, and in the ECO on extracted parasitics (::mlse_balance_parasitics
+# -extracted), where only swaps are made, since a swap keeps the chain's
+# nets and their extracted wires.
 
 set kinds {
   BUFx4_ASAP7_75t_SL {24.3 14.9}
@@ -59,9 +61,83 @@ proc axi_chain {block port} {
   }
 }
 
+# On extracted parasitics the chain keeps its length, and the mix of kinds
+# is chosen as a whole: the greedy step below stops where no single swap
+# helps, while swaps of one kind for another in numbers do. The mix whose
+# predicted mismatches have the smallest larger one is set, and the
+# arrivals are measured again, up to three times.
+proc axi_best_mix {slow fast now kinds} {
+  set names [dict keys $kinds]
+  set total [llength [concat {*}[lmap {kind count} $now {lrepeat $count $kind}]]]
+  set best ""
+  set best_value ""
+  proc mixes {names total} {
+    if {[llength $names] == 1} {
+      return [list [list [lindex $names 0] $total]]
+    }
+    set found {}
+    for {set n 0} {$n <= $total} {incr n} {
+      foreach rest [mixes [lrange $names 1 end] [expr {$total - $n}]] {
+        lappend found [concat [list [lindex $names 0] $n] $rest]
+      }
+    }
+    return $found
+  }
+  foreach mix [mixes $names $total] {
+    set s $slow
+    set f $fast
+    foreach {kind count} $mix {
+      set had [expr {[dict exists $now $kind] ? [dict get $now $kind] : 0}]
+      lassign [dict get $kinds $kind] delay_slow delay_fast
+      set s [expr {$s - ($count - $had) * $delay_slow}]
+      set f [expr {$f - ($count - $had) * $delay_fast}]
+    }
+    set value [worse $s $f]
+    if {$best eq "" || $value < $best_value} {
+      set best $mix
+      set best_value $value
+    }
+  }
+  return $best
+}
+
 set steps 0
+if {$parasitics eq "-extracted"} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    lassign [axi_mismatch] slow fast
+    set chain [axi_chain $block $port]
+    set now {}
+    foreach inst $chain {
+      dict incr now [[$inst getMaster] getName]
+    }
+    set mix [axi_best_mix $slow $fast $now $kinds]
+    set surplus {}
+    set wanted {}
+    foreach {kind count} $mix {
+      set had [expr {[dict exists $now $kind] ? [dict get $now $kind] : 0}]
+      if {$count > $had} {
+        lappend wanted {*}[lrepeat [expr {$count - $had}] $kind]
+      }
+    }
+    if {![llength $wanted]} {
+      break
+    }
+    foreach inst $chain {
+      set kind [[$inst getMaster] getName]
+      set target [dict get [dict merge {} $mix] $kind]
+      if {[dict get $now $kind] > $target && [llength $wanted]} {
+        replace_cell [get_cells [$inst getName]] [lindex $wanted 0]
+        set wanted [lrange $wanted 1 end]
+        dict incr now $kind -1
+        incr steps
+      }
+    }
+    utl::info FLW 954 [format "balance_clocks: mix %s set from %.1f ps at SS, %.1f ps at FF" $mix $slow $fast]
+  }
+}
+
 set count [llength [axi_chain $block $port]]
-while {1} {
+while {$parasitics ne "-extracted"} {
   lassign [axi_mismatch] slow fast
   set now [worse $slow $fast]
   set best ""
@@ -69,7 +145,7 @@ while {1} {
   foreach {kind delays} $kinds {
     lassign $delays delay_slow delay_fast
     set value [worse [expr {$slow - $delay_slow}] [expr {$fast - $delay_fast}]]
-    if {$value < $best_value - 0.5} {
+    if {$parasitics ne "-extracted" && $value < $best_value - 0.5} {
       set best [list add $kind]
       set best_value $value
     }
@@ -110,7 +186,9 @@ while {1} {
     lassign $what inst kind
     replace_cell [get_cells [$inst getName]] $kind
   }
-  estimate_parasitics $parasitics
+  if {$parasitics ne "-extracted"} {
+    estimate_parasitics $parasitics
+  }
   incr steps
 }
 lassign [axi_mismatch] slow fast

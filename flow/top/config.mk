@@ -93,15 +93,27 @@ export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
 # Clock pins are repaired to 34 ps at SS after the tree, against the SDC's
 # 40 ps, where timing repair follows in full
 export MLSE_CLOCK_SLEW_TARGET = 34
-# No clock edits at the top's global route: every form tried there (the
-# axi_clk chain, the SRAM delay buffers, the slew repair) stopped the run on
-# EST-0104 in top run 2. The global-route figures are only reported.
-export MLSE_GRT_CLOCK_TCL = $(MLSE_ROOT)/flow/top/grt_report.tcl
+# No clock edits at the top's global route, which runs the stock step:
+# every form tried there (the axi_clk chain, the SRAM delay buffers, the
+# slew repair) stopped the run on EST-0104 in top run 2. The clock is
+# corrected in the ECO instead, on extracted wires.
 # SRAM clocks lead their launching registers by this much at SS (ps), from
 # the SRAM's hold time (specification, section "Clock trees")
 export MLSE_SRAM_CLOCK_LEAD = 80
 # Repair may add buffers up to this share of the cells
 export MLSE_REPAIR_ARGS = -max_buffer_percent 60
+
+# ECO on the routed top (flow/eco.tcl). M8 and M9 get their resistance.
+# Clock pins are repaired to 38 ps at SS against the SDC's 40 ps, which is
+# margin enough because the ECO extracts as sign-off does and read the same
+# slews. The top's own clock work moves port registers that lie over 50 ps
+# from their clock's mean arrival (sign-off allows 58.8 ps) and sets the
+# axi_clk chain.
+export MLSE_ECO_PRE_TCL = $(MLSE_ROOT)/flow/top/upper_layers.tcl
+export MLSE_ECO_CLOCK_TCL = $(MLSE_ROOT)/flow/top/eco_clocks.tcl
+export MLSE_ECO_SLEW_TARGET = 38
+export MLSE_ECO_PORT_WINDOW = 50
+export MLSE_ECO_ROUNDS = 2
 
 # Final report: M8 and M9 carry only the mesh, and the platform gives them
 # no resistance, which stops the grid analysis

@@ -157,7 +157,7 @@ foreach plan $sram_plans {
   set pin [get_pins $name/clk]
   lassign [[[sta::sta_to_db_inst [get_cells $name]] findITerm clk] getAvgXY] found pin_x pin_y
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  set delays [delay_clock_pin $pin [expr {$launch - $lead}] $location $name]
+  set delays [delay_clock_pin $pin [expr {$launch - $lead}] $location [string map {/ _} $name]]
   set at [clk_arrival $pin slow]
   utl::info FLW 946 [format "%s: %d launching registers at %.1f ps, clock at %.1f ps with %d delay buffers, %.1f ps ahead at SS" \
     $name $count $launch $at $delays [expr {$launch - $at}]]

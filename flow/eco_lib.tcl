@@ -1,0 +1,235 @@
+# ECO rounds on a routed database: the procedures that flow/eco.tcl (the
+# top's ECO variant) and flow/post_route.tcl (the tile's detailed-route
+# hook) share. The database and the SDC are loaded by the caller.
+#
+#   clock rounds   the clock slew repair on clock pins over
+#                  MLSE_ECO_SLEW_TARGET at SS, then the level's own clock
+#                  work (MLSE_ECO_CLOCK_TCL), until neither has anything to
+#                  do or MLSE_ECO_ROUNDS have run
+#   timing round   setup and hold repair on the clock as built
+#
+# Every round works on parasitics extracted from the routed wires in the
+# session, so that the clock is judged as sign-off will judge it, and every
+# edit is routed before the next round measures. Only new, resized, moved
+# and reconnected cells get their nets rerouted.
+
+source $::env(MLSE_ROOT)/flow/clock_slew.tcl
+set ::eco_block [ord::get_db_block]
+set ::eco_rounds [expr {[info exists ::env(MLSE_ECO_ROUNDS)] ? $::env(MLSE_ECO_ROUNDS) : 3}]
+set ::eco_slew_target [expr {[info exists ::env(MLSE_ECO_SLEW_TARGET)] ? $::env(MLSE_ECO_SLEW_TARGET) : 38}]
+# The session's log, which detailed routing's messages are read back from
+if {![info exists ::eco_log]} {
+  set ::eco_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+}
+
+# Parasitics from the routed wires, for every corner, extracted from the
+# database as it stands in a session of its own (flow/extract.tcl)
+proc eco_extract {label} {
+  set db $::env(RESULTS_DIR)/eco_$label.odb
+  set spef $::env(RESULTS_DIR)/eco_$label.spef
+  write_db $db
+  set ::env(MLSE_EXTRACT_DB) $db
+  set ::env(MLSE_EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 $::env(MLSE_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+  file delete $db
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_parasitic_annotation
+  utl::info FLW 965 "eco $label: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+
+# What each cell is and where, and what its pins connect to, so that a
+# round reroutes exactly what it changed
+proc eco_snapshot {} {
+  set state {}
+  foreach inst [$::eco_block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $state
+}
+
+proc eco_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+# Legalize the changed cells around the others, then reroute every net on
+# a changed cell and every net that lost a pin
+proc eco_route {before label} {
+  set changed 0
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst]} {
+      incr changed
+    }
+  }
+  if {!$changed} {
+    global_route -end_incremental
+    utl::info FLW 961 "eco $label: nothing changed, nothing rerouted"
+    return 0
+  }
+  set locked {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 0] eq [list [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set touched {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    set now [eco_state $inst]
+    if {[dict exists $before $name]} {
+      set was [dict get $before $name]
+      if {$was eq $now} {
+        continue
+      }
+      # A pin that moved to another net leaves a gap in the old one
+      foreach old [lindex $was 3] {
+        if {$old ne ""} {
+          set net [$::eco_block findNet $old]
+          if {$net ne "NULL"} {
+            dict set touched $old $net
+          }
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $touched {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  utl::info FLW 961 "eco $label: $count nets rerouted"
+  global_route -end_incremental
+
+  # Detailed routing can stop on DRT-1231 at a pin whose access the
+  # untouched wiring around it blocks, or end with violations where the
+  # new wires meet old ones that it may not move (top run 2's ECO ended
+  # with 93, 36 of them shorts). The wires of every net on such a pin's
+  # cell, or named in a violation, are taken up and routing runs again.
+  set report $::env(REPORTS_DIR)/eco_route_drc_$label.rpt
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set log_start [file size $::eco_log]
+    set nets {}
+    file delete $report
+    if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
+      set log [open $::eco_log]
+      seek $log $log_start
+      set text [read $log]
+      close $log
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+      if {![llength $pins]} {
+        error $message
+      }
+      foreach {match pin} $pins {
+        set inst [$::eco_block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst ne "NULL"} {
+          foreach iterm [$inst getITerms] {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+      set why "stopped on DRT-1231 at [expr {[llength $pins] / 2}] pins"
+    } else {
+      if {![file exists $report]} {
+        error "eco $label: detailed routing wrote no violation report"
+      }
+      set file [open $report]
+      set text [read $file]
+      close $file
+      set violations [regexp -all {violation type:} $text]
+      utl::info FLW 967 "eco $label: detailed routing ended with $violations violations"
+      if {!$violations} {
+        return $changed
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend nets [$::eco_block findNet [string map {\\ ""} $name]]
+      }
+      set why "ended with $violations violations"
+    }
+    if {$attempt == 3} {
+      error "eco $label: detailed routing $why after [expr {$attempt + 1}] attempts"
+    }
+    set taken 0
+    foreach net [lsort -unique $nets] {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+      }
+    }
+    utl::warn FLW 963 "eco $label: detailed routing $why, wires of $taken nets taken up, attempt [expr {$attempt + 2}]"
+  }
+  return $changed
+}
+
+# A level's own clock work: MLSE_ECO_CLOCK_TCL defines eco_level_clocks,
+# which makes its edits on the extracted layout and returns how many
+proc eco_level_clocks {round} {
+  return 0
+}
+proc eco_level_report {} {
+}
+if {[info exists ::env(MLSE_ECO_CLOCK_TCL)]} {
+  source $::env(MLSE_ECO_CLOCK_TCL)
+}
+
+# Clock rounds, then the timing round, then the final figures
+proc eco_rounds {} {
+  for {set round 0} {$round < $::eco_rounds} {incr round} {
+    eco_extract clock_$round
+    set before [eco_snapshot]
+    global_route -start_incremental
+    repair_clock_slew $::eco_slew_target -extracted eco_clock_slew_$round 1
+    set edits [eco_level_clocks $round]
+    set changed [eco_route $before clock_$round]
+    utl::info FLW 966 "eco clock round $round: $changed cells changed, level edits $edits"
+    if {!$changed} {
+      break
+    }
+  }
+
+  eco_extract timing
+  set before [eco_snapshot]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10 -skip_last_gasp
+  repair_timing -hold -hold_margin 5
+  eco_route $before timing
+
+  eco_extract final
+  set left [clock_slew_offenders 40]
+  dict for {net slew} $left {
+    utl::warn FLW 962 "eco: clock net [get_full_name $net] at [format %.1f $slew] ps"
+  }
+  utl::info FLW 960 "eco: [dict size $left] clock nets over 40 ps on the extracted layout"
+  eco_level_report
+}

@@ -1,0 +1,15 @@
+# Clock slew and timing on the routed wires, after detailed routing
+# (POST_DETAIL_ROUTE_TCL)
+#
+# The tree was repaired for slew on placement and global-route estimates,
+# which left a clock pin of tile run 3 at 42.0 ps at SS against the SDC's
+# 40 ps once extracted. The ECO rounds of flow/eco_lib.tcl repair the clock
+# on parasitics extracted from the routed wires, and then timing.
+set ::clock_tree_built 1
+source $::env(MLSE_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+if {![info exists ::eco_log]} {
+  set ::eco_log $::env(LOG_DIR)/5_2_route.log
+}
+source $::env(MLSE_ROOT)/flow/eco_lib.tcl
+eco_rounds
