@@ -8,15 +8,18 @@
 #                  do or MLSE_ECO_ROUNDS have run
 #   timing round   setup and hold repair on the clock as built
 #
-# Every round works on parasitics extracted from the routed wires in the
-# session, so that the clock is judged as sign-off will judge it, and every
-# edit is routed before the next round measures. Only new, resized, moved
-# and reconnected cells get their nets rerouted.
+# Every round works on parasitics extracted from the routed wires, so that
+# the clock is judged as sign-off will judge it, and every edit is routed
+# before the next round measures. The nets of new, resized, moved and
+# reconnected cells are rerouted, or every net (MLSE_ECO_REROUTE = all), and
+# routing must end with no violation.
 
 source $::env(MLSE_ROOT)/flow/clock_slew.tcl
 set ::eco_block [ord::get_db_block]
 set ::eco_rounds [expr {[info exists ::env(MLSE_ECO_ROUNDS)] ? $::env(MLSE_ECO_ROUNDS) : 3}]
 set ::eco_slew_target [expr {[info exists ::env(MLSE_ECO_SLEW_TARGET)] ? $::env(MLSE_ECO_SLEW_TARGET) : 38}]
+# Changed nets only, or every net (MLSE_ECO_REROUTE = all)
+set ::eco_reroute [expr {[info exists ::env(MLSE_ECO_REROUTE)] ? $::env(MLSE_ECO_REROUTE) : "changed"}]
 # The session's log, which detailed routing's messages are read back from
 if {![info exists ::eco_log]} {
   set ::eco_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
@@ -119,6 +122,12 @@ proc eco_route {before label} {
       }
     }
   }
+  if {$::eco_reroute eq "all"} {
+    global_route -end_incremental
+    eco_route_all $label
+    return $changed
+  }
+
   set count 0
   dict for {name net} $touched {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
@@ -133,53 +142,16 @@ proc eco_route {before label} {
   global_route -end_incremental
 
   # Detailed routing can stop on DRT-1231 at a pin whose access the
-  # untouched wiring around it blocks, or end with violations where the
-  # new wires meet old ones that it may not move (top run 2's ECO ended
-  # with 93, 36 of them shorts). The wires of every net on such a pin's
-  # cell, or named in a violation, are taken up and routing runs again.
-  set report $::env(REPORTS_DIR)/eco_route_drc_$label.rpt
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set log_start [file size $::eco_log]
-    set nets {}
-    file delete $report
-    if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
-      set log [open $::eco_log]
-      seek $log $log_start
-      set text [read $log]
-      close $log
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-      if {![llength $pins]} {
-        error $message
-      }
-      foreach {match pin} $pins {
-        set inst [$::eco_block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst ne "NULL"} {
-          foreach iterm [$inst getITerms] {
-            lappend nets [$iterm getNet]
-          }
-        }
-      }
-      set why "stopped on DRT-1231 at [expr {[llength $pins] / 2}] pins"
-    } else {
-      if {![file exists $report]} {
-        error "eco $label: detailed routing wrote no violation report"
-      }
-      set file [open $report]
-      set text [read $file]
-      close $file
-      set violations [regexp -all {violation type:} $text]
-      utl::info FLW 967 "eco $label: detailed routing ended with $violations violations"
-      if {!$violations} {
-        return $changed
-      }
-      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        lappend nets [$::eco_block findNet [string map {\\ ""} $name]]
-      }
-      set why "ended with $violations violations"
+  # untouched wiring around it blocks, or end with violations where the new
+  # wires meet old ones that it may not move. The wires of every net on
+  # such a pin's cell, or named in a violation, are taken up and routing
+  # runs again, and after three tries every wire is routed anew.
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set result [eco_detailed_route $label]
+    if {$result eq ""} {
+      return $changed
     }
-    if {$attempt == 3} {
-      error "eco $label: detailed routing $why after [expr {$attempt + 1}] attempts"
-    }
+    lassign $result why nets
     set taken 0
     foreach net [lsort -unique $nets] {
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -189,7 +161,74 @@ proc eco_route {before label} {
     }
     utl::warn FLW 963 "eco $label: detailed routing $why, wires of $taken nets taken up, attempt [expr {$attempt + 2}]"
   }
+  eco_route_all $label
   return $changed
+}
+
+# One detailed routing pass: empty when clean, else why and the nets to
+# take up
+proc eco_detailed_route {label} {
+  set report $::env(REPORTS_DIR)/eco_route_drc_$label.rpt
+  set log_start [file size $::eco_log]
+  file delete $report
+  if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
+    set log [open $::eco_log]
+    seek $log $log_start
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error $message
+    }
+    set nets {}
+    foreach {match pin} $pins {
+      set inst [$::eco_block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    return [list "stopped on DRT-1231 at [expr {[llength $pins] / 2}] pins" $nets]
+  }
+  if {![file exists $report]} {
+    error "eco $label: detailed routing wrote no violation report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set violations [regexp -all {violation type:} $text]
+  utl::info FLW 967 "eco $label: detailed routing ended with $violations violations"
+  if {!$violations} {
+    return ""
+  }
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend nets [$::eco_block findNet [string map {\\ ""} $name]]
+  }
+  return [list "ended with $violations violations" $nets]
+}
+
+# Every signal and clock wire taken up and routed anew from a fresh global
+# route. At the top this converged where routing only the changed nets
+# did not: top run 2's ECO ended with 93 violations (36 shorts) that it
+# left unchecked, and a trial with the clock rounds stalled at 170, among
+# the clock nets' doubled spacing near the SRAM pins.
+proc eco_route_all {label} {
+  set count 0
+  foreach net [$::eco_block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 968 "eco $label: every wire taken up ($count nets), routed anew"
+  set arguments [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30 -verbose"}]
+  global_route {*}$arguments -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$label.rpt
+  set result [eco_detailed_route ${label}_all]
+  if {$result ne ""} {
+    error "eco $label: detailed routing of every net [lindex $result 0]"
+  }
 }
 
 # A level's own clock work: MLSE_ECO_CLOCK_TCL defines eco_level_clocks,

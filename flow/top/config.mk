@@ -114,6 +114,9 @@ export MLSE_ECO_CLOCK_TCL = $(MLSE_ROOT)/flow/top/eco_clocks.tcl
 export MLSE_ECO_SLEW_TARGET = 38
 export MLSE_ECO_PORT_WINDOW = 50
 export MLSE_ECO_ROUNDS = 2
+# Every wire is routed anew after each round: routing only the changed nets
+# stalled at 170 violations among the clock nets near the SRAM pins
+export MLSE_ECO_REROUTE = all
 
 # Final report: M8 and M9 carry only the mesh, and the platform gives them
 # no resistance, which stops the grid analysis
