@@ -37,7 +37,14 @@ set corner [lindex $::env(CORNERS) 0]
 set views $::env(MLSE_VIEWS)
 file mkdir $views
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+set liberty $views/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner $liberty
+
+# Clock tree figures of the top, over its port registers
+if {[env_var_equals MLSE_PORT_CLOCK_TREE 1]} {
+  source [file join [file dirname [info script]] handoff port_clock_tree.tcl]
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }

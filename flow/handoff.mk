@@ -15,11 +15,13 @@ handoff: $(TOP_ECO_RESULTS)/6_final.odb $(TILE_VIEWS)/mlse_tile_fast.lib
 	rm -rf $(HANDOFF_DIR)/mlse_tile $(HANDOFF_DIR)/mlse_top $(HANDOFF_DIR)/manifest.csv
 	mkdir -p $(HANDOFF_DIR)/mlse_tile $(HANDOFF_DIR)/mlse_top
 
-# Top views from its layout, one corner a session
+# Top views from its layout, one corner a session. write_timing_model
+# leaves the tiles' own trees out of the top's clock tree figures, so the
+# abstract writes them again over the top's port registers.
 	for corner in slow fast typical; do \
 	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    LOG_DIR=$(HANDOFF_DIR)/logs MLSE_STAGE=6_final MLSE_VIEWS=$(HANDOFF_DIR)/mlse_top CORNERS=$$corner \
-	    || exit 1; \
+	    MLSE_PORT_CLOCK_TREE=1 || exit 1; \
 	done
 
 # Tile views, layouts, netlists and parasitics

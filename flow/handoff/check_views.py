@@ -14,6 +14,12 @@ EDGES = ("west", "east", "north", "south", "none")
 SRAM = "fakeram7_128x64"
 LIMIT_PS = 1.0
 
+# Sinks of each level's clock tree figures. The tile's view keeps the figures
+# of write_timing_model, over every register. The top's are written again
+# over the registers that launch or capture a port's paths, a tile's clk
+# pin counting with the tile's own tree, because the tool drops that tree.
+TREE_SINKS = {"tile": "every", "top": "ports"}
+
 
 class Failed(Exception):
     pass
@@ -171,14 +177,17 @@ def tree_paths(pin, scale, where):
 def read_facts(path):
     if not path.is_file() or path.stat().st_size == 0:
         raise Failed(f"no {path}")
-    facts = {"clock": {}, "macro": [], "port": {}}
+    facts = {"clock": {}, "ports": {}, "macro": [], "port": {}}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "clock" and len(fields) == 6:
-            facts["clock"][(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
-        elif fields[0] == "macro" and len(fields) == 8:
+            facts["clock"][(fields[1], fields[2])] = (float(fields[3]), float(fields[4]), int(fields[5]))
+        elif fields[0] == "ports" and len(fields) == 6:
+            facts["ports"][(fields[1], fields[2])] = (None, None, 0) if fields[5] == "0" else (
+                float(fields[3]), float(fields[4]), int(fields[5]))
+        elif fields[0] == "macro" and len(fields) == 9:
             facts["macro"].append((fields[1], fields[2], fields[3], fields[4], float(fields[5]), float(fields[6]),
-                                   int(fields[7])))
+                                   int(fields[7]), fields[8] == "1"))
         elif fields[0] == "port" and len(fields) == 5:
             facts["port"][fields[1]] = (fields[2], fields[3])
             facts.setdefault("passes", {})[fields[1]] = [] if fields[4] == "-" else fields[4].split(",")
@@ -186,35 +195,44 @@ def read_facts(path):
             raise Failed(f"{path}: cannot read '{line}'")
     if not facts["clock"] or not facts["port"]:
         raise Failed(f"{path}: no clocks or no ports")
+    if set(facts["ports"]) != set(facts["clock"]):
+        raise Failed(f"{path}: registers at the ports not given for every clock edge")
     return facts
 
 
-def expected_tree(facts, clock, edge, macro_trees):
+def expected_tree(facts, clock, edge, macro_trees, sinks):
     """Earliest and latest arrival over the level's registers, the registers inside its macros and the
-    clock pins of macros without a tree, each with the sink that sets it."""
-    earliest, latest = facts["clock"][(clock, edge)]
+    clock pins of macros without a tree, each with the sink that sets it. With sinks "ports", only the
+    registers and macros that launch or capture a port's paths count."""
+    earliest, latest, count = facts["clock" if sinks == "every" else "ports"][(clock, edge)]
     first, last = "registers", "registers"
-    for name, macro_edge, cell, pin, early, late, beside in facts["macro"]:
-        if name != clock or macro_edge != edge:
+    if earliest is None:
+        earliest, latest = float("inf"), float("-inf")
+    for name, macro_edge, cell, pin, early, late, beside, at_port in facts["macro"]:
+        if name != clock or macro_edge != edge or (sinks == "ports" and not at_port):
             continue
+        count += 1
         inside = macro_trees.get(cell, {})
         if early + inside.get(("min", edge), 0.0) < earliest:
             earliest, first = early + inside.get(("min", edge), 0.0), cell
         if late + inside.get(("max", edge), 0.0) > latest:
             latest, last = late + inside.get(("max", edge), 0.0), cell
-    return earliest, latest, first, last
+    if count == 0:
+        raise Failed(f"{clock} reaches no register{' at a port' if sinks == 'ports' else ''} on its {edge} edge")
+    return earliest, latest, first, last, count
 
 
-def check_liberty(design, path, facts, power, macro_trees, clocks, estimates):
+def check_liberty(design, path, facts, power, macro_trees, clocks, estimates, sinks):
     failures = []
     notes = []
+    counts = {}
     if not path.is_file() or path.stat().st_size == 0:
-        return [f"no {path}"], notes
+        return [f"no {path}"], notes, counts
     library = parse_liberty(path)
     scale = time_scale(library, path)
     cells = [cell for cell in library.find("cell") if cell.arguments == [design]]
     if len(cells) != 1:
-        return [f"{path}: no cell {design}"], notes
+        return [f"{path}: no cell {design}"], notes, counts
     pins = liberty_pins(cells[0])
 
     related = set()
@@ -251,7 +269,15 @@ def check_liberty(design, path, facts, power, macro_trees, clocks, estimates):
             if (clock, edge) not in facts["clock"]:
                 failures.append(f"{where}: the layout's facts have no {edge} edge")
                 continue
-            earliest, latest, first, last = expected_tree(facts, clock, edge, macro_trees)
+            if ("min", edge) in paths and ("max", edge) in paths and paths[("max", edge)] < paths[("min", edge)]:
+                failures.append(f"{where}: max_clock_tree_path {edge} {paths[('max', edge)]:.3f} ps is below "
+                                f"min_clock_tree_path {paths[('min', edge)]:.3f} ps")
+            try:
+                earliest, latest, first, last, count = expected_tree(facts, clock, edge, macro_trees, sinks)
+            except Failed as error:
+                failures.append(f"{where}: {error}")
+                continue
+            counts[clock] = max(counts.get(clock, 0), count)
             for side, sink in (("min", first), ("max", last)):
                 if sink == SRAM:
                     estimates.add(f"{side}_clock_tree_path of {clock} ({edge}) is an SRAM clock pin's arrival")
@@ -260,8 +286,9 @@ def check_liberty(design, path, facts, power, macro_trees, clocks, estimates):
                     failures.append(f"{where}: no {side}_clock_tree_path {edge}")
                 elif abs(paths[(side, edge)] - figure) > LIMIT_PS:
                     failures.append(f"{where}: {side}_clock_tree_path {edge} {paths[(side, edge)]:.3f} ps, "
-                                    f"the layout's {'earliest' if side == 'min' else 'latest'} register arrival "
-                                    f"is {figure:.3f} ps")
+                                    f"the layout's {'earliest' if side == 'min' else 'latest'} arrival at "
+                                    f"{'a register' if sinks == 'every' else 'a register at a port'} "
+                                    f"is {figure:.3f} ps ({first if side == 'min' else last})")
         # An output arc from the clock starts with the tree
         if ("min", "rise") in paths:
             for name, other in pins.items():
@@ -276,7 +303,7 @@ def check_liberty(design, path, facts, power, macro_trees, clocks, estimates):
                     elif min(delays) * scale < paths[("min", "rise")] - LIMIT_PS:
                         failures.append(f"{path.name}: {name} from {clock} in {min(delays) * scale:.3f} ps, "
                                         f"less than the clock's earliest insertion {paths[('min', 'rise')]:.3f} ps")
-    return failures, notes
+    return failures, notes, counts
 
 
 # LEF
@@ -482,7 +509,8 @@ def main():
     # rests on the SRAM's typical-only view is listed for the manifest.
     estimates = set()
     for corner, found in facts.items():
-        shared = {pin for name, edge, cell, pin, early, late, beside in found["macro"] if cell == SRAM and beside}
+        shared = {pin for name, edge, cell, pin, early, late, beside, at_port in found["macro"]
+                  if cell == SRAM and beside}
         if shared:
             estimates.add(f"registers share a clock net with {len(shared)} SRAM clock pins, whose load is typical only")
         through = sorted(port for port, cells in found.get("passes", {}).items() if SRAM in cells)
@@ -503,10 +531,18 @@ def main():
                     if pin is None:
                         raise Failed("the tile's view has no clk pin")
                     macro_trees[cell.arguments[0]] = tree_paths(pin, scale, "the tile's view")
-            failures, notes = check_liberty(design, path, facts[corner], power, macro_trees, clocks, estimates)
+            failures, notes, counts = check_liberty(design, path, facts[corner], power, macro_trees, clocks,
+                                                    estimates, TREE_SINKS[arguments.level])
         except Failed as error:
-            failures, notes = [str(error)], []
-        summary = f"every connected port has an arc or constraint; clock tree of {', '.join(clocks)} as the layout's"
+            failures, notes, counts = [str(error)], [], {}
+        sinks = ", ".join(f"{clock} {counts.get(clock, 0)}" for clock in clocks)
+        if TREE_SINKS[arguments.level] == "every":
+            scope = f"over every register ({sinks})"
+        else:
+            scope = (f"over the clock pins that launch or capture a port's paths ({sinks}), "
+                     f"a tile's clk pin with the tile's own tree")
+        summary = (f"every connected port has an arc or constraint; clock tree of {', '.join(clocks)} as the "
+                   f"layout's, {scope}")
         if notes:
             summary += f"; no arc on {len(notes)} ports that the netlist leaves unconnected or tied"
         report(f"Liberty {corner}", failures, summary)

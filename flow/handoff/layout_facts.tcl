@@ -47,9 +47,33 @@ proc registers_beside {pin macros} {
   return $found
 }
 
+# Register clock pins that launch or capture a path of a data port
+set at_ports {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] in $::env(HANDOFF_CLOCKS)} {
+    continue
+  }
+  switch [get_property $port direction] {
+    input { set ends [get_fanout -from $port -flat -endpoints_only] }
+    output { set ends [get_fanin -to $port -flat -startpoints_only] }
+    default { continue }
+  }
+  foreach end $ends {
+    if {[$end is_top_level_port]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+      if {[get_property $pin is_register_clock]} {
+        dict set at_ports [get_full_name $pin] 1
+      }
+    }
+  }
+}
+
 # Earliest and latest clock arrival at the level's own registers, for each
-# edge of each clock, and at each macro's clock pin, which the checks
-# extend by the macro's own tree where its view gives one
+# edge of each clock, over all of them and over those at the ports, and at
+# each macro's clock pin, which the checks extend by the macro's own tree
+# where its view gives one
 set macros $::env(HANDOFF_MACROS)
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -57,6 +81,8 @@ foreach clock [all_clocks] {
     set mark [expr {$edge eq "rise" ? "^" : "v"}]
     set earliest {}
     set latest {}
+    set port_earliest {}
+    set port_latest {}
     foreach pin [all_registers -clock_pins] {
       set cell [get_property [get_cells -of_objects $pin] ref_name]
       set arrivals {}
@@ -80,19 +106,30 @@ foreach clock [all_clocks] {
       if {[dict size $arrivals] != 2} {
         continue
       }
+      set at_port [dict exists $at_ports [get_full_name $pin]]
       if {$cell in $macros} {
-        puts $out [format "macro\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%d" $name $edge $cell [get_full_name $pin] \
-          [dict get $arrivals min] [dict get $arrivals max] [llength [registers_beside $pin $macros]]]
+        puts $out [format "macro\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%d\t%d" $name $edge $cell [get_full_name $pin] \
+          [dict get $arrivals min] [dict get $arrivals max] [llength [registers_beside $pin $macros]] $at_port]
         continue
       }
       lappend earliest [dict get $arrivals min]
       lappend latest [dict get $arrivals max]
+      if {$at_port} {
+        lappend port_earliest [dict get $arrivals min]
+        lappend port_latest [dict get $arrivals max]
+      }
     }
     if {![llength $latest]} {
       fail "$name reaches no register of $design on its $edge edge"
     }
     puts $out [format "clock\t%s\t%s\t%.3f\t%.3f\t%d" $name $edge \
       [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest] [llength $latest]]
+    if {[llength $port_latest]} {
+      puts $out [format "ports\t%s\t%s\t%.3f\t%.3f\t%d" $name $edge \
+        [tcl::mathfunc::min {*}$port_earliest] [tcl::mathfunc::max {*}$port_latest] [llength $port_latest]]
+    } else {
+      puts $out "ports\t$name\t$edge\t-\t-\t0"
+    }
   }
 }
 

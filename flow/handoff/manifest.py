@@ -59,6 +59,12 @@ def main():
     rows = []
     failed = False
 
+    # What the plain SDC was read back against
+    compared = views / "read_back" / "compared"
+    if not compared.is_file() or not compared.read_text().strip():
+        raise SystemExit(f"FAIL no {compared}: run the read-back first")
+    basis = compared.read_text().strip()
+
     for level, design in LEVELS.items():
         record = run_record(level, getattr(arguments, f"{level}_run"))
 
@@ -95,6 +101,8 @@ def main():
                 note = "the six SRAM cells have no layout, only an abstract"
             if level == "top" and suffix == ".lib" and not reasons:
                 note = "no arc or clock insertion figure rests on the SRAM's typical-only view"
+            if suffix == ".sdc":
+                note = f"read back against {basis}"
             digest = hashlib.sha256(path.read_bytes()).hexdigest()
             rows.append([path.relative_to(views).as_posix(), path.stat().st_size, digest, run, revision, source,
                          "yes" if estimate else "no", estimate or note])

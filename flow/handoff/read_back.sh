@@ -7,6 +7,7 @@ root=$(pwd)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 views=build/flow/handoff
 signoff=build/signoff
+compare_signoff=1
 out=
 levels="tile top"
 modes="func shift"
@@ -15,13 +16,18 @@ sdc=
 limit=1.0
 
 usage() {
-  echo "usage: $0 [--views DIR] [--signoff DIR] [--out DIR] [--level tile|top] [--mode func|shift]" >&2
-  echo "       [--corner SS|FF|TT] [--sdc FILE, with one level, mode and corner]" >&2
+  echo "usage: $0 [--views DIR] [--signoff DIR | --without-signoff] [--out DIR] [--level tile|top]" >&2
+  echo "       [--mode func|shift] [--corner SS|FF|TT] [--sdc FILE, with one level, mode and corner]" >&2
   echo "READ-BACK FAIL"
   exit 2
 }
 
 while [ $# -gt 0 ]; do
+  if [ "$1" = --without-signoff ]; then
+    compare_signoff=0
+    shift
+    continue
+  fi
   [ $# -ge 2 ] || usage
   case $1 in
     --views) views=$2 ;;
@@ -44,6 +50,7 @@ fi
 out=${out:-$views/read_back}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
+rm -f "$out/compared"
 
 failed=0
 fail() {
@@ -53,6 +60,14 @@ fail() {
 
 command -v sta > /dev/null || fail "no sta on PATH"
 command -v make > /dev/null || fail "no make on PATH"
+
+# Without a sign-off run the figures are held to the committed SDC alone,
+# and only where no sign-off folder exists at all
+if [ $compare_signoff = 0 ] && [ -e "$signoff" ]; then
+  echo "FAIL --without-signoff, but $signoff exists: compare against it"
+  echo "READ-BACK FAIL"
+  exit 1
+fi
 
 declare -A design=([tile]=mlse_tile [top]=mlse_top)
 declare -A view_corner=([SS]=slow [FF]=fast [TT]=typical)
@@ -151,10 +166,10 @@ for level in $levels; do
       facts=$signoff/$name/timing/$mode/$corner/sta.tsv
       signoff_setup=-
       signoff_hold=-
-      if [ ! -s "$facts" ]; then
+      if [ $compare_signoff = 1 ] && [ ! -s "$facts" ]; then
         fail "$row: no $facts"
         verdict=FAIL
-      else
+      elif [ $compare_signoff = 1 ]; then
         read -r signoff_setup signoff_hold < <(signoff_worst "$facts")
         if [ -z "${signoff_hold:-}" ]; then
           fail "$row: cannot read the worst slacks in $facts"
@@ -188,4 +203,10 @@ if [ $failed -ne 0 ]; then
   echo "READ-BACK FAIL"
   exit 1
 fi
+if [ $compare_signoff = 0 ]; then
+  echo "the committed SDC only, with no sign-off run ($signoff does not exist)" > "$out/compared"
+  echo "READ-BACK PASS against the committed SDC only: no sign-off figures, $signoff does not exist"
+  exit 0
+fi
+echo "the committed SDC and sign-off's run in $signoff" > "$out/compared"
 echo "READ-BACK PASS"
