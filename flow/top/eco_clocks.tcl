@@ -7,7 +7,7 @@
 #    long branch falls outside. Each port register more than
 #    MLSE_ECO_PORT_WINDOW (ps) from its clock's mean at SS or at FF moves
 #    to the clock net, driven within 45 um of it, whose sinks arrive
-#    nearest that mean at both corners.
+#    nearest that mean at both corners, a net ahead of a leaf buffer too.
 # 2. axi_clk against clk: the delay chain at the axi_clk port gets the mix
 #    of buffer kinds that brings the two clocks' mean register arrivals
 #    closest at SS and FF together (balance_clocks.tcl).
@@ -66,8 +66,10 @@ proc eco_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Clock nets of a clock with their driver's location and the arrival of
-# their register sinks at SS and FF
+# Clock nets of a clock with their driver's location and the mean arrival
+# of their sinks at SS and FF. Nets that feed only buffers count too: a
+# register at the end of a long branch can move to the net ahead of its
+# leaf buffer. Nets that reach a tile or an SRAM are left alone.
 proc eco_clock_nets {clock} {
   set nets {}
   foreach inst [$::eco_block getInsts] {
@@ -81,15 +83,20 @@ proc eco_clock_nets {clock} {
       continue
     }
     set sinks {}
+    set macro 0
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+      set sink [$iterm getInst]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[[$sink getMaster] isBlock]} {
+        set macro 1
+      } elseif {$pin_name eq "CLK" || ($pin_name eq "A" && [string match BUF* [[$sink getMaster] getName]])} {
+        set pin [get_pins -quiet "[$sink getName]/$pin_name"]
         if {$pin ne ""} {
           lappend sinks $pin
         }
       }
     }
-    if {![llength $sinks] || [llength $sinks] > 16} {
+    if {$macro || ![llength $sinks] || [llength $sinks] > 16} {
       continue
     }
     set slow {}
@@ -147,57 +154,112 @@ proc eco_sram_report {label} {
   }
 }
 
+# A register moved to another net arrives about as that net's sinks do,
+# plus its wire. Judged by the sinks alone, a move in a trial came out
+# 36 ps later once routed, so the wire counts 0.5 ps per um at SS and 0.3
+# at FF, our estimate for M4 and M5 behind a BUFx12f.
+set ::eco_wire_delay {slow 0.5 fast 0.3}
+
 proc eco_level_clocks {round} {
   set dbu [$::eco_block getDbUnitsPerMicron]
   set moved 0
   dict for {clock pins} [eco_port_registers] {
-    set means {}
-    foreach corner {slow fast} {
-      dict set means $corner [eco_mean [lmap pin $pins {eco_arrival $pin $clock $corner}]]
+    set times {}
+    foreach pin $pins {
+      dict set times $pin [list [eco_arrival $pin $clock slow] [eco_arrival $pin $clock fast]]
     }
     set nets ""
-    set taken {}
+    set plan {}
+
+    # Moves change the mean, so the outliers are judged again against the
+    # mean that the planned moves give, until no further move helps. Where
+    # late registers find no earlier net, the early side's window narrows,
+    # so that moving early registers later brings the mean to them (and the
+    # other way round).
+    set late_window $::eco_port_window
+    set early_window $::eco_port_window
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set mean_slow [eco_mean [lmap {pin time} $times {lindex $time 0}]]
+      set mean_fast [eco_mean [lmap {pin time} $times {lindex $time 1}]]
+      set planned 0
+      set stuck_late 0.0
+      set stuck_early 0.0
+      foreach pin $pins {
+        lassign [dict get $times $pin] slow fast
+        set off [expr {max(abs($slow - $mean_slow), abs($fast - $mean_fast))}]
+        set late [expr {$slow - $mean_slow > 0}]
+        if {$off <= ($late ? $late_window : $early_window)} {
+          continue
+        }
+        if {$nets eq ""} {
+          set nets [eco_clock_nets $clock]
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set here [expr {[dict exists $plan $pin] ? [dict get $plan $pin] : [[$iterm getNet] getName]}]
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_off $off
+        dict for {name entry} $nets {
+          lassign $entry net location net_slow net_fast sinks
+          if {$name eq $here} {
+            continue
+          }
+          lassign $location driver_x driver_y
+          set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+          if {$distance > 45.0} {
+            continue
+          }
+          set at_slow [expr {$net_slow + [dict get $::eco_wire_delay slow] * $distance}]
+          set at_fast [expr {$net_fast + [dict get $::eco_wire_delay fast] * $distance}]
+          set new_off [expr {max(abs($at_slow - $mean_slow), abs($at_fast - $mean_fast))}]
+          if {$new_off < $best_off - 10.0} {
+            set best $name
+            set best_off $new_off
+            set best_times [list $at_slow $at_fast]
+          }
+        }
+        if {$best eq ""} {
+          if {$off > $::eco_port_window} {
+            if {$late} {
+              set stuck_late [expr {max($stuck_late, $off - $::eco_port_window)}]
+            } else {
+              set stuck_early [expr {max($stuck_early, $off - $::eco_port_window)}]
+            }
+          }
+          continue
+        }
+        dict set plan $pin $best
+        dict set times $pin $best_times
+        incr planned
+      }
+      if {!$planned && $stuck_late > 0 && $early_window > 15.0} {
+        set early_window [expr {max(15.0, $early_window - 2.0 * $stuck_late)}]
+      } elseif {!$planned && $stuck_early > 0 && $late_window > 15.0} {
+        set late_window [expr {max(15.0, $late_window - 2.0 * $stuck_early)}]
+      } elseif {!$planned} {
+        break
+      }
+    }
+
+    set mean_slow [eco_mean [lmap {pin time} $times {lindex $time 0}]]
+    set mean_fast [eco_mean [lmap {pin time} $times {lindex $time 1}]]
     foreach pin $pins {
-      set slow [expr {[eco_arrival $pin $clock slow] - [dict get $means slow]}]
-      set fast [expr {[eco_arrival $pin $clock fast] - [dict get $means fast]}]
-      set off [expr {max(abs($slow), abs($fast))}]
-      if {$off <= $::eco_port_window} {
-        continue
-      }
-      if {$nets eq ""} {
-        set nets [eco_clock_nets $clock]
-      }
+      lassign [dict get $times $pin] slow fast
       set iterm [sta::sta_to_db_pin $pin]
       set here [[$iterm getNet] getName]
-      lassign [[$iterm getInst] getLocation] x y
-      set best ""
-      set best_off $off
-      dict for {name entry} $nets {
-        lassign $entry net location net_slow net_fast sinks
-        if {$name eq $here || [dict exists $taken $name] && [dict get $taken $name] >= 3} {
-          continue
+      if {![dict exists $plan $pin]} {
+        if {max(abs($slow - $mean_slow), abs($fast - $mean_fast)) > $::eco_port_window} {
+          utl::info FLW 956 [format "port register %s: %+.1f ps at SS, %+.1f ps at FF from the mean, no clock net nearby arrives nearer it" \
+            [get_full_name $pin] [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
         }
-        lassign $location driver_x driver_y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > 45.0} {
-          continue
-        }
-        set new_off [expr {max(abs($net_slow - [dict get $means slow]), abs($net_fast - [dict get $means fast]))}]
-        if {$new_off < $best_off - 10.0} {
-          set best $name
-          set best_off $new_off
-        }
-      }
-      if {$best eq ""} {
-        utl::info FLW 956 [format "port register %s: %+.1f ps at SS, %+.1f ps at FF, no clock net nearby arrives nearer its mean" \
-          [get_full_name $pin] $slow $fast]
         continue
       }
+      set best [dict get $plan $pin]
       $iterm disconnect
       $iterm connect [lindex [dict get $nets $best] 0]
-      dict incr taken $best
       incr moved
-      utl::info FLW 957 [format "port register %s: %+.1f ps at SS, %+.1f ps at FF, moved from %s to %s (sinks there %+.1f ps from the mean at worst)" \
-        [get_full_name $pin] $slow $fast $here $best $best_off]
+      utl::info FLW 957 [format "port register %s: moved from %s to %s, expected %+.1f ps at SS and %+.1f ps at FF from the mean" \
+        [get_full_name $pin] $here $best [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
     }
   }
 
