@@ -4,10 +4,11 @@
 #    paths within 5% of the period (58.8 ps for clk) of their mean arrival,
 #    at every corner. The tree builder's tree, repaired for slew, spreads
 #    the clk registers over 180 ps, and a register left at the end of a
-#    long branch falls outside. Each port register more than
-#    MLSE_ECO_PORT_WINDOW (ps) from its clock's mean at SS or at FF moves
-#    to the clock net, driven within 45 um of it, whose sinks arrive
-#    nearest that mean at both corners, a net ahead of a leaf buffer too.
+#    long branch falls outside. A port register more than
+#    MLSE_ECO_PORT_WINDOW (ps) late at SS first gets SLVT buffers on its
+#    branch. One still outside the window at SS or at FF moves to the clock
+#    net, driven within 45 um of it, whose sinks arrive nearest the mean at
+#    both corners, a net ahead of a leaf buffer too.
 # 2. axi_clk against clk: the delay chain at the axi_clk port gets the mix
 #    of buffer kinds that brings the two clocks' mean register arrivals
 #    closest at SS and FF together (balance_clocks.tcl).
@@ -160,10 +161,84 @@ proc eco_sram_report {label} {
 # at FF, our estimate for M4 and M5 behind a BUFx12f.
 set ::eco_wire_delay {slow 0.5 fast 0.3}
 
+# Clock buffers from a register up towards the root, swapped from LVT to
+# SLVT one at a time while the register is later than the window allows.
+# A swap keeps the nets and their extracted wires, so each one is measured
+# exactly. A buffer whose subtree reaches a tile or an SRAM is not touched,
+# nor anything above it.
+proc eco_reaches_macro {inst} {
+  set stack [list $inst]
+  set seen 0
+  while {[llength $stack] && $seen < 20000} {
+    set cell [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    incr seen
+    set output [$cell findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {$sink eq $cell} {
+        continue
+      }
+      if {[[$sink getMaster] isBlock]} {
+        return 1
+      }
+      if {[string match BUF* [[$sink getMaster] getName]]} {
+        lappend stack $sink
+      }
+    }
+  }
+  return 0
+}
+
+proc eco_speed_up {pin clock mean_slow window} {
+  set swaps 0
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set stage 0} {$stage < 16} {incr stage} {
+    if {[eco_arrival $pin $clock slow] - $mean_slow <= $window} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [eco_reaches_macro $inst]} {
+      break
+    }
+    if {[string match *_75t_L $master]} {
+      replace_cell [get_cells [$inst getName]] [string map {_75t_L _75t_SL} $master]
+      incr swaps
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $swaps
+}
+
 proc eco_level_clocks {round} {
   set dbu [$::eco_block getDbUnitsPerMicron]
   set moved 0
   dict for {clock pins} [eco_port_registers] {
+    # Late registers first get faster buffers on their branch
+    set mean_slow [eco_mean [lmap pin $pins {eco_arrival $pin $clock slow}]]
+    foreach pin $pins {
+      set before [eco_arrival $pin $clock slow]
+      if {$before - $mean_slow <= $::eco_port_window} {
+        continue
+      }
+      set swaps [eco_speed_up $pin $clock $mean_slow [expr {$::eco_port_window - 10.0}]]
+      utl::info FLW 958 [format "port register %s: %+.1f ps at SS from the mean, %d buffers on its branch swapped to SLVT, now %+.1f ps" \
+        [get_full_name $pin] [expr {$before - $mean_slow}] $swaps [expr {[eco_arrival $pin $clock slow] - $mean_slow}]]
+      incr moved $swaps
+    }
+
     set times {}
     foreach pin $pins {
       dict set times $pin [list [eco_arrival $pin $clock slow] [eco_arrival $pin $clock fast]]
