@@ -91,7 +91,9 @@ Top-level ports
      - in, out
      - ``TOP_SCAN_CHAINS``
      - ``clk`` or ``axi_clk``
-     - one bit per chain
+     - one bit per chain. Chains 0 to 63 run through the tiles (tile ``k``
+       holds chains ``8k`` to ``8k+7``), chains 64 to 67 are the top's own
+       on ``clk`` and chain 68 is on ``axi_clk``.
 
 The stream has no backpressure. A cycle with ``smp_valid`` low enters four
 zero samples, and its four decisions leave ``LATENCY`` cycles later with
@@ -241,23 +243,26 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - table or swap write during the hold-off
+   * - a write to any address during the hold-off
      - ``s_axil_awready`` and ``s_axil_wready`` stay low until the hold-off
-       ends, and the write is then accepted
+       ends, and the write is then accepted. Reads are still served.
    * - table write pipelined behind a swap request
      - not accepted until the hold-off has been seen asserted and released
    * - swap requested while one is pending
      - held off like any write, then accepted as a second roll-out
    * - a write and a read valid in the same cycle
-     - the write is accepted first and the read after it, so a read of the
-       same address returns the new value
+     - outside the hold-off the write is accepted first and the read after
+       it, so a read of the same address returns the new value. During the
+       hold-off the read is served first and returns the old value.
    * - back-to-back writes
      - at most one write is accepted every second ``axi_clk`` cycle
-   * - a write or read while either reset is asserted
-     - not accepted (all ready outputs low)
-   * - a write while ``rst_n`` is asserted but the core is not yet in reset
-     - not accepted, because ready drops as soon as the synchronized
-       ``rst_n`` is seen
+   * - a write or read once the slave has seen either reset
+     - not accepted (all ready outputs low) until that reset ends
+   * - a write just after ``rst_n`` is asserted
+     - accepted only if the slave raised ready no later than the
+       ``axi_clk`` edge that registers the synchronized ``rst_n`` (the first
+       one after the second ``clk`` edge that sees ``rst_n`` low). Such a
+       write is carried out, and no ready rises after that edge.
    * - a write accepted in the last ready cycle before a core reset
      - reaches every tile's shadow before the core reset takes effect
    * - first cycle after the AXI reset ends

@@ -143,9 +143,12 @@ Tile
      - step counter from ``smp_first``, trace triggers at ``16g+15+L``,
        datapath clock gate enables
 
-Every tile input except ``clk`` goes straight into a flop, and every tile
-output comes straight from a flop, so the tile's port budgets do not depend on
-the top's wiring.
+Every tile input except ``clk`` and ``scan_en`` goes straight into a flop,
+and every tile output except ``scan_out`` comes straight from one, so the
+tile's port budgets do not depend on the top's wiring. ``scan_en`` drives the
+clock gates' test enables and the scan flops' SE pins directly, because a
+registered copy would itself sit on a chain during shift, and each
+``scan_out`` has a buffer after the last flop of its chain.
 
 Tile schedule. Let ``T`` be the clock edge at which the tile's input flops
 capture ``smp_first`` for a window. The active tables load from the shadow
@@ -164,10 +167,9 @@ have no reset.
 Tile budgets
 ------------
 
-Every tile port except ``clk`` and ``scan_en`` goes straight into a flop or
-comes straight from one, and the top puts a channel register right outside
-every tile port. Each port path therefore splits into the top's part (its
-channel register and the wire across the channel) and the tile's own part.
+The top puts a channel register right outside every tile port, so each
+port path splits into the top's part (its channel register and the wire
+across the channel) and the tile's own part.
 The top's part is the tile's input or output delay, counted from the mean
 clock arrival at the tile's registers, and the tile keeps the rest of the
 cycle.
@@ -216,12 +218,13 @@ Top-level data flow
      - What it does
    * - 1
      - input stage
-     - registers ``smp_valid`` and ``smp_data``, replaces the lanes of an
-       invalid cycle with zero samples, counts cycles since reset
+     - registers ``smp_valid`` and ``smp_data``, and replaces the lanes of
+       an invalid cycle, or of a cycle before stream cycle 0, with zero
+       samples
    * - 2
      - window scheduler
-     - derives every write, read, window start and swap strobe from the cycle
-       count, with no handshakes
+     - derives every write, read, window start and swap strobe from a
+       stream count that the core reset starts, with no handshakes
    * - 3
      - feeder writer
      - packs two cycles (eight samples) into a 64-bit word and writes it to
@@ -332,8 +335,9 @@ source with rising edges aligned, so the crossing is timed as a synchronous
 path and needs no synchronizer. A transfer is a level request held for one
 ``axi_clk`` cycle and detected on its rising edge in the core domain, so a
 reset of either side cannot create a request. The slave accepts at most one
-write every second ``axi_clk`` cycle, so two requests never merge. Every AXI4-Lite
-output comes straight from an ``axi_clk`` flop and every input goes to one.
+write every second ``axi_clk`` cycle, so two requests never merge. Every
+AXI4-Lite output except the constant response codes comes straight from an
+``axi_clk`` flop, and every input goes to one.
 
 Table writes are broadcast to the shadow copies of all eight tiles through
 ``CFG_PIPE`` register stages, and the tiles' reset goes through the same number
@@ -429,27 +433,34 @@ The outlines below are frozen with the RTL (commit a0f6011). The tile is an
 88.560 um square die with an 86.40 um square core, at 52.0% starting
 utilization from the synthesized cells with scan flops (28,868 cells at
 S = 40). The top is a long rectangle of 469.152 by 200.880 um with the
-tiles in two rows of four, and the channels between tiles come to 10.80 to
-11.66 um. Column ``j`` holds tiles ``2j`` (north row) and ``2j+1`` (south
-row), because feeder ``j`` serves both. Channels between tiles are at most
-12 um. The four feeder SRAMs stand in a column at the west end with the
-scheduler, input stage and feeder readers, their pins facing east. The two
-reorder SRAMs stand at the east end, one beside each row, pins facing west,
-with the collectors and the output
-stage. The AXI4-Lite slave sits in the north-west corner.
+tiles in two rows of four, and the channels between tiles come to 10.80 um
+between the rows and 11.66 um between the columns, within the 12 um allowed.
+Column ``j`` holds tiles ``2j`` (north row) and ``2j+1`` (south row), because
+feeder ``j`` serves both. The four feeder SRAMs stand in a column at the west
+end with the scheduler, input stage and feeder readers, their pins facing
+east. The two reorder SRAMs stand at the east end, one beside each row, pins
+facing west, with the collectors and the output stage. Samples enter on the
+west edge and decisions leave on the east. The AXI4-Lite pins lie on the
+north edge above the west strip, so the slave sits in the north-west corner,
+and the clocks, resets and scan pins are also on the north edge.
 
 Inside the tile the BMU lies along the west edge, the ACS in the middle, the
 SRF fence against the ACS on its east side, and the traceback between the SRF
-and the east edge. Samples enter on the west edge, decisions leave on the
-east, and configuration, scan, clock and reset enter on the north.
+and the east edge. The SRF and traceback fences are exclusive regions that
+span the core's full height, so no traceback cell is placed on the SRF's
+west side. Samples enter on the west edge, decisions leave on the east, and
+configuration, scan, clock and reset enter on the north.
 
 Power, scan and clock gating
 ----------------------------
 
 Tiles route on M1 to M6 and bring their supply pins out on M6. The top routes
 signals up to M7 and uses M7 straps over the tiles to reach their M6 pins,
-with an M8 and M9 mesh over the block. The static IR-drop limit of 3% is
-shared, 0.5% inside a tile and 2.5% at the top, using 2 mW per SRAM.
+with an M8 and M9 mesh over the block. The top's own cells get the same
+rails and M5 and M6 straps as a tile, and the SRAMs' M4 supply pins meet
+the M5 straps. The static IR-drop limit of 3% is shared, 0.5% inside a tile
+and 2.5% at the top, using 2 mW per SRAM. The worst rail read 0.20% in tile
+run 3 and 2.46% in top run 2.
 
 The top's grid is fed at the chip's bump sites over the macro, one per rail
 every 50 um in both directions, with the VSS bumps 25 um from the VDD bumps
@@ -462,11 +473,15 @@ Every flop is a scan flop. Chains stay within one clock domain and hold at
 most 800 flops (700 planned). They are stitched after global placement, in
 columns of equal flop count, each running down the west half of its column
 and back up the east half, so that both ends lie near the north edge. The
-tile has eight chains of 408 or 409 flops. The top has four chains of about
-550 flops on ``clk`` and one of 99 on ``axi_clk``, and a synchronizer's first
-stage is always followed by its second. A buffer drives each scan output
-port. Each tile has ``TILE_SCAN_CHAINS`` chains on its
-north edge, wired to top-level scan ports, and the top has its own chains.
+tile has eight chains of 408 or 409 flops (3,268 flops in tile run 3). The
+top's own 2,314 scan flops (top placement run 1) form four chains on ``clk``
+and one of 99 flops on ``axi_clk``, and the longest held 554 flops in top
+run 1. A synchronizer's first stage is always followed by its second, and a
+buffer drives each scan output port. Each tile's ``TILE_SCAN_CHAINS`` chains
+leave on its north edge and are wired to top-level scan ports. The scan
+shift simulation passed on tile run 3 and on all 69 chains of top run 1,
+and it has not been run on top run 2.
+
 Clock gates (one wrapper, test enable on ``scan_en``) sit on the shadow table
 entries, the active tables, the SRF rows and the tile datapath while the tile
 is idle.
@@ -478,75 +493,122 @@ Each level's tree is built by the flow, and timing is then repaired after
 the SDC is read again with the tree built, because the port budgets count
 from the mean arrival at the registers. In the tile the SRF's 40 row gates
 and the traceback, ACS, BMU and table gates sit on one tree from the
-north-edge ``clk`` pin. Its insertion delay came to about 210 to 300 ps at SS
-in the first routed tile, and the tile's timing views carry it.
+north-edge ``clk`` pin. The tile's registers see 248 to 330 ps of insertion
+delay at SS in tile run 3, and the tile's timing views carry it. The tile
+routes its clock nets on M3 and up, because with M4 and up global routing
+stopped on GRT-0229 at the SRF fence. The top routes them on M4 and up,
+whose resistance its tree is sized for.
 
 Clock transition limit. Every pin of either level's clock tree (buffers,
 gates, macro and register clock pins, and the clock ports) must see at
 most 40 ps of transition at every corner, and both levels' SDC set it with
-``set_max_transition -clock_path``. The figure comes from the tile's own
-sign-off, which drives its ``clk`` pin from a BUFx4 as its port budget
-gives. At SS that edge reaches the pin at 38.1 ps (tile run 2), and 40 ps
-is the nearest round figure above it. The top must therefore hand each
-tile an edge no slower than the one the tile was signed off with. The flow
-repairs clock nets to 34 ps at SS after the tree, on placement parasitics,
-and timing repair after the tree then works on the changed tree in full.
-At global route, which reads some clock nets up to 40% slower, only pins
-over 38 ps are mended, each driver once, since every change there moves
-the tree under a finished timing repair (splitting the root net of the
-traceback gate again and again there once cost 1,700 hold buffers).
-A net over the target is mended upstream first. It gets
-the next larger clock buffer while that buffer's own input stays below 80%
-of the target, and otherwise half its loads, split at the median along
-their wider spread, move to a buffer of their own. A single load more than
-24 um away gets a repeater halfway. The buffer behind a clock gate and the
-tree builder's delay buffers keep their size.
+``set_max_transition -clock_path``. The limit was taken from the edge that
+the tile's own sign-off gives its ``clk`` pin, which it drives from a BUFx4
+as its port budget gives. In tile run 2, whose pin drove the tree's root
+buffer directly, that edge reached the pin at 38.1 ps at SS (OpenSTA on
+that run's sign-off netlist and SS parasitics), and 40 ps is the nearest
+round figure above it. The top must therefore hand each tile an edge no
+slower than the one the tile was signed off with. Since tile run 3 a
+buffer stands beside the pin, and the edge there is 19.7 ps.
+
+The flow repairs clock nets to 34 ps at SS after the tree, on placement
+parasitics, and timing repair after the tree then works on the changed tree
+in full. A net over the target is mended upstream first. Its driver gets
+the next larger clock buffer while the driver's own input stays below 80%
+of the target and comes from another buffer. Otherwise the half of its
+loads farther from the driver, split at the median along their wider
+spread, moves to a buffer of its own. A single load more than 24 um away
+gets a repeater halfway, and a port that drives a clock net gets a buffer
+beside it. The buffer behind a clock gate and the tree builder's delay
+buffers keep their size.
+
+Global routing reads some clock nets slower than placement did. In the
+tile only pins over 38 ps are mended there, each driver once, because
+every change at that stage moves the tree under a finished timing repair.
+Splitting the traceback gate's root net again and again there cost 1,714
+hold buffers in the trials of tile run 3. The top makes no clock edits at
+global route, because every form tried there stopped OpenROAD on EST-0104
+in top run 2.
+
+Neither estimate is the routed tree. Tile run 3 still had one register
+clock pin at 42.0 ps at SS once extracted, and top run 2 had 34 pins over
+40 ps, the worst at 129.2 ps on an SRAM branch that the router took the
+long way round the SRAMs. So both levels repair the clock once more on the
+routed layout, in rounds (``flow/eco_lib.tcl``): the layout is extracted in
+an OpenROAD session of its own, as sign-off extracts it, every clock pin
+over 38 ps at SS is mended by the rules above (a single load farther than
+45 um gets a repeater every 45 um), the level makes its own clock
+corrections, the changed nets are routed, and the next round measures
+again. Setup and hold are repaired after the last clock round. The tile
+runs the rounds at the end of detailed routing, and the top in its ECO,
+where every wire is routed anew after each round because routing only the
+changed nets left violations among the clock nets beside the SRAMs. A
+2 ps margin under the limit is enough, because the ECO's extraction and
+sign-off's read the same slews to 0.1 ps.
 
 Tiles at the top. The tiles are the macro sinks of ``clk``, and the tree
 builder delays the register tree to match their insertion delay, so that a
-top register and a tile's registers see the same edge. The tree builder's
-leaf nets for the tiles run about 100 um along the channels and each drives
-two tiles, which gave the tiles' pins 91 to 248 ps of slew at SS in the
-first top. After the tree is built, each tile gets a BUFx12f beside its
-``clk`` pin, fed from the net above the leaf buffer that drove it, so that
-the number of stages stays the same. The tree builder and the slew repair
-leave the tiles' pins up to 160 ps apart, so BUFx4 delay buffers ahead of
-each tile's BUFx12f bring every pin to one arrival at SS: the top's mean
-register arrival less the tile view's mid insertion delay, or the latest
-tile's pin where that is later.
+top register and a tile's registers see the same edge. In top run 1 the
+tree builder's leaf nets for the tiles ran about 100 um along the channels
+and each drove two tiles, which gave the tiles' pins 91 to 248 ps of slew
+at SS. After the tree is built, each tile therefore gets a BUFx12f beside
+its ``clk`` pin, between the leaf buffer and the pin, which brought the
+pins to 10.3 to 10.5 ps at SS in top run 2. The tree builder and the slew
+repair leave the tiles' pins at different arrivals, so BUFx4 delay buffers
+ahead of each tile's BUFx12f bring every pin to one arrival at SS. The aim
+is the top's mean register arrival less the tile view's mid insertion
+delay, or the latest tile's pin where that is later. In top run 2 this took
+0 to 7 buffers a tile and put the pins at 421 to 440 ps against an aim of
+430 ps.
 
-SRAM clocks. The tree builder puts the SRAMs on its macro tree with the
-tiles' clock pins, which would clock them a tile's insertion delay (about
-240 ps at SS) ahead of the registers that write them. Each SRAM is instead
-clocked ``MLSE_SRAM_CLOCK_LEAD`` (80 ps) ahead of the mean arrival of the
-registers that drive its inputs at SS, through a BUFx16f beside its 25 fF
-clock pin and BUFx4 delay buffers ahead of that. The SRAM's view asks for
-50 ps of hold at every corner, and the shortest path into it at FF is a
-register's clock-to-output and a short wire, about 22 ps, so with the 8 ps
-hold uncertainty its clock must lead by at least 36 ps at FF. The tree's
-delays scale by about 1.6 from FF to SS, which makes 58 ps at SS, and 80 ps
-leaves a margin for the delay buffers' steps. The lead comes off the setup
-slack of the paths into the SRAMs, which was at least 557 ps at placement,
-and is added to the read paths, whose hold the SRAM's own clock-to-output
-covers. In the first top the SRAMs were clocked with their registers, and
-hold repair added about 3,700 buffers after the tree, most of them at the
-SRAM inputs.
+SRAM clocks. The SRAMs' clock pins are taken off the tree before it is
+built, because the tree builder stops with a segmentation fault in
+writeClockNetsToDb when they are on its macro tree with the tiles. After
+the tree, each SRAM clock pin is joined, through a BUFx16f beside its 25 fF
+pin, to the leaf net that feeds the nearest tile's BUFx12f. That net
+arrives about a tile's insertion delay ahead of the registers that write
+the SRAM, so BUFx4 delay buffers ahead of the BUFx16f bring the SRAM's
+clock to a lead of 80 ps (the flow setting ``MLSE_SRAM_CLOCK_LEAD``) over
+the mean arrival of those registers at SS.
+
+The lead is sized from hold. The SRAM's view asks for 50 ps of hold at
+every corner, and we estimate the shortest path into it at FF (a
+register's clock-to-output and a short wire) at about 22 ps, so with the
+8 ps hold uncertainty its clock must lead by at least 36 ps at FF. The
+tree's delays scale by about 1.6 from FF to SS, which makes 58 ps at SS,
+and 80 ps leaves a margin for the delay buffers' steps. The lead comes off
+the setup slack of the paths into the SRAMs and is added to the read
+paths, whose hold the SRAM's own clock-to-output covers. In top run 1 the
+SRAMs were clocked with their registers, and hold repair added 3,729
+buffers after the tree, where the SRAM inputs had been most of the hold
+misses in the top rehearsal.
+
+Top run 2 reached leads of 69 to 89 ps after the tree, on placement
+parasitics. Global routing read the SRAM branches slower, and the lead was
+not restored there, so on the routed layout the SRAM clock pins arrive at
+528 to 654 ps against 610 ps for the registers' mean at SS. The repair at
+global route then added 1,797 hold buffers, most of them at the feeder SRAM
+inputs.
 
 ``axi_clk``. The small ``axi_clk`` tree would arrive several hundred ps
-before ``clk`` at the registers, and the two clocks are timed as
-synchronous, so a delay chain at the ``axi_clk`` port makes up the
-difference. Mean register arrivals must agree within 15 ps at SS and at FF
-on the routed layout. A chain of one kind of buffer cannot do both, because
-a buffer's delay grows by 1.6 to 1.9 times from FF to SS, while the
-``clk`` tree, part of whose delay is wire, grows by less (1.48 in the
-first top, where ``axi_clk`` came out 73 ps late at SS and 1.5 ps early at
-FF). The chain therefore mixes BUFx4 in SLVT (1.63), BUFx12f (1.71), BUFx4
-(1.79) and BUFx2 (1.93) in LVT. It is built after the tree on placement
-parasitics and adjusted at global route on global-route parasitics, each
-step adding the kind, or removing the first buffer, that most reduces the
-larger of the two mismatches, with both corners measured again after every
-step. The 20 ps that ``axi_clk`` may stand apart from ``clk`` at the ports
-is the only allowance between the clocks in the SDC.
+before ``clk`` at the registers (537 ps in the top rehearsal), and the two
+clocks are timed as synchronous, so a delay chain at the ``axi_clk`` port
+makes up the difference. We aim for mean register arrivals within 15 ps of
+each other at SS and at FF on the routed layout. A chain of one kind of
+buffer cannot do both, because a buffer's delay grows by 1.6 to 1.9 times
+from FF to SS, while the ``clk`` tree, part of whose delay is wire, grows by
+less. In top run 1 ``axi_clk`` came out 73 ps late at SS and 1.5 ps early
+at FF. The chain therefore draws on BUFx4 in SLVT (1.63), BUFx12f (1.71),
+BUFx4 (1.79) and BUFx2 (1.93) in LVT. It is built after the tree on
+placement parasitics. Each step adds a buffer, or swaps one buffer of the
+chain for another kind, whichever most reduces the larger of the two
+mismatches, and both corners are measured again after every step. No
+buffer is taken out, because a net deleted there upsets the parasitics
+estimator, and at the top's global route the mismatch is only reported. On
+the routed layout of top run 2 ``axi_clk`` arrives 62 ps after ``clk`` at SS
+and 0.3 ps before it at FF, so the aim is met at FF only. The 20 ps that
+``axi_clk`` may stand apart from ``clk`` at the ports is the only allowance
+between the clocks in the SDC.
 
 Leaf clusters at the top hold at most 12 sinks within 20 um, because the
 registers lie in long thin strips beside the tiles.
