@@ -169,6 +169,9 @@ proc eco_route {before label} {
 # take up
 proc eco_detailed_route {label} {
   set report $::env(REPORTS_DIR)/eco_route_drc_$label.rpt
+  if {![file exists $::eco_log]} {
+    error "eco $label: no log at $::eco_log to read detailed routing's messages from"
+  }
   set log_start [file size $::eco_log]
   file delete $report
   if {[catch {detailed_route -output_drc $report -verbose 1} message]} {

@@ -8,8 +8,9 @@
 set ::clock_tree_built 1
 source $::env(MLSE_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+# The step's log is 5_2_route.tmp.log until the step ends
 if {![info exists ::eco_log]} {
-  set ::eco_log $::env(LOG_DIR)/5_2_route.log
+  set ::eco_log $::env(LOG_DIR)/5_2_route.tmp.log
 }
 source $::env(MLSE_ROOT)/flow/eco_lib.tcl
 eco_rounds
