@@ -66,6 +66,47 @@ proc eco_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
+# Buffers left driving nothing by the level's clock work, taken out
+# chain by chain back to a net that still has a load
+set ::eco_unloaded {}
+
+proc eco_remove_unloaded {net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+proc eco_remove_pending {label} {
+  set removed 0
+  foreach net $::eco_unloaded {
+    incr removed [eco_remove_unloaded $net]
+  }
+  set ::eco_unloaded {}
+  if {$removed} {
+    utl::info FLW 969 "eco $label: $removed buffers that drove nothing taken out"
+  }
+}
+
 # Legalize the changed cells around the others, then reroute every net on
 # a changed cell and every net that lost a pin
 proc eco_route {before label} {
@@ -124,6 +165,7 @@ proc eco_route {before label} {
   }
   if {$::eco_reroute eq "all"} {
     global_route -end_incremental
+    eco_remove_pending $label
     eco_route_all $label
     return $changed
   }
@@ -140,6 +182,7 @@ proc eco_route {before label} {
   }
   utl::info FLW 961 "eco $label: $count nets rerouted"
   global_route -end_incremental
+  eco_remove_pending $label
 
   # Detailed routing can stop on DRT-1231 at a pin whose access the
   # untouched wiring around it blocks, or end with violations where the new
@@ -260,12 +303,22 @@ proc eco_rounds {} {
     }
   }
 
-  eco_extract timing
-  set before [eco_snapshot]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 10 -skip_last_gasp
-  repair_timing -hold -hold_margin 5
-  eco_route $before timing
+  # Timing, again where the routed repair still misses: hold buffers are
+  # placed on estimates of their own wires, and top trials ended 27 ps
+  # short after one pass
+  for {set pass 0} {$pass < 2} {incr pass} {
+    eco_extract timing_$pass
+    if {$pass > 0 && [sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0} {
+      break
+    }
+    set before [eco_snapshot]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 10 -skip_last_gasp
+    repair_timing -hold -hold_margin 5
+    if {![eco_route $before timing_$pass]} {
+      break
+    }
+  }
 
   eco_extract final
   set left [clock_slew_offenders 40]

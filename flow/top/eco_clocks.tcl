@@ -140,19 +140,90 @@ proc eco_port_skew_report {label} {
 proc eco_sram_report {label} {
   foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] {
     set name [get_full_name $sram]
-    set arrivals {}
-    foreach cell [get_fanin -flat -startpoints_only -only_cells -to [get_pins -of_objects $sram -filter "direction == input"]] {
-      if {[string match SDF* [get_property $cell ref_name]]} {
-        set arrival [eco_arrival [get_pins -of_objects $cell -filter "is_clock"] clk slow]
-        if {$arrival ne ""} {
-          lappend arrivals $arrival
-        }
-      }
-    }
     set at [eco_arrival [get_pins $name/clk] clk slow]
     utl::info FLW 952 [format "%s: %s clock at %.1f ps, %.1f ps ahead of its launching registers at SS" \
-      $label $name $at [expr {[eco_mean $arrivals] - $at}]]
+      $label $name $at [expr {[eco_launch_mean $sram] - $at}]]
   }
+}
+
+# SRAM clocks
+#
+# Each SRAM's clock buffer hangs at the end of a delay chain from a tile's
+# tap, which the router takes the long way round the SRAMs, and whose
+# repeaters then leave the SRAM later than the registers that write it
+# (163 ps at SS in a trial), which only hold buffers make good. An SRAM
+# more than 30 ps from its lead moves its clock buffer's input to the
+# clock net, driven within 45 um of the buffer, that brings it nearest the
+# lead (MLSE_SRAM_CLOCK_LEAD before the mean of its launching registers
+# at SS). The chain left without a load is taken out once the round's
+# incremental global route has ended (eco_lib.tcl), since the global
+# router follows every net while it runs and crashed on a deleted one.
+proc eco_launch_mean {sram} {
+  set arrivals {}
+  foreach cell [get_fanin -flat -startpoints_only -only_cells -to [get_pins -of_objects $sram -filter "direction == input"]] {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+      set arrival [eco_arrival [get_pins -of_objects $cell -filter "is_clock"] clk slow]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  return [eco_mean $arrivals]
+}
+
+proc eco_sram_clocks {} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set lead $::env(MLSE_SRAM_CLOCK_LEAD)
+  set nets ""
+  set moved 0
+  foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] {
+    set name [get_full_name $sram]
+    set target [expr {[eco_launch_mean $sram] - $lead}]
+    set at [eco_arrival [get_pins $name/clk] clk slow]
+    if {abs($at - $target) <= 30.0} {
+      continue
+    }
+    set buffer [[[[sta::sta_to_db_inst $sram] findITerm clk] getNet] getFirstOutput]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set buffer [$buffer getInst]
+    set input [$buffer findITerm A]
+    set stage [expr {$at - [eco_arrival [get_pins "[$buffer getName]/A"] clk slow]}]
+    if {$nets eq ""} {
+      set nets [eco_clock_nets clk]
+    }
+    lassign [$buffer getLocation] x y
+    set best ""
+    set best_off [expr {abs($at - $target) - 15.0}]
+    dict for {net_name entry} $nets {
+      lassign $entry net location net_slow net_fast sinks
+      lassign $location driver_x driver_y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance > 45.0} {
+        continue
+      }
+      set off [expr {abs($net_slow + [dict get $::eco_wire_delay slow] * $distance + $stage - $target)}]
+      if {$off < $best_off} {
+        set best $net
+        set best_off $off
+        set best_name $net_name
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 950 [format "%s: clock %+.1f ps from its lead at SS, no clock net nearby arrives nearer it" \
+        $name [expr {$at - $target}]]
+      continue
+    }
+    set old [$input getNet]
+    $input disconnect
+    $input connect $best
+    lappend ::eco_unloaded $old
+    incr moved
+    utl::info FLW 959 [format "%s: clock %+.1f ps from its lead at SS, its buffer moved to %s (expected %.1f ps off)" \
+      $name [expr {$at - $target}] $best_name $best_off]
+  }
+  return $moved
 }
 
 # A register moved to another net arrives about as that net's sinks do,
@@ -337,6 +408,8 @@ proc eco_level_clocks {round} {
         [get_full_name $pin] $here $best [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
     }
   }
+
+  incr moved [eco_sram_clocks]
 
   # axi_clk against clk, by swaps in the chain, which keep its nets
   set ::mlse_balance_parasitics -extracted
