@@ -18,3 +18,13 @@ tile_route_3_trial_5,c597f0f+f28c73e,mlse_tile,4_1 clock tree (stopped: 5962 hol
 top_cts_trials,a2e43ef+4f88324..1c46ff1,mlse_top,4_1 clock tree on the views of tile run 2 (eight trials of the SRAM and tile clock hook-up),179.8,,-33.6,,,
 tile_route_3,c597f0f+57f8f0b,mlse_tile,6 GDS and sign-off (PASS; own clock report 1 pin at 42.0 ps),24.5,0,7.7,0,0,4103
 top_route_2,669f59e+407f36d,mlse_top,6 GDS and ECO and sign-off (FAIL: clocks port skew 73.2 ps at SS),124.0,0,2.2,0,0,1924
+eco_trial_1,f07a157+draft,mlse_top,ECO on top run 2 (in-session extraction; stopped: detailed route segfault after 293842 violations),124.7,,-29.6,,,
+eco_trial_2,f07a157+draft,mlse_tile,ECO after detailed route on tile run 3 (in-session extraction; stopped at 574342 violations),24.5,,7.7,,,
+eco_trial_3,f07a157+draft,mlse_tile,ECO after detailed route on tile run 3 (extraction apart; round 0 routed to 0 violations; stopped in round 1),25.0,,6.7,,0,
+eco_trial_4,f07a157+draft,mlse_top,ECO on top run 2 (port trace from scan_en moved 460 registers; stopped: 203 violations left),164.1,,-77.3,,203,
+eco_trial_5,bc0d5c7,mlse_top,ECO on top run 2 (changed nets rerouted; stopped: 170 violations after three tries),124.7,,-29.6,,170,
+eco_trial_6,867f064,mlse_top,ECO on top run 2 (every wire rerouted: 0 violations; moved port registers at +73.8 ps after routing; stopped in round 1),169.2,,-65.4,,0,
+eco_trial_7,867f064+draft,mlse_top,ECO on top run 2 (nets ahead of a leaf buffer as candidates; stopped after planning round 0),124.7,,-29.6,,,
+eco_trial_8,237431c,mlse_top,ECO on top run 2 (early registers moved later to raise the mean: +58.8 ps left after routing; stopped in round 1),172.8,,-59.4,,0,
+eco_trial_9,5963feb,mlse_top,ECO on top run 2 (SLVT swaps; port registers +42.9 ps; 5 clock nets over 40 ps and hold -27.0 ps left; SRAM of feeder 0 206 ps late),173.9,,-27.0,,0,
+eco_trial_10,5963feb+draft,mlse_top,ECO on top run 2 (SRAM clock buffers moved; stopped: segmentation fault in addDirtyNet after deleting the old chains),124.7,,-29.6,,,

@@ -113,7 +113,7 @@ export MLSE_ECO_PRE_TCL = $(MLSE_ROOT)/flow/top/upper_layers.tcl
 export MLSE_ECO_CLOCK_TCL = $(MLSE_ROOT)/flow/top/eco_clocks.tcl
 export MLSE_ECO_SLEW_TARGET = 38
 export MLSE_ECO_PORT_WINDOW = 50
-export MLSE_ECO_ROUNDS = 3
+export MLSE_ECO_ROUNDS = 4
 # Every wire is routed anew after each round: routing only the changed nets
 # stalled at 170 violations among the clock nets near the SRAM pins
 export MLSE_ECO_REROUTE = all
