@@ -18,6 +18,8 @@ source $::env(MLSE_ROOT)/flow/clock_slew.tcl
 set ::eco_block [ord::get_db_block]
 set ::eco_rounds [expr {[info exists ::env(MLSE_ECO_ROUNDS)] ? $::env(MLSE_ECO_ROUNDS) : 3}]
 set ::eco_slew_target [expr {[info exists ::env(MLSE_ECO_SLEW_TARGET)] ? $::env(MLSE_ECO_SLEW_TARGET) : 38}]
+set ::eco_hold_margin [expr {[info exists ::env(MLSE_ECO_HOLD_MARGIN)] ? $::env(MLSE_ECO_HOLD_MARGIN) : 5}]
+set ::eco_timing_passes [expr {[info exists ::env(MLSE_ECO_TIMING_PASSES)] ? $::env(MLSE_ECO_TIMING_PASSES) : 2}]
 # Changed nets only, or every net (MLSE_ECO_REROUTE = all)
 set ::eco_reroute [expr {[info exists ::env(MLSE_ECO_REROUTE)] ? $::env(MLSE_ECO_REROUTE) : "changed"}]
 # The session's log, which detailed routing's messages are read back from
@@ -306,7 +308,7 @@ proc eco_rounds {} {
   # Timing, again where the routed repair still misses: hold buffers are
   # placed on estimates of their own wires, and top trials ended 27 ps
   # short after one pass
-  for {set pass 0} {$pass < 2} {incr pass} {
+  for {set pass 0} {$pass < $::eco_timing_passes} {incr pass} {
     eco_extract timing_$pass
     if {$pass > 0 && [sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0} {
       break
@@ -314,7 +316,7 @@ proc eco_rounds {} {
     set before [eco_snapshot]
     global_route -start_incremental
     repair_timing -setup -setup_margin 10 -skip_last_gasp
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin $::eco_hold_margin
     if {![eco_route $before timing_$pass]} {
       break
     }

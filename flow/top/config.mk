@@ -117,6 +117,11 @@ export MLSE_ECO_ROUNDS = 4
 # Every wire is routed anew after each round: routing only the changed nets
 # stalled at 170 violations among the clock nets near the SRAM pins
 export MLSE_ECO_REROUTE = all
+# Routing every wire anew moves the clock arrivals by some ps, and a trial
+# whose hold repair aimed at 5 ps ended 23 ps short at the tiles' scan
+# inputs, so the top repairs hold to 25 ps, in up to three passes
+export MLSE_ECO_HOLD_MARGIN = 25
+export MLSE_ECO_TIMING_PASSES = 3
 
 # Final report: M8 and M9 carry only the mesh, and the platform gives them
 # no resistance, which stops the grid analysis
