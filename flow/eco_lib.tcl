@@ -315,8 +315,9 @@ proc eco_rounds {} {
     }
     set before [eco_snapshot]
     global_route -start_incremental
-    repair_timing -setup -setup_margin 10 -skip_last_gasp
-    repair_timing -hold -hold_margin $::eco_hold_margin
+    set limits [expr {[info exists ::env(MLSE_REPAIR_ARGS)] ? $::env(MLSE_REPAIR_ARGS) : ""}]
+    repair_timing -setup -setup_margin 10 -skip_last_gasp {*}$limits
+    repair_timing -hold -hold_margin $::eco_hold_margin {*}$limits
     if {![eco_route $before timing_$pass]} {
       break
     }
