@@ -30,7 +30,9 @@ read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design mlse_top
 
-set tiles [get_cells -quiet u_tile_*]
+# Tiles by their exact names: the top's clock cells beside them are named
+# after them too (u_tile_6_clock_buffer)
+set tiles [get_cells -quiet -regexp {u_tile_[0-9]+}]
 if {[llength $tiles] != 8} {
   fail "[llength $tiles] tile instances, expected 8"
 }
@@ -67,7 +69,7 @@ dict for {master missing} $blank {
 # Parasitics
 proc read_parasitics {} {
   read_spef $::env(FLAT_TOP_SPEF)
-  foreach tile [get_cells u_tile_*] {
+  foreach tile $::tiles {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
   }
 }
@@ -193,7 +195,7 @@ foreach {check delay} {setup max hold min} {
 
 # Paths across a tile boundary
 set boundary {}
-foreach pin [get_pins -quiet u_tile_*/*] {
+foreach pin [get_pins -quiet -of_objects $tiles] {
   if {![string match */clk [get_full_name $pin]]} {
     lappend boundary $pin
   }
