@@ -590,6 +590,12 @@ not restored there, so on the routed layout the SRAM clock pins arrive at
 global route then added 1,797 hold buffers, most of them at the feeder SRAM
 inputs.
 
+The routed layout therefore gets the lead back in the top's ECO. An SRAM
+whose clock is more than 30 ps from its lead moves its BUFx16f's input to
+the clock net, driven within 45 um of that buffer, that brings it nearest
+the lead, counting the wire at 0.5 ps per um at SS. The delay chain left
+driving nothing is taken out.
+
 ``axi_clk``. The small ``axi_clk`` tree would arrive several hundred ps
 before ``clk`` at the registers (537 ps in the top rehearsal), and the two
 clocks are timed as synchronous, so a delay chain at the ``axi_clk`` port
@@ -604,11 +610,24 @@ placement parasitics. Each step adds a buffer, or swaps one buffer of the
 chain for another kind, whichever most reduces the larger of the two
 mismatches, and both corners are measured again after every step. No
 buffer is taken out, because a net deleted there upsets the parasitics
-estimator, and at the top's global route the mismatch is only reported. On
-the routed layout of top run 2 ``axi_clk`` arrives 62 ps after ``clk`` at SS
-and 0.3 ps before it at FF, so the aim is met at FF only. The 20 ps that
-``axi_clk`` may stand apart from ``clk`` at the ports is the only allowance
-between the clocks in the SDC.
+estimator. On the routed layout of top run 2 ``axi_clk`` arrived 62 ps
+after ``clk`` at SS and 0.3 ps before it at FF. A swap changes neither
+the chain's nets nor their wires, so the top's ECO sets the chain's mix of
+kinds again on the extracted layout, chosen as a whole rather than a swap
+at a time, since no single swap improves both corners once the larger
+mismatch is within 20 ps. The 20 ps that ``axi_clk`` may stand apart from
+``clk`` at the ports is the only allowance between the clocks in the SDC.
+
+Port registers. Sign-off holds each clock's registers on port paths within
+5% of the period (58.8 ps for ``clk``) of their mean arrival at every
+corner. In top run 2 the slew repair after the tree had strung eight
+buffers in a row along the north-west strip, and the configuration bus's
+scan-head registers at its end arrived 73 ps after the mean at SS. The
+top's ECO swaps the LVT clock buffers on such a register's branch for SLVT
+ones, one at a time and measured after each, while the register is more
+than 40 ps late, leaving alone any buffer whose subtree reaches a tile or
+an SRAM. A register still more than 50 ps from the mean moves to a nearby
+clock net whose sinks arrive nearer the mean.
 
 Leaf clusters at the top hold at most 12 sinks within 20 um, because the
 registers lie in long thin strips beside the tiles.

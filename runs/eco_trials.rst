@@ -71,3 +71,13 @@ gives its lead, the chain left driving nothing is taken out (23 buffers in
 trial 11), and timing gets a second pass where it still fails. Deleting
 the chain while the incremental global route followed the nets crashed
 OpenROAD in addDirtyNet, so it waits until that route has ended.
+
+Hold in the ECO. Routing every wire anew moves the clock arrivals by some
+ps, and trial 11's hold repair, aimed at 5 ps, ended 22.9 ps short at the
+tiles' scan inputs (``u_tile_1/scan_in[5]``, whose view asks for 172 ps of
+hold at SS). The top now repairs hold to 25 ps in up to three passes, and
+the ECO's repair takes the level's buffer limit as the base flow does
+(``-max_buffer_percent 60`` at the top). In the closure run the first
+pass inserted 185 buffers against 2,603 endpoints short of the margin
+with or without that limit, and the routed result was then 5.7 ps short
+(``runs/closure_1.rst``).

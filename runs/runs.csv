@@ -28,3 +28,8 @@ eco_trial_7,867f064+draft,mlse_top,ECO on top run 2 (nets ahead of a leaf buffer
 eco_trial_8,237431c,mlse_top,ECO on top run 2 (early registers moved later to raise the mean: +58.8 ps left after routing; stopped in round 1),172.8,,-59.4,,0,
 eco_trial_9,5963feb,mlse_top,ECO on top run 2 (SLVT swaps; port registers +42.9 ps; 5 clock nets over 40 ps and hold -27.0 ps left; SRAM of feeder 0 206 ps late),173.9,,-27.0,,0,
 eco_trial_10,5963feb+draft,mlse_top,ECO on top run 2 (SRAM clock buffers moved; stopped: segmentation fault in addDirtyNet after deleting the old chains),124.7,,-29.6,,,
+eco_trial_11,f538eee,mlse_top,ECO on top run 2 (SRAM clock buffers moved; 1 clock net at 44.1 ps; hold -22.9 ps left after two timing passes),195.3,,-22.9,,0,
+closure_attempt_1,867f064,both,tile 5_2 detailed route with the ECO rounds (stopped: the hook looked for 5_2_route.log under its final name),,,,,,
+tile_route_4,cf92b50,mlse_tile,6 GDS and sign-off in closure run 1 (PASS; clock report: none over 40 ps),24.5,0,6.3,0,0,4104
+top_route_3_attempt_1,2a05f77,mlse_top,6 ECO in closure run 1 (stopped by hand in its first timing pass),128.1,,-56.9,,0,
+top_route_3,6268ee0,mlse_top,6 GDS and ECO and sign-off in closure run 1 (every layout check passed; record figures out of date; clock report: 1 pin at 133.9 ps),86.3,0,7.6,0,0,2171

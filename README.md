@@ -9,9 +9,9 @@ each decoding one window of 112 symbols at one symbol per cycle, under a top
 (`mlse_top`) that schedules the windows through four feeder SRAMs and puts the
 decisions back in order through two reorder SRAMs.
 
-![Routed top](runs/top_route_2.png)
+![Routed top](runs/top_route_3.png)
 
-The routed top of run 2: the top's own cells by unit and its clock wiring,
+The routed top of run 3: the top's own cells by unit and its clock wiring,
 beside the tiles and SRAMs drawn as outlines.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -21,81 +21,88 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The constraints now carry a 40 ps clock-path transition limit in both
-levels' SDC, and hold no flow-only branch (the flow adds its own in
-`flow/*/flow.sdc`), so both levels are being rebuilt and signed off again
-on them.
+Both levels were rebuilt from a clean checkout in closure run 1
+(`runs/closure_1.rst`), with the clock repaired once more on the routed
+and extracted wires at both levels (`flow/eco_lib.tcl`, trials in
+`runs/eco_trials.rst`). Figures below come from that run: tile run 4
+(`runs/tile_route_4.rst`, flow commit cf92b50 with the ECO rounds of
+f538eee) and top run 3 (flow commit 6268ee0), RTL frozen at commit a0f6011, with the own scripts of commit
+6ffe475.
 
-* `mlse_tile`: **signed off** again, SIGNOFF PASS (27 checks) on tile run 3
-  (`runs/tile_route_3.rst`, layout of flow commit 57f8f0b, sign-off on
-  commit 669f59e). The project's clock report still finds one register
-  clock pin over the 40 ps limit at SS (`sample_q[0]`, 42.0 ps); sign-off's
-  own clock slew and electrical checks pass.
-* `mlse_top`: **not signed off on the current constraints.** Top run 2 on
-  tile run 3 (`runs/top_route_2.rst`, flow commit 407f36d) failed one
-  sign-off item, the port skew at SS (73.2 ps against 58.8), with every
-  other check passing; the project's clock report finds 34 clock pins over
-  40 ps at SS on it. Top run 1 (`runs/top_route_1.rst`, commit 2232730)
-  passed sign-off on the earlier SDC, with the flow-only crossing hold
-  margin and 91 to 248 ps of slew at the tiles' clock pins.
+* `mlse_tile`: **signed off**, SIGNOFF PASS (28 checks) on tile run 4.
+  Its clock is repaired once more after detailed routing on extracted
+  wires, which took the last register clock pin over 40 ps (42.0 ps at SS
+  in tile run 3) under the limit.
+* `mlse_top`: every check of the layout passes on top run 3 (port skew
+  43.7 ps against 58.8, slack, clocks, DRC, LVS, levels against tile run
+  4). The run's own verdict was SIGNOFF FAIL on the record check alone,
+  because `runs/signoff.csv` still held top run 2's figures. Run again
+  with `--record` on the same layout, it gave **SIGNOFF PASS** (29 checks)
+  and wrote the new figures.
+  The ECO (`flow/eco.tcl`) now repairs the clock, the port registers, the
+  SRAM clocks and the `axi_clk` chain on extracted wires.
 
 **RTL freeze.** The RTL is frozen from commit a0f6011. Since then only
 assertions and the arming of a simulation check have changed (commits
 c597f0f, a2e43ef, 669f59e), and synthesis removes both. The outlines are a
 tile of 88.560 by 88.560 um and a top of 469.152 by 200.880 um, which the
-specification's limits now hold as goals.
-
-Tile figures come from tile run 3 and top figures from top run 2 (runs
-marked run 1 come from the top's sign-off of commit 2232730 on the earlier
-SDC).
+specification's limits hold as goals.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +24.5 ps; top +124.0 ps | sign-off runs |
-| Hold at SS, TT and FF | slack at least 0 | tile +7.7 ps (FF); top +2.2 ps | sign-off runs |
-| Clock-path transition | at most 40 ps at every clock pin, every corner | tile 42.0 ps at one pin at SS (33.7 at FF, 36.2 at TT); top 34 pins over at SS, worst 129.2 ps; tiles' clk pins 10.5 ps (91 to 248 in run 1) | `scripts/clock_tree.sh` |
+| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +24.5 ps; top +86.3 ps | sign-off, closure run 1 |
+| Hold at SS, TT and FF | slack at least 0 | tile +6.3 ps (FF); top +7.6 ps (FF) | sign-off, closure run 1 |
+| Port skew | within 5% of the period of the mean (58.8 ps) | tile 37.9 ps; top 43.7 ps (73.2 in top run 2) | sign-off, closure run 1 |
+| Clock-path transition | at most 40 ps at every clock pin, every corner | tile: none over, worst 35.5 ps at SS; top: one pin at 133.9 ps on feeder 0's SRAM branch (34 pins, worst 129.2, in top run 2); tiles' clk pins 10.3 to 10.6 ps | `scripts/clock_tree.sh`, closure run 1 |
 | Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both levels' SDC, judged by sign-off (sdc) | `constraints/` |
-| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | top sign-off run |
+| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, closure run 1 |
 | Throughput | 4 decisions per cycle | 4.00 | bench `test=workload` |
 | Latency, port to port | one value, at most 256 cycles | 110 cycles, spread 0 | bench `test=workload` |
 | Survivor depth | 40 to 64, nearest 27,000 cells per tile | S = 40, 28,868 cells | `runs/sizing.rst` |
-| Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_3.rst` |
-| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.20%; top 2.46% | sign-off runs |
-| Power, workload at TT | reported | tile 8.27 mW; whole macro 100.8 mW with 2 mW per SRAM | sign-off runs |
-| Scan chains | at most 800 flops | tile 8 chains, longest 409, shifted in simulation | `scripts/scan_shift.sh` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS passed at both levels | sign-off run |
-| Mutants | 85% of all, 70% of control | tile 30 of 30 and 17 of 20, top 27 of 30 and 16 of 20 | sign-off runs |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (run 3); top FAIL on port skew (run 2) | `runs/` |
+| Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_4.rst` |
+| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.47% | sign-off, closure run 1 |
+| Power, workload at TT | reported | tile 8.28 mW; whole macro 101.6 mW with 2 mW per SRAM | sign-off, closure run 1 |
+| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, closure run 1 |
+| Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, closure run 1 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, closure run 1 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (run 4); top PASS with `--record` (run 3) | `runs/closure_1.rst` |
 
-Closed: specification, interface and design review; reference model and
-vectors; RTL of both levels, frozen; the top-level bench; constraints by
-level and mode with no flow-only branch; scan chains and their shift
-simulation; the four-state run after reset; the tile to GDS and sign-off on
-the current constraints; the project's own checks seen to fail on bad
-inputs (`runs/check_faults_1.rst`, and the clock report in
-`runs/top_route_2.rst`); the hand-off scripts (plain SDC with read-back,
-view checks, manifest) and the integration notes.
+Closed: specification, interface and design review (read against the
+frozen RTL and the current layouts); reference model and vectors; RTL of
+both levels, frozen; the top-level bench; constraints by level and mode
+with no flow-only branch; scan chains and their shift simulation; the
+four-state run after reset; the clock repaired on routed wires at both
+levels; the project's own checks seen to fail on bad inputs
+(`runs/check_faults_1.rst`, and the clock report in `runs/top_route_2.rst`);
+the hand-off scripts (plain SDC with read-back, view checks with the top's
+clock tree path over its port registers, manifest) and the integration
+notes.
 
 Open and weak points:
 
-* The top's sign-off on the current constraints: port skew at SS, and 34
-  clock pins over 40 ps, mostly on the SRAM branches, because every clock
-  edit in the top's global-route step stopped OpenROAD on EST-0104 and the
-  ECO only reports slow clock nets (`runs/top_route_2.rst`).
-* One tile clock pin at 42.0 ps at SS, against the 40 ps limit.
-* The top's hold buffers: 4,580, against 4,888 in run 1; removing the
-  crossing margin and planning the SRAM clocks did not bring them to a few
-  hundred, because global routing eroded the SRAMs' clock lead and the
-  repaired tree spreads the registers over 179 ps.
-* `axi_clk` registers arrive 62 ps after `clk` at SS and 0.3 ps before it
-  at FF on the routed top; the chain was balanced on placement parasitics
-  only (the aim is 15 ps at both corners). A chain of buffers scales by 1.6
-  to 1.9 from FF to SS and the `clk` tree by less, so even balanced it
-  comes to about 20 ps apart at the two corners.
-* The top's Liberty view gives a `clk` max_clock_tree_path below its min,
-  because it leaves out the tiles' own trees, so `make handoff` stops at
-  its view check.
+* The top's clock report: one clock pin at 133.9 ps at SS, on feeder 0's
+  SRAM branch. The ECO moved that SRAM's clock buffer in its third round
+  to a net whose route runs round the SRAM column, and the last round's
+  repeater there was not measured again (`runs/closure_1.rst`).
+* Flat timing (both levels' netlists together) misses hold by 2.2 ps at FF
+  on one path, `scan_in[11]` into the first scan flop of a chain in tile
+  1, in the functional mode; sign-off, which times the tile by its view,
+  gives the top +7.6 ps.
+* The top's hold buffers: 7,848, against 4,580 in top run 2 and an aim of
+  a few hundred. The base flow already adds 4,627, and the ECO repairs
+  hold to a 25 ps margin because each full reroute moves the clock
+  arrivals.
+* SRAM clock leads at SS: feeder 0 -1.2 ps and reorder 1 +3.3 ps against
+  the planned 80 ps (the other four 53 to 69 ps).
+* `axi_clk` registers arrive 15.7 ps after `clk` at SS and 5.8 ps before it
+  at FF (aim 15 ps at both; 62.2 and 0.3 in top run 2).
+* Closure run 1 moved its checkout to later commits while it ran (top
+  files only, listed in its record), so it is not the release run. The
+  release run from one commit in one go, `signoff run --release` and
+  release 1.0 are still to come, as is `make handoff` on the new layouts
+  and the integration notes' figures from them (they still name tile run
+  2 and top run 1).
 * SRAM timing rests on a typical-only Liberty with a 10% derate, so every
   figure through an SRAM is an estimate.
 * The DRC deck runs on its default sample of windows.
@@ -103,8 +110,6 @@ Open and weak points:
   96, 100, 105 and 107) are listed in `runs/function_2.rst`; the
   assertions added for 104, 107 and 96 catch them in RTL simulation, but
   the sign-off's mutant check reads the RTL without assertions.
-* `make signoff` has not been run in one go from a clean checkout, and
-  release 1.0 is not declared.
 
 ## Tools
 
