@@ -32,6 +32,121 @@ proc cell_location {cell} {
   return [[sta::sta_to_db_inst $cell] getLocation]
 }
 
+# Hard macros (the top's tiles and SRAMs) as boxes in database units,
+# shrunk by half a micron so that a pin on an edge stays outside. No cell
+# can sit in one and the top's clock wires go round them: top run 3's ECO
+# put the repeaters of the SRAM u_feeder_0/u_ram's clock on a straight
+# line across the tile u_tile_0, placement set them down on either side,
+# and the wire between them went round the tile at 134 ps of slew.
+proc clock_macro_boxes {} {
+  if {![info exists ::clock_macro_boxes]} {
+    set block [ord::get_db_block]
+    set shrink [expr {[$block getDbUnitsPerMicron] / 2}]
+    set ::clock_macro_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::clock_macro_boxes [list [expr {[$box xMin] + $shrink}] [expr {[$box yMin] + $shrink}] \
+          [expr {[$box xMax] - $shrink}] [expr {[$box yMax] - $shrink}]]
+      }
+    }
+  }
+  return $::clock_macro_boxes
+}
+
+# Whether the straight line between two points runs through a macro,
+# sampled every quarter micron or so
+proc clock_line_crosses {x0 y0 x1 y1} {
+  set boxes [clock_macro_boxes]
+  if {![llength $boxes]} {
+    return 0
+  }
+  set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 250))}]
+  for {set i 0} {$i <= $steps} {incr i} {
+    set f [expr {double($i) / $steps}]
+    set x [expr {$x0 + $f * ($x1 - $x0)}]
+    set y [expr {$y0 + $f * ($y1 - $y0)}]
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The points of a clock wire from a driver to a load: the straight line
+# where it passes no macro, else the shortest path of horizontal and
+# vertical runs, with one or two bends, that keeps a micron off every
+# macro it goes round. Empty where no such path exists.
+proc clock_wire_path {x0 y0 x1 y1} {
+  if {![clock_line_crosses $x0 $y0 $x1 $y1]} {
+    return [list [list $x0 $y0] [list $x1 $y1]]
+  }
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set half [expr {$micron / 2}]
+  set xs [list $x0 $x1]
+  set ys [list $y0 $y1]
+  foreach box [clock_macro_boxes] {
+    lassign $box left bottom right top
+    lappend xs [expr {$left - $half - $micron}] [expr {$right + $half + $micron}]
+    lappend ys [expr {$bottom - $half - $micron}] [expr {$top + $half + $micron}]
+  }
+  set best {}
+  set best_length 0
+  foreach ym $ys {
+    lappend candidates [list [list $x0 $y0] [list $x0 $ym] [list $x1 $ym] [list $x1 $y1]]
+  }
+  foreach xm $xs {
+    lappend candidates [list [list $x0 $y0] [list $xm $y0] [list $xm $y1] [list $x1 $y1]]
+  }
+  foreach path $candidates {
+    set length 0
+    set clear 1
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      lassign $a ax ay
+      lassign $b bx by
+      set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+      if {[clock_line_crosses $ax $ay $bx $by]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || $length < $best_length)} {
+      set best $path
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+proc clock_path_length {path} {
+  set length 0.0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+# The point at a fraction of the way along a path, in microns
+proc clock_path_point {path f} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set goal [expr {$f * [clock_path_length $path]}]
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set run [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$goal <= $run || $b eq [lindex $path end]} {
+      set g [expr {$run > 0 ? min(1.0, $goal / $run) : 0.0}]
+      return [list [expr {($ax + $g * ($bx - $ax)) / $micron}] [expr {($ay + $g * ($by - $ay)) / $micron}]]
+    }
+    set goal [expr {$goal - $run}]
+  }
+}
+
 # parasitics names the estimate made after each round (-placement,
 # -global_routing). With -extracted the caller has read parasitics of the
 # routed wires, which new nets do not have, so one round is made; a net is
@@ -146,9 +261,23 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
       # would only stack buffers in front of it. On routed wires, a load
       # farther than 45 um gets one repeater for each 45 um, evenly spaced,
       # those nearer the driver first.
+      # Where the straight line runs through a macro, the repeaters follow
+      # the path round it instead (clock_wire_path).
       if {[llength $loads] == 1} {
-        lassign [cell_location [get_cells -of_objects $loads]] x y
-        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        # A macro's load is at its pin, not at the macro's corner
+        set load_inst [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+        if {[[$load_inst getMaster] isBlock]} {
+          lassign [[sta::sta_to_db_pin $loads] getAvgXY] found x y
+        } else {
+          lassign [$load_inst getLocation] x y
+        }
+        set path [clock_wire_path $driver_x $driver_y $x $y]
+        set bent [expr {[llength $path] > 2}]
+        if {$bent} {
+          set distance [expr {[clock_path_length $path] / double($dbu)}]
+        } else {
+          set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        }
         if {$distance < 24.0} {
           continue
         }
@@ -156,15 +285,23 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
           set stages [expr {int(ceil($distance / 45.0))}]
           for {set stage 1} {$stage < $stages} {incr stage} {
             set f [expr {double($stage) / $stages}]
-            insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
-              -location [list [expr {($driver_x + $f * ($x - $driver_x)) / $dbu}] [expr {($driver_y + $f * ($y - $driver_y)) / $dbu}]] \
+            if {$bent} {
+              set location [clock_path_point $path $f]
+            } else {
+              set location [list [expr {($driver_x + $f * ($x - $driver_x)) / $dbu}] [expr {($driver_y + $f * ($y - $driver_y)) / $dbu}]]
+            }
+            insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
               -buffer_name ${label}_repeat_$inserted
             incr inserted
           }
           continue
         }
-        insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
-          -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]] \
+        if {$bent} {
+          set location [clock_path_point $path 0.5]
+        } else {
+          set location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
+        }
+        insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
           -buffer_name ${label}_repeat_$inserted
         incr inserted
         continue
@@ -199,7 +336,10 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
           set best_reach $reach
           set best_pins [lmap point $group {lindex $point 0}]
           # A far group is met halfway, so that the long wire is split too
-          if {$reach > 20.0 * $dbu} {
+          set path [clock_wire_path $driver_x $driver_y $centre_x $centre_y]
+          if {[llength $path] > 2} {
+            set location [clock_path_point $path [expr {$reach > 20.0 * $dbu ? 0.5 : 1.0}]]
+          } elseif {$reach > 20.0 * $dbu} {
             set location [list [expr {($centre_x + $driver_x) / 2.0 / $dbu}] [expr {($centre_y + $driver_y) / 2.0 / $dbu}]]
           } else {
             set location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]

@@ -203,6 +203,15 @@ proc eco_sram_clocks {} {
       if {$distance > 45.0} {
         continue
       }
+      # A net on the far side of a tile or an SRAM is reached only round it
+      set path [clock_wire_path $driver_x $driver_y $x $y]
+      if {![llength $path]} {
+        continue
+      }
+      set distance [expr {[clock_path_length $path] / double($dbu)}]
+      if {$distance > 45.0} {
+        continue
+      }
       set off [expr {abs($net_slow + [dict get $::eco_wire_delay slow] * $distance + $stage - $target)}]
       if {$off < $best_off} {
         set best $net
@@ -352,6 +361,14 @@ proc eco_level_clocks {round} {
           }
           lassign $location driver_x driver_y
           set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+          if {$distance > 45.0} {
+            continue
+          }
+          set path [clock_wire_path $driver_x $driver_y $x $y]
+          if {![llength $path]} {
+            continue
+          }
+          set distance [expr {[clock_path_length $path] / double($dbu)}]
           if {$distance > 45.0} {
             continue
           }
