@@ -7,7 +7,8 @@ timing and area budgets. Each finding below has its failing case, its
 severity, the fix now in the specification, the test or run that covers it,
 and its state. Bench runs are named by their plusargs (``test=workload``),
 model tests by their pytest names, assertions by the RTL unit that holds
-them, and layout runs by their run records (tile run 3, top run 2). A
+them, and layout runs by their run records (tile run 5 and top run 4, the
+layouts of release run 1). A
 finding is closed when its cover has passed on the frozen design, partly
 closed when part of the cover has not been run on the current netlists or
 layouts, and open when nothing covers it.
@@ -129,10 +130,9 @@ layouts, and open when nothing covers it.
      - the tile's four-state Icarus bench (``tests/tile``), and the top's
        four-state run (``scripts/four_state.sh``) from an all-X start through
        resets of exactly the minimum lengths, on the RTL and on the
-       synthesized netlists of top run 1. Sign-off's gate-level bench runs
-       passed in tile run 3 and top run 2.
-     - partly (the four-state run was not repeated on the netlists of top
-       run 2)
+       synthesized netlists of release run 1. Sign-off's gate-level bench
+       runs passed in tile run 5 and top run 4.
+     - closed
    * - DR-12
      - An AXI reset alone stopped the sample stream.
      - minor
@@ -153,7 +153,7 @@ layouts, and open when nothing covers it.
      - All-pairs comparison with a one-hot winner, decision bits registered
        before the SRF write.
      - tile placement runs 1 and 3 (the ACS loop the only path class within
-       150 ps of failing), tile run 3 (setup +24.5 ps at SS in sign-off)
+       150 ps of failing), tile run 5 (setup +24.5 ps at SS in sign-off)
      - closed
    * - DR-15
      - The AXI4-Lite budgets (1180 ps in and out) leave no time for logic
@@ -161,8 +161,8 @@ layouts, and open when nothing covers it.
      - minor
      - Every AXI4-Lite port on an ``axi_clk`` flop, core status registered on
        ``axi_clk``.
-     - sign-off timing in ``func`` of top run 2 (setup +124.0 ps, hold
-       +2.2 ps), whose one failure, the port skew, lies on ``clk`` registers
+     - sign-off timing in ``func`` of top run 4 (setup +214.0 ps, hold
+       +18.5 ps, SIGNOFF PASS)
      - closed
    * - DR-16
      - Squaring the low four bits of a negative difference gives 225 for -1.
@@ -208,8 +208,8 @@ layouts, and open when nothing covers it.
      - The interface specification (section "Clocks and skew") allows 20 ps
        between the two ports, and the constraints add it to the setup and
        hold uncertainty between the clocks in both directions.
-     - sign-off timing in ``func`` of top run 2 with the inter-clock
-       uncertainty (setup +124.0 ps, hold +2.2 ps)
+     - sign-off timing in ``func`` of top run 4 with the inter-clock
+       uncertainty (setup +214.0 ps, hold +18.5 ps)
      - closed
    * - DR-21
      - Global routing of the tile stopped on one gcell edge west of the SRF

@@ -156,10 +156,11 @@ registers, not from the clock port. The chip's clock tree must therefore
 treat ``clk`` and ``axi_clk`` as sinks with that insertion delay, so that
 the chip's registers and the macro's registers see the same edge. The
 figures tables give the mean, earliest and latest arrival at SS and FF.
-Balance to the mean. Note that the top's Liberty views give ``clk`` a
-``max_clock_tree_path`` below its ``min_clock_tree_path`` (see "What the
-views rest on"), so the tree builder must be given the insertion delay from
-the figures table, not from those values.
+Balance to the mean. The top's Liberty views give ``clk`` a
+``min_clock_tree_path`` at its earliest register and a
+``max_clock_tree_path`` at its latest, the tiles' registers included
+(their own trees counted from the tiles' views), so they span more than
+the top's own registers do.
 
 Resets
 ------
@@ -275,8 +276,8 @@ The hand-off's plain SDC gives the same budgets against the clock edge at
 the clock port. It adds the clock arrival at the register nearest the mean,
 late for a maximum and early for a minimum, to an input delay and takes it
 off an output delay, so it holds for one corner only. For example, at SS
-``clk`` reaches that register of the top at 516.0 ps late and 450.2 ps
-early, so ``smp_data`` must arrive between 450.2 and 986.0 ps after the
+``clk`` reaches that register of the top at 628.7 ps late and 546.5 ps
+early, so ``smp_data`` must arrive between 546.5 and 1098.7 ps after the
 ``clk`` edge at the port.
 
 Scan
@@ -403,15 +404,16 @@ What the views rest on
   set by an SRAM pin, and the manifest marks a view as an estimate where
   they do.
 - The SRAMs have no layout, so their cells in the top's GDS are empty.
-- The top's views give ``clk`` a ``max_clock_tree_path`` that is the
-  arrival at the latest tile's ``clk`` pin, without that tile's own tree
-  (307.2 ps at SS against a ``min_clock_tree_path`` of 391.3 ps). The
-  latest register is inside that tile, at 581.4 ps. The hand-off check of
-  the top's views fails on this, and the figures table gives the
-  insertion delay to use.
-- The current layouts were built before the 40 ps clock-path limit. In the
-  top of run 1 the tiles' ``clk`` pins see 91 to 248 ps of transition at
-  SS, while the tiles' views were written for a sharp edge at the pin.
+- ``write_timing_model`` gives the top's ``clk`` a ``max_clock_tree_path``
+  that ends at a tile's ``clk`` pin, without that tile's own tree. The
+  hand-off writes the top's clock tree figures again over the registers
+  of its port paths, with each tile's own tree from the tile's view
+  added at its pin (828.2 ps at SS at ``u_tile_0``, against 502.7 ps from
+  ``write_timing_model``), and its check compares them with the layout.
+- No clock pin of either level is over the 40 ps limit at any corner
+  (clock report on release run 1: worst 35.5 ps in the tile and 38.7 ps at
+  the top, both at SS), and the tiles' ``clk`` pins see 10.3 to 11.1 ps at
+  SS, sharper than the edge the tile was signed off with.
 - The plain SDC's port delays include the mean clock arrival of one layout
   at one corner, and are written again for every new layout.
 - Sign-off ran the DRC deck on its default sample of windows (36 of the
@@ -420,12 +422,13 @@ What the views rest on
 Figures
 -------
 
-Each table holds the figures of one level's current layout. The run record
-named in the source column made the layout, and the figures come from that
-run's sign-off, from the scan shift simulation on it, or from the hand-off
-checks on it. Clock arrivals run from the clock port to the registers'
-clock pins. The mean comes from sign-off, with the 5% derates. The earliest
-and latest are without derates, as a Liberty view's clock tree paths are.
+Each table holds the figures of one level's layout in release run 1
+(``runs/release_1.rst``): tile run 5 and top run 4. The figures come from
+that run's sign-off, from its scan shift simulation, or from ``make
+handoff`` on its layouts (hand-off checks, plain SDC, Liberty views).
+Clock arrivals run from the clock port to the registers' clock pins. The
+mean comes from sign-off, with the 5% derates. The earliest and latest are
+without derates, as a Liberty view's clock tree paths are.
 
 .. list-table:: ``mlse_top`` figures
    :header-rows: 1
@@ -434,42 +437,42 @@ and latest are without derates, as a Liberty view's clock tree paths are.
      - Value
      - Source
    * - setup slack at SS, hold slack at FF (worst corner)
-     - +30.6 ps, +6.4 ps
-     - Top to GDS, run 1 (sign-off)
+     - +214.0 ps, +18.5 ps
+     - release run 1, top run 4 (sign-off)
    * - ``clk`` mean arrival at the top's registers, SS and FF
-     - 483.1 ps, 326.0 ps
-     - Top to GDS, run 1 (sign-off)
+     - 587.5 ps, 383.3 ps
+     - release run 1, top run 4 (sign-off)
    * - ``axi_clk`` mean arrival at the top's registers, SS and FF
-     - 556.5 ps, 324.4 ps
-     - Top to GDS, run 1 (sign-off)
+     - 594.0 ps, 377.9 ps
+     - release run 1, top run 4 (sign-off)
    * - ``clk`` earliest and latest register, tiles included, SS
-     - 391.3 to 581.4 ps
-     - Top to GDS, run 1 (hand-off checks)
+     - 473.8 to 828.2 ps
+     - release run 1, top run 4 (hand-off checks)
    * - ``clk`` earliest and latest register, tiles included, FF
-     - 254.4 to 412.4 ps
-     - Top to GDS, run 1 (hand-off checks)
+     - 311.1 to 514.9 ps
+     - release run 1, top run 4 (hand-off checks)
    * - ``axi_clk`` earliest and latest register, SS and FF
-     - 544.6 to 558.6 ps, 318.3 to 326.0 ps
-     - Top to GDS, run 1 (hand-off checks)
+     - 582.4 to 597.9 ps, 371.7 to 380.4 ps
+     - release run 1, top run 4 (hand-off checks)
    * - ``clk`` at the register nearest the mean, late and early, SS and FF
-     - 516.0 and 450.2 ps, 348.8 and 303.1 ps
-     - Top to GDS, run 1 (plain SDC)
+     - 628.7 and 546.5 ps, 409.1 and 357.4 ps
+     - release run 1, top run 4 (plain SDC)
    * - ``axi_clk`` at the register nearest the mean, late and early, SS
        and FF
-     - 590.0 and 523.0 ps, 343.3 and 305.5 ps
-     - Top to GDS, run 1 (plain SDC)
+     - 630.0 and 558.0 ps, 399.8 and 356.0 ps
+     - release run 1, top run 4 (plain SDC)
    * - clock pin load at SS, ``clk`` and ``axi_clk``
-     - 8.9 fF, 0.9 fF
-     - Top to GDS, run 1 (Liberty view)
+     - 2.4 fF, 0.9 fF
+     - release run 1, top run 4 (Liberty view)
    * - power on the workload at TT, the whole macro
-     - 98.9 mW
-     - Top to GDS, run 1 (sign-off)
+     - 101.15 mW
+     - release run 1, top run 4 (sign-off)
    * - static IR drop, VSS and VDD (limit 2.5%)
-     - 2.45%, 1.43%
-     - Top to GDS, run 1 (sign-off)
+     - 2.46%, 1.44%
+     - release run 1, top run 4 (sign-off)
    * - scan chains, longest
      - 69 chains, 554 flops
-     - Top to GDS, run 1 (scan shift simulation)
+     - release run 1, top run 4 (scan shift simulation)
 
 .. list-table:: ``mlse_tile`` figures
    :header-rows: 1
@@ -478,26 +481,26 @@ and latest are without derates, as a Liberty view's clock tree paths are.
      - Value
      - Source
    * - setup slack at SS, hold slack at FF (worst corner)
-     - +12.4 ps, +10.1 ps
-     - Tile to GDS, run 2 (sign-off)
+     - +24.5 ps, +6.3 ps
+     - release run 1, tile run 5 (sign-off)
    * - ``clk`` mean arrival at the registers, SS and FF
-     - 260.9 ps, 154.0 ps
-     - Tile to GDS, run 2 (sign-off)
+     - 286.1 ps, 172.2 ps
+     - release run 1, tile run 5 (sign-off)
    * - ``clk`` earliest and latest register, SS and FF
-     - 208.9 to 274.1 ps, 127.7 to 165.0 ps
-     - Tile to GDS, run 2 (hand-off checks)
+     - 230.9 to 325.4 ps, 141.3 to 195.2 ps
+     - release run 1, tile run 5 (hand-off checks)
    * - ``clk`` at the register nearest the mean, late and early, SS and FF
-     - 279.3 and 242.4 ps, 164.8 and 143.0 ps
-     - Tile to GDS, run 2 (plain SDC)
+     - 307.8 and 264.4 ps, 184.1 and 160.3 ps
+     - release run 1, tile run 5 (plain SDC)
    * - clock pin load at SS
-     - 10.8 fF
-     - Tile to GDS, run 2 (Liberty view)
+     - 3.9 fF
+     - release run 1, tile run 5 (Liberty view)
    * - power on the workload at TT
-     - 8.18 mW
-     - Tile to GDS, run 2 (sign-off)
+     - 8.28 mW
+     - release run 1, tile run 5 (sign-off)
    * - static IR drop, worst rail (limit 0.5%)
      - 0.17%
-     - Tile to GDS, run 2 (sign-off)
+     - release run 1, tile run 5 (sign-off)
    * - scan chains, longest
      - 8 chains, 409 flops
-     - Tile to GDS, run 2 (scan shift simulation)
+     - release run 1, tile run 5 (scan shift simulation)

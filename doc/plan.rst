@@ -459,8 +459,8 @@ signals up to M7 and uses M7 straps over the tiles to reach their M6 pins,
 with an M8 and M9 mesh over the block. The top's own cells get the same
 rails and M5 and M6 straps as a tile, and the SRAMs' M4 supply pins meet
 the M5 straps. The static IR-drop limit of 3% is shared, 0.5% inside a tile
-and 2.5% at the top, using 2 mW per SRAM. The worst rail read 0.20% in tile
-run 3 and 2.46% in top run 2.
+and 2.5% at the top, using 2 mW per SRAM. The worst rail read 0.17% in tile
+run 5 and 2.46% in top run 4 (release run 1).
 
 The top's grid is fed at the chip's bump sites over the macro, one per rail
 every 50 um in both directions, with the VSS bumps 25 um from the VDD bumps
@@ -473,14 +473,14 @@ Every flop is a scan flop. Chains stay within one clock domain and hold at
 most 800 flops (700 planned). They are stitched after global placement, in
 columns of equal flop count, each running down the west half of its column
 and back up the east half, so that both ends lie near the north edge. The
-tile has eight chains of 408 or 409 flops (3,268 flops in tile run 3). The
+tile has eight chains of 408 or 409 flops (3,268 flops in tile run 5). The
 top's own 2,314 scan flops (top placement run 1) form four chains on ``clk``
-and one of 99 flops on ``axi_clk``, and the longest held 554 flops in top
-run 1. A synchronizer's first stage is always followed by its second, and a
+and one of 99 flops on ``axi_clk``, and the longest holds 554 flops in top
+run 4. A synchronizer's first stage is always followed by its second, and a
 buffer drives each scan output port. Each tile's ``TILE_SCAN_CHAINS`` chains
 leave on its north edge and are wired to top-level scan ports. The scan
-shift simulation passed on tile run 3 and on all 69 chains of top run 1,
-and it has not been run on top run 2.
+shift simulation passed on tile run 5 and on all 69 chains of top run 4
+(release run 1).
 
 Clock gates (one wrapper, test enable on ``scan_en``) sit on the shadow table
 entries, the active tables, the SRF rows and the tile datapath while the tile
@@ -493,8 +493,8 @@ Each level's tree is built by the flow, and timing is then repaired after
 the SDC is read again with the tree built, because the port budgets count
 from the mean arrival at the registers. In the tile the SRF's 40 row gates
 and the traceback, ACS, BMU and table gates sit on one tree from the
-north-edge ``clk`` pin. The tile's registers see 248 to 330 ps of insertion
-delay at SS in tile run 3, and the tile's timing views carry it. The tile
+north-edge ``clk`` pin. The tile's registers see 231 to 325 ps of insertion
+delay at SS in tile run 5, and the tile's timing views carry it. The tile
 routes its clock nets on M3 and up, because with M4 and up global routing
 stopped on GRT-0229 at the SRF fence. The top routes them on M4 and up,
 whose resistance its tree is sized for.
@@ -546,6 +546,21 @@ changed nets left violations among the clock nets beside the SRAMs. A
 2 ps margin under the limit is enough, because the ECO's extraction and
 sign-off's read the same slews to 0.1 ps.
 
+Hard macros in the way. The straight line from a clock driver to a far
+load can cross a tile or an SRAM, where no cell may stand and over which
+the top's clock wires do not run. In top run 3 the ECO set the repeaters
+of feeder 0's SRAM clock on such a line across ``u_tile_0``, placement put
+them down on both sides of the tile, and the wire between two of them went
+round it at 134 ps of slew. Where the straight line crosses a hard macro,
+repeaters and split buffers therefore follow the shortest path of
+horizontal and vertical runs, with one or two bends, that keeps a micron
+off every macro; a macro's load counts at its pin, not at its corner; and
+the ECO's clock moves skip a net that a macro stands between. The tile has
+no hard macro, so its flow is unchanged. In top run 4 the ECO's first
+round found 5 clock nets over 38 ps (30 in top run 3), the rounds ended
+after two with nothing left to do, and no clock pin of the routed top is
+over 40 ps.
+
 Tiles at the top. The tiles are the macro sinks of ``clk``, and the tree
 builder delays the register tree to match their insertion delay, so that a
 top register and a tile's registers see the same edge. In top run 1 the
@@ -594,7 +609,33 @@ The routed layout therefore gets the lead back in the top's ECO. An SRAM
 whose clock is more than 30 ps from its lead moves its BUFx16f's input to
 the clock net, driven within 45 um of that buffer, that brings it nearest
 the lead, counting the wire at 0.5 ps per um at SS. The delay chain left
-driving nothing is taken out.
+driving nothing is taken out. On the routed layout of top run 4 the leads
+are 58.9 to 83.8 ps at SS, except reorder 1's 35.6 ps, for which no clock
+net within reach arrives nearer its lead.
+
+Hold into the tiles. The top times the tiles by their Liberty views,
+which in closure run 1 read the hold of a scan input into tile 1 about
+10 ps more kindly than the flat netlist of both levels does: +7.6 ps at the
+top against -2.2 ps flat, at FF. The flow therefore sets 20 ps of hold
+uncertainty on the tiles' ``clk`` pins, 12 ps over the SDC's 8 ps, which
+applies only to the checks of the tiles' own arcs (``flow/top/flow.sdc``;
+sign-off reads the SDC alone). Flat timing of top run 4 finds +18.7 ps of
+hold on the worst path across a tile boundary.
+
+Hold buffers at the top. Top run 4 holds 7,124 hold buffers, 4,063 from
+the base flow and 3,061 from the ECO's timing passes, which repair hold to
+a 25 ps margin because every full reroute moves the arrivals by some ps.
+Counted by the pins they guard (``scripts/hold_buffers.tcl``), 3,410 sit
+on scan paths into the top's own flops (``SI``), 3,149 before other logic,
+975 before ``D`` pins, 737 before the tiles' ``scan_in`` and 212 before the
+SRAMs, a buffer counting once for each kind it reaches. The scan chains
+are stitched by placement before the tree, so neighbours on a chain can
+sit on branches whose clocks arrive far apart, and the tiles' registers
+arrive 94 ps (FF) to 176 ps (SS) after the top's, because the delay buffers
+ahead of the tiles' pins were set against placement estimates of the
+top's registers. Ordering the chains by clock branch after the tree, and
+setting the tiles' pins again on the routed layout, are the ways to the
+few hundred buffers the plan aimed at.
 
 ``axi_clk``. The small ``axi_clk`` tree would arrive several hundred ps
 before ``clk`` at the registers (537 ps in the top rehearsal), and the two
@@ -615,7 +656,9 @@ after ``clk`` at SS and 0.3 ps before it at FF. A swap changes neither
 the chain's nets nor their wires, so the top's ECO sets the chain's mix of
 kinds again on the extracted layout, chosen as a whole rather than a swap
 at a time, since no single swap improves both corners once the larger
-mismatch is within 20 ps. The 20 ps that ``axi_clk`` may stand apart from
+mismatch is within 20 ps. In top run 4 the mean ``axi_clk`` register
+arrival is 6.5 ps after ``clk``'s at SS and 5.3 ps before it at FF. The
+20 ps that ``axi_clk`` may stand apart from
 ``clk`` at the ports is the only allowance between the clocks in the SDC.
 
 Port registers. Sign-off holds each clock's registers on port paths within

@@ -37,4 +37,4 @@ release_1_attempt_1,dd0d854,both,tile 6 GDS and sign-off (PASS) then top ECO (st
 top_route_4_trial,dd0d854,mlse_top,6 GDS and ECO and sign-off with --record on the tile of release attempt 1 (PASS; the recording run for the release),214.0,0,18.5,0,0,2107
 release_1_attempt_2,55e7e72,both,tile 6 GDS and sign-off and --release (PASS) then top ECO (stopped by hand: making signoff-top started the top's ECO again under the own checks),24.5,0,6.3,0,0,4104
 tile_route_5,2cbf2ed,mlse_tile,6 GDS and sign-off in release run 1 (PASS; --release PASS; database and views as tile run 4),24.5,0,6.3,0,0,4104
-top_route_4,2cbf2ed,mlse_top,6 GDS and ECO and sign-off in release run 1 (PASS; clock report: none over 40 ps),214.0,0,18.5,0,0,2107
+top_route_4,2cbf2ed,mlse_top,6 GDS and ECO and sign-off in release run 1 (PASS; --release PASS; clock report: none over 40 ps; own checks PASS),214.0,0,18.5,0,0,2107

@@ -9,10 +9,10 @@ each decoding one window of 112 symbols at one symbol per cycle, under a top
 (`mlse_top`) that schedules the windows through four feeder SRAMs and puts the
 decisions back in order through two reorder SRAMs.
 
-![Routed top](runs/top_route_3.png)
+![Routed top](runs/top_route_4.png)
 
-The routed top of run 3: the top's own cells by unit and its clock wiring,
-beside the tiles and SRAMs drawn as outlines.
+The routed top of release run 1: the top's own cells by unit and its clock
+wiring, beside the tiles and SRAMs drawn as outlines.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -21,95 +21,99 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-Both levels were rebuilt from a clean checkout in closure run 1
-(`runs/closure_1.rst`), with the clock repaired once more on the routed
-and extracted wires at both levels (`flow/eco_lib.tcl`, trials in
-`runs/eco_trials.rst`). Figures below come from that run: tile run 4
-(`runs/tile_route_4.rst`, flow commit cf92b50 with the ECO rounds of
-f538eee) and top run 3 (flow commit 6268ee0), RTL frozen at commit a0f6011, with the own scripts of commit
-6ffe475.
+**Release 1.0.** Release run 1 (`runs/release_1.rst`) rebuilt both levels
+from a clean checkout of commit 2cbf2ed with an empty `build/`, by the
+steps of `make signoff` (`scripts/release_run.sh`): tile run 5 and top run
+4, each to GDS, the top's ECO, `signoff run` at each level, the project's
+own checks, and `signoff run --release` at each level. Every figure below
+comes from that run unless its row says otherwise. The RTL is frozen from
+commit a0f6011; since then only assertions and the arming of a simulation
+check have changed (commits c597f0f, a2e43ef, 669f59e), and synthesis
+removes both.
 
-* `mlse_tile`: **signed off**, SIGNOFF PASS (28 checks) on tile run 4.
-  Its clock is repaired once more after detailed routing on extracted
-  wires, which took the last register clock pin over 40 ps (42.0 ps at SS
-  in tile run 3) under the limit.
-* `mlse_top`: every check of the layout passes on top run 3 (port skew
-  43.7 ps against 58.8, slack, clocks, DRC, LVS, levels against tile run
-  4). The run's own verdict was SIGNOFF FAIL on the record check alone,
-  because `runs/signoff.csv` still held top run 2's figures. Run again
-  with `--record` on the same layout, it gave **SIGNOFF PASS** (29 checks)
-  and wrote the new figures.
-  The ECO (`flow/eco.tcl`) now repairs the clock, the port registers, the
-  SRAM clocks and the `axi_clk` chain on extracted wires.
-
-**RTL freeze.** The RTL is frozen from commit a0f6011. Since then only
-assertions and the arming of a simulation check have changed (commits
-c597f0f, a2e43ef, 669f59e), and synthesis removes both. The outlines are a
-tile of 88.560 by 88.560 um and a top of 469.152 by 200.880 um, which the
-specification's limits hold as goals.
+* `mlse_tile`: **signed off**, SIGNOFF PASS (28 checks) and the release
+  bars passed, on tile run 5.
+* `mlse_top`: **signed off**, SIGNOFF PASS (29 checks) and the release
+  bars passed, on top run 4.
+* Own checks on the same layouts: clock report, flat timing, scan shift
+  simulation, four-state run and targets all PASS.
+* Hand-off views of both levels from these layouts (`make handoff`):
+  plain SDC read back within 1 ps of sign-off, view checks and manifest
+  passed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +24.5 ps; top +86.3 ps | sign-off, closure run 1 |
-| Hold at SS, TT and FF | slack at least 0 | tile +6.3 ps (FF); top +7.6 ps (FF) | sign-off, closure run 1 |
-| Port skew | within 5% of the period of the mean (58.8 ps) | tile 37.9 ps; top 43.7 ps (73.2 in top run 2) | sign-off, closure run 1 |
-| Clock-path transition | at most 40 ps at every clock pin, every corner | tile: none over, worst 35.5 ps at SS; top: one pin at 133.9 ps on feeder 0's SRAM branch (34 pins, worst 129.2, in top run 2); tiles' clk pins 10.3 to 10.6 ps | `scripts/clock_tree.sh`, closure run 1 |
+| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +24.5 ps; top +214.0 ps | sign-off, release run 1 |
+| Hold at SS, TT and FF | slack at least 0 | tile +6.3 ps (FF); top +18.5 ps (FF) | sign-off, release run 1 |
+| Port skew | within 5% of the period of the mean (58.8 ps) | tile 37.9 ps; top 40.8 ps | sign-off, release run 1 |
+| Clock-path transition | at most 40 ps at every clock pin, every corner | none over at either level: tile worst 35.5 ps, top worst 38.7 ps, both at SS; tiles' `clk` pins 10.3 to 11.1 ps | `scripts/clock_tree.sh`, release run 1 |
+| `axi_clk` against `clk` | mean register arrivals within 15 ps (aim) | 6.5 ps later at SS, 5.3 ps earlier at FF | `scripts/clock_tree.sh`, release run 1 |
 | Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both levels' SDC, judged by sign-off (sdc) | `constraints/` |
-| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, closure run 1 |
+| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, release run 1 |
+| Flat timing, both levels' netlists | slack at least 0 | setup +24.5 ps (SS), hold +7.6 ps (FF); across tile boundaries +18.7 ps hold | `scripts/flat_timing.sh`, release run 1 |
 | Throughput | 4 decisions per cycle | 4.00 | bench `test=workload` |
 | Latency, port to port | one value, at most 256 cycles | 110 cycles, spread 0 | bench `test=workload` |
 | Survivor depth | 40 to 64, nearest 27,000 cells per tile | S = 40, 28,868 cells | `runs/sizing.rst` |
 | Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_4.rst` |
-| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.47% | sign-off, closure run 1 |
-| Power, workload at TT | reported | tile 8.28 mW; whole macro 101.6 mW with 2 mW per SRAM | sign-off, closure run 1 |
-| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, closure run 1 |
-| Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, closure run 1 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, closure run 1 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (run 4); top PASS with `--record` (run 3) | `runs/closure_1.rst` |
+| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.46% (VSS) | sign-off, release run 1 |
+| Power, workload at TT | reported | tile 8.28 mW; whole macro 101.15 mW with 2 mW per SRAM | sign-off, release run 1 |
+| Hold buffers at the top | a few hundred (aim) | 7,124 (4,063 from the base flow) | `scripts/hold_buffers.tcl`, release run 1 |
+| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh`, release run 1 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, release run 1 |
+| Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, release run 1 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, release run 1 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS, and `--release` at both | `runs/release_1.rst` |
 
 Closed: specification, interface and design review (read against the
-frozen RTL and the current layouts); reference model and vectors; RTL of
+frozen RTL and the release layouts); reference model and vectors; RTL of
 both levels, frozen; the top-level bench; constraints by level and mode
 with no flow-only branch; scan chains and their shift simulation; the
 four-state run after reset; the clock repaired on routed wires at both
-levels; the project's own checks seen to fail on bad inputs
-(`runs/check_faults_1.rst`, and the clock report in `runs/top_route_2.rst`);
-the hand-off scripts (plain SDC with read-back, view checks with the top's
-clock tree path over its port registers, manifest) and the integration
-notes.
+levels, with no clock pin over 40 ps; the project's own checks seen to
+fail on bad inputs (`runs/check_faults_1.rst`, and the clock report in
+`runs/top_route_2.rst`); the hand-off views, their checks and the
+integration notes; the release run.
 
-Open and weak points:
+Open, estimated and weak points:
 
-* The top's clock report: one clock pin at 133.9 ps at SS, on feeder 0's
-  SRAM branch. The ECO moved that SRAM's clock buffer in its third round
-  to a net whose route runs round the SRAM column, and the last round's
-  repeater there was not measured again (`runs/closure_1.rst`).
-* Flat timing (both levels' netlists together) misses hold by 2.2 ps at FF
-  on one path, `scan_in[11]` into the first scan flop of a chain in tile
-  1, in the functional mode; sign-off, which times the tile by its view,
-  gives the top +7.6 ps.
-* The top's hold buffers: 7,848, against 4,580 in top run 2 and an aim of
-  a few hundred. The base flow already adds 4,627, and the ECO repairs
-  hold to a 25 ps margin because each full reroute moves the clock
-  arrivals.
-* SRAM clock leads at SS: feeder 0 -1.2 ps and reorder 1 +3.3 ps against
-  the planned 80 ps (the other four 53 to 69 ps).
-* `axi_clk` registers arrive 15.7 ps after `clk` at SS and 5.8 ps before it
-  at FF (aim 15 ps at both; 62.2 and 0.3 in top run 2).
-* Closure run 1 moved its checkout to later commits while it ran (top
-  files only, listed in its record), so it is not the release run. The
-  release run from one commit in one go, `signoff run --release` and
-  release 1.0 are still to come, as is `make handoff` on the new layouts
-  and the integration notes' figures from them (they still name tile run
-  2 and top run 1).
+* The top's hold buffers: 7,124 against the specification's aim of a few
+  hundred. By the pins they guard (`scripts/hold_buffers.tcl`), 3,410 sit
+  on scan paths between the top's own flops, which are stitched by
+  placement before the tree, and the ECO repairs hold to a 25 ps margin
+  because each full reroute moves the arrivals by some ps. The tiles'
+  registers also arrive 94 ps (FF) to 176 ps (SS) after the top's, so
+  paths into the tiles carry buffers too (737 before the tiles'
+  `scan_in`). The specification's section "Clock trees" names the next
+  steps.
+* SRAM clock leads at SS: 58.9 to 83.8 ps against the planned 80 ps,
+  except reorder 1 at 35.6 ps, whose hold the flow's buffers cover.
+* The flow repairs hold into the tiles with 12 ps over sign-off's 8 ps,
+  because the tile's Liberty view read one scan input's hold about 10 ps
+  more kindly than flat timing did in closure run 1.
 * SRAM timing rests on a typical-only Liberty with a 10% derate, so every
-  figure through an SRAM is an estimate.
+  figure through an SRAM is an estimate, and the SRAMs have no layout.
 * The DRC deck runs on its default sample of windows.
 * Mutant survivors that no port shows (tile 104, 107 and 110, top 0, 6, 13,
   96, 100, 105 and 107) are listed in `runs/function_2.rst`; the
   assertions added for 104, 107 and 96 catch them in RTL simulation, but
   the sign-off's mutant check reads the RTL without assertions.
+
+## Release 1.0
+
+Release 1.0 is this commit, whose design content (RTL, constraints, flow
+and its ECO, the project's own checks and the sign-off record) is that of
+commit 2cbf2ed, on which release run 1 passed; the commits since then add
+records, documents and pictures only. Its records are
+`runs/release_1.rst`, `runs/runs.csv` and `runs/signoff.csv`.
+
+To rebuild it, check out the release commit with an empty `build/` and run
+`scripts/release_run.sh` (or `make signoff`, which runs the same steps one
+after another): about three hours on eight threads. `make handoff` then
+writes the hand-off views into `build/flow/handoff/`: for each level GDS,
+LEF, Liberty at SS, FF and TT, the final netlist, SPEF and plain SDC per
+mode and corner, with a manifest that names the run and commit of every
+file. The integration notes say what the chip must provide and what the
+views rest on.
 
 ## Tools
 
@@ -135,6 +139,8 @@ Python 3 with `venv` (the Makefile installs pytest and numpy from PyPI into
 | `make top-bumps` | writes the bump feed points of the top's grid into `signoff/mlse_top.power.toml` |
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the clock report, the scan shift simulation, the four-state run and the targets script |
 | `scripts/flat_timing.sh`, `scripts/clock_tree.sh`, `scripts/scan_shift.sh`, `scripts/four_state.sh`, `scripts/targets.sh` | the project's own checks of what the sign-off command does not measure; the clock report fails on any clock pin over the SDC's transition limit |
+| `scripts/release_run.sh` | the release run: the steps of `make signoff` from a clean checkout with an empty `build/`, independent ones side by side, each timed, then `signoff run --release` at both levels |
+| `scripts/hold_buffers.tcl` | counts a routed level's hold buffers by the pins they guard (`MLSE_DB=... openroad -exit scripts/hold_buffers.tcl`) |
 | `scripts/check_faults.sh` | plants the bad inputs of `tests/faults/` in a scratch copy and requires each own check to fail on them |
 
 CI took 13 minutes from a clean clone of commit 6b6e688 with an empty
