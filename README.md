@@ -33,7 +33,7 @@ removes both.
 
 * `mlse_tile`: **signed off**, SIGNOFF PASS (28 checks) and the release
   bars passed, on tile run 5.
-* `mlse_top`: **signed off**, SIGNOFF PASS (29 checks) and the release
+* `mlse_top`: **signed off**, SIGNOFF PASS (30 checks) and the release
   bars passed, on top run 4.
 * Own checks on the same layouts: clock report, flat timing, scan shift
   simulation, four-state run and targets all PASS.
