@@ -14,6 +14,18 @@ source $::env(MLSE_ROOT)/flow/clock_slew.tcl
 repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement
 estimate_parasitics -placement
 
+# Delay buffers ahead of clock branches that launch short paths into later ones
+if {[info exists ::env(MLSE_BALANCE_MARGIN)]} {
+  source $::env(MLSE_ROOT)/flow/balance_tree.tcl
+  balance_clock_tree $::env(MLSE_BALANCE_MARGIN)
+}
+
+# Scan chains again, in clock branch order
+if {[info exists ::env(MLSE_SCAN_ORDER)]} {
+  source $::env(MLSE_ROOT)/flow/scan_order.tcl
+  estimate_parasitics -placement
+}
+
 # A level may allow more repair buffers than the stock 20% of its cells
 repair_timing_helper {*}$::env(MLSE_REPAIR_ARGS)
 

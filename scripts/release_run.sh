@@ -53,6 +53,12 @@ step signoff-top signoff run signoff/mlse_top.toml -j 8
 late_job=$!
 release top
 wait $checks_job $late_job
+# Wall time of every flow stage, from the flow's own logs
+for logs in build/flow/tile/logs/asap7/mlse_tile/base build/flow/top/logs/asap7/mlse_top/base \
+            build/flow/top/logs/asap7/mlse_top/eco; do
+  step stages-$(echo "$logs" | cut -d/ -f3,7 --output-delimiter=-) \
+    python3 "${FLOW_HOME:-/opt/orfs/flow}/util/genElapsedTime.py" --logDir "$logs"
+done
 failed=$(grep -c "rc=[^0]" "$log")
 echo "done failed_steps=$failed $(date -u +%FT%TZ)" >> "$log"
 [ "$failed" -eq 0 ]

@@ -62,6 +62,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(MLSE_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/post_cts.tcl
+# After the tree: delay buffers ahead of clock gates that launch short
+# paths into later branches, aiming at this hold slack at FF (ps), and the
+# scan chains stitched again in clock branch order
+export MLSE_BALANCE_MARGIN = 3
+export MLSE_SCAN_ORDER = 1
 # Clock pins are repaired to 34 ps at SS after the tree, against the SDC's
 # 40 ps, where timing repair follows in full. At global route only pins
 # over 38 ps are mended, once a driver, because each change there moves
@@ -77,8 +82,11 @@ export MLSE_ECO_ROUNDS = 2
 export MLSE_REPAIR_ARGS =
 
 # Repair margins. Sign-off's extraction read up to 44 ps over the 320 ps
-# slew limit on nets that the flow had repaired with no margin.
-export HOLD_SLACK_MARGIN = 15
+# slew limit on nets that the flow had repaired with no margin. Hold is
+# repaired to 3 ps over sign-off's at every stage: the ECO rounds measure
+# it again on extracted wires (specification, section "Clock trees").
+export HOLD_SLACK_MARGIN = 3
+export MLSE_ECO_HOLD_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
