@@ -499,6 +499,57 @@ routes its clock nets on M3 and up, because with M4 and up global routing
 stopped on GRT-0229 at the SRF fence. The top routes them on M4 and up,
 whose resistance its tree is sized for.
 
+Hold on short paths. A scan path from one flop's ``QN`` to the next flop's
+``SI`` has no logic, so its hold slack is the budget that the cells give
+less the clock skew between the two flops. At FF an SDFHx1 gives 29 to
+32 ps from ``CLK`` to ``QN`` and asks for 4 to 5.5 ps of hold on ``SI``
+(OpenSTA at FF on the routed tile run 5), and the SDC takes 8 ps of hold
+uncertainty, which leaves about 30 - 5 - 8 = 17 ps. The 5% derates take a further tenth of the clock
+delay below the last point that the two clock paths share. Two flops on
+one leaf net share all but their last wire and keep about 16 ps. Two flops
+under different clock gates share only the tree's first buffers, so at
+about 150 ps of insertion at FF the derates alone take 15 ps, and any
+skew between the gates comes on top. Release 1.0 repaired hold to 15 ps
+over sign-off's margin at every stage (``HOLD_SLACK_MARGIN``), which is
+the whole budget, so every scan path that left its leaf net got a buffer.
+In tile run 5, 2,035 of the 2,261 buffers that the repair after the tree
+inserted guard ``SI`` pins, 993 of them in the SRF, 686 in the tables and
+227 in the BMU (``scripts/hold_buffers.tcl``), and on the routed tile the
+median skew behind an ``SI`` buffer is 0.2 ps at FF.
+
+Two changes follow. The tile's chains are stitched again right after the
+tree (``flow/scan_order.tcl``), in the order of the clock branches, so
+that neighbours on a chain share a leaf net wherever the chain's length
+allows, and the chain steps from one leaf to the next where their
+arrivals lie close. The counts and lengths of the chains stay as
+stitched at placement (eight chains of 408 or 409 flops). And hold is
+repaired to 3 ps over sign-off's margin after the tree and at global
+route, and again to 3 ps on the extracted layout in the ECO rounds. The
+3 ps covers the extraction, which the ECO runs as sign-off does, and the
+legalization of the last repair, not the routing, which the ECO rounds
+measure again. From tile run 5's placed database this took the repair
+after the tree from 1,599 endpoints and 2,261 buffers to 135 and 135 in
+tile run 6, and setup at that stage from +31.4 ps to +55.2 ps.
+
+Skew between gates. A data path from one gate's registers to another's
+holds while the capture branch arrives no later than the launch branch
+by more than the data delay leaves. The tile's direct paths between gates
+are the shadow table entries into the active copy, the configuration
+registers into the shadows, and the ACS decision registers into the SRF
+rows. In tile run 5 the rows' registers arrived 14 ps (mean) after the
+ACS's at FF, and 680 endpoints behind the SRF's write logic had buffers.
+Pulling every gate to one arrival does not help these paths, because the
+derates take as much as the skew removed, and it hurts the copies into
+the active tables, whose launch now comes later than their capture. So
+after the tree each gate's registers, and the free registers of each leaf
+net, form a group, and a group gets BUFx4 delay buffers ahead of its gate
+only where it launches more paths under the 3 ps margin into other groups
+than it captures from them, as many as those paths need and as the paths
+that it captures can give up (``flow/balance_tree.tcl``). In tile run 6
+this moved one shadow entry's gate. The tile's register arrivals after
+the tree lie between 264.0 and 339.3 ps at SS and between 157.5 and
+200.8 ps at FF.
+
 Clock transition limit. Every pin of either level's clock tree (buffers,
 gates, macro and register clock pins, and the clock ports) must see at
 most 40 ps of transition at every corner, and both levels' SDC set it with

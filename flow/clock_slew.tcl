@@ -346,6 +346,13 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
           }
         }
       }
+      # A far half that is only a buffer of an earlier split or repeat is
+      # left: in the top trial of tile run 6 a net whose slew was not its
+      # own put 14 such buffers in a row in front of four registers
+      if {[llength $best_pins] == 1 &&
+          [regexp {clock_slew.*_(split|repeat)_[0-9]+$} [get_full_name [get_cells -of_objects $best_pins]]]} {
+        continue
+      }
       insert_buffer -load_pins $best_pins -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
         -buffer_name ${label}_split_$inserted
       incr inserted

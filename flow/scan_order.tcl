@@ -117,16 +117,34 @@ foreach inst [$block getInsts] {
   lappend scan_flops $inst
   set source [scan_order_source [[$inst findITerm SI] getNet]]
   if {$source eq ""} {
-    utl::error FLW 980 "scan_order: SI of [$inst getName] is not driven by a flop or a scan_in port"
+    utl::error FLW 1011 "scan_order: SI of [$inst getName] is not driven by a flop or a scan_in port"
   }
   lassign $source kind key
   if {$kind eq "flop"} {
     set key [$key getName]
   }
   if {[dict exists $successor $key]} {
-    utl::error FLW 981 "scan_order: $key feeds both [[dict get $successor $key] getName] and [$inst getName]"
+    utl::error FLW 1012 "scan_order: $key feeds both [[dict get $successor $key] getName] and [$inst getName]"
   }
   dict set successor $key $inst
+}
+
+# Every scan flop on one of the level's chains
+set reached {}
+foreach {clock first count} $::env(MLSE_SCAN_CHAINS) {
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set key "scan_in\[$index\]"
+    while {[dict exists $successor $key]} {
+      set inst [dict get $successor $key]
+      dict set reached $inst 1
+      set key [$inst getName]
+    }
+  }
+}
+foreach inst $scan_flops {
+  if {![dict exists $reached $inst]} {
+    utl::error FLW 1010 "scan_order: [$inst getName] is in no chain"
+  }
 }
 
 set locations {}
@@ -141,7 +159,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {[dict size $found] != 1} {
-    utl::error FLW 982 "scan_order: no single propagated clock at [get_full_name $pin]"
+    utl::error FLW 1013 "scan_order: no single propagated clock at [get_full_name $pin]"
   }
   dict for {scene time} [lindex $found 1] {
     dict set arrival $inst $scene [sta::time_sta_ui $time]
@@ -149,7 +167,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 }
 set scenes [lsort [dict keys [dict get $arrival [lindex $scan_flops 0]]]]
 if {$order_scene ni $scenes} {
-  utl::error FLW 983 "scan_order: no $order_scene scene among $scenes"
+  utl::error FLW 1014 "scan_order: no $order_scene scene among $scenes"
 }
 
 set placed {}
@@ -165,16 +183,16 @@ foreach {clock first count} $::env(MLSE_SCAN_CHAINS) {
   for {set index $first} {$index < $first + $count} {incr index} {
     set port_buffer [$block findInst "scan_out_buffer_$index"]
     if {$port_buffer == "NULL"} {
-      utl::error FLW 984 "scan_order: no port buffer for chain $index"
+      utl::error FLW 1015 "scan_order: no port buffer for chain $index"
     }
     set end_pin [$port_buffer findITerm A]
     lassign [scan_order_source [$end_pin getNet]] kind last
     if {$kind ne "flop"} {
-      utl::error FLW 984 "scan_order: no flop drives the port buffer of chain $index"
+      utl::error FLW 1015 "scan_order: no flop drives the port buffer of chain $index"
     }
     set key "scan_in\[$index\]"
     if {![dict exists $successor $key]} {
-      utl::error FLW 984 "scan_order: scan_in\[$index\] feeds no flop"
+      utl::error FLW 1015 "scan_order: scan_in\[$index\] feeds no flop"
     }
     lappend heads [[[dict get $successor $key] findITerm SI] getNet]
     set chain {}
@@ -182,7 +200,7 @@ foreach {clock first count} $::env(MLSE_SCAN_CHAINS) {
       set inst [dict get $successor $key]
       set key [$inst getName]
       if {[dict exists $placed $inst]} {
-        utl::error FLW 981 "scan_order: $key is reached twice"
+        utl::error FLW 1012 "scan_order: $key is reached twice"
       }
       dict set placed $inst $index
       lappend chain $inst
@@ -191,7 +209,7 @@ foreach {clock first count} $::env(MLSE_SCAN_CHAINS) {
       }
     }
     if {[lindex $chain end] != $last} {
-      utl::error FLW 984 "scan_order: chain $index ends on [[lindex $chain end] getName], but its port buffer is driven by [$last getName]"
+      utl::error FLW 1015 "scan_order: chain $index ends on [[lindex $chain end] getName], but its port buffer is driven by [$last getName]"
     }
     dict set tail $last [$end_pin getNet]
     lappend ends $end_pin
@@ -209,7 +227,7 @@ foreach {clock first count} $::env(MLSE_SCAN_CHAINS) {
     }
     set second [$block findInst [regsub {/meta} [$inst getName] {/q}]]
     if {$second == "NULL" || [lsearch -exact $members $second] < 0} {
-      utl::error FLW 985 "scan_order: no second stage of [$inst getName] on $clock"
+      utl::error FLW 1016 "scan_order: no second stage of [$inst getName] on $clock"
     }
     dict set firsts $inst 1
     dict set pair_of $second $inst
@@ -286,7 +304,7 @@ foreach {clock first count} $::env(MLSE_SCAN_CHAINS) {
   }
   lappend columns $column
   if {[llength $columns] != $count} {
-    utl::error FLW 986 "scan_order: [llength $members] flops on $clock do not fill $count chains"
+    utl::error FLW 1017 "scan_order: [llength $members] flops on $clock do not fill $count chains"
   }
 
   # Order within a column
@@ -380,10 +398,10 @@ foreach {clock first count} $::env(MLSE_SCAN_CHAINS) {
     set order [lindex $orders $column]
     set length [llength $order]
     if {$length > $max_chain} {
-      utl::error FLW 987 "scan_order: chain $index would hold $length flops, over $max_chain"
+      utl::error FLW 1018 "scan_order: chain $index would hold $length flops, over $max_chain"
     }
     if {[dict exists $firsts [lindex $order end]]} {
-      utl::error FLW 988 "scan_order: chain $index would end on the synchronizer stage [[lindex $order end] getName]"
+      utl::error FLW 1019 "scan_order: chain $index would end on the synchronizer stage [[lindex $order end] getName]"
     }
     set net [lindex $heads $column]
     foreach inst $order {
@@ -428,15 +446,10 @@ foreach {clock first count} $::env(MLSE_SCAN_CHAINS) {
     }
     set wirelength [scan_order_wirelength $order $locations]
     incr after $wirelength
-    utl::info FLW 989 [format "scan_order: chain %d on %s holds %d flops in %d leaf groups, next clock later by at most %s, %.0f um" \
+    utl::info FLW 1020 [format "scan_order: chain %d on %s holds %d flops in %d leaf groups, next clock later by at most %s, %.0f um" \
       $index $clock $length $leaves [join $step_text ", "] [expr {double($wirelength) / $dbu}]]
   }
-  utl::info FLW 989 [format "scan_order: chains on %s %.0f um from flop to flop, %.0f um as stitched at placement" \
+  utl::info FLW 1020 [format "scan_order: chains on %s %.0f um from flop to flop, %.0f um as stitched at placement" \
     $clock [expr {double($after) / $dbu}] [expr {double($before) / $dbu}]]
 }
 
-foreach inst $scan_flops {
-  if {![dict exists $placed $inst]} {
-    utl::error FLW 979 "scan_order: [$inst getName] is in no chain"
-  }
-}

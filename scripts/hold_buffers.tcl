@@ -187,7 +187,7 @@ dict for {kind pins} $guarded {
       continue
     }
     if {$kind eq "logic"} {
-      foreach endpoint [get_fanout -quiet -from $pin -endpoints_only -flat] {
+      foreach endpoint [get_fanout -from $pin -endpoints_only -flat] {
         lappend endpoints [get_full_name $endpoint]
       }
     } else {
@@ -207,11 +207,18 @@ dict for {kind pins} $guarded {
       continue
     }
     set points [get_property $path points]
-    set first [get_property [lindex $points 0] pin]
+    set start [get_property $path startpoint]
+    if {[string first / [get_full_name $start]] < 0} {
+      continue
+    }
+    set first [clock_pin_of [get_cells -of_objects $start]]
+    set capture_pin [clock_pin_of [get_cells -of_objects $pin]]
+    if {$first eq "" || $capture_pin eq ""} {
+      continue
+    }
     set launch_arrival [clock_pin_arrival $first]
     set launch_branch [clock_branch $first]
-    set capture_pin [clock_pin_of [get_cells -of_objects $pin]]
-    if {$launch_arrival eq "" || $capture_pin eq ""} {
+    if {$launch_arrival eq ""} {
       continue
     }
     set capture_arrival [clock_pin_arrival $capture_pin]
@@ -251,7 +258,7 @@ dict for {kind pins} $guarded {
   puts $out "\n$kind: $count endpoints"
   puts $out "  capture - launch clock arrival: median [picoseconds [lindex $skews [expr {$count / 2}]]] ps,\
 max [picoseconds [lindex $skews end]] ps, later capture on $positive"
-  puts $out "  hold buffer delay on the worst path: mean [picoseconds [expr {[tcl::mathop::+ {*}$delays] / $count}]] ps"
+  puts $out "  hold buffer delay on the worst path: mean [format %.1f [expr {[tcl::mathop::+ {*}$delays] / $count}]] ps"
   set pairs {}
   foreach row $rows {
     set key "[lindex $row 7] -> [lindex $row 9]"
@@ -269,8 +276,8 @@ max [picoseconds [lindex $skews end]] ps, later capture on $positive"
   puts $out "  most buffered endpoints (skew, buffer delay, slack, launch at, capture at, launch leaf, capture leaf):"
   foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 4] {
     lassign $row name skew buffered slack launch capture launch_leaf launch_gate capture_leaf capture_gate
-    puts $out [format "    %-44s %7s %7s %7s %7s %7s  %s  %s" $name [picoseconds $skew] [picoseconds $buffered] \
-      [picoseconds $slack] [picoseconds $launch] [picoseconds $capture] $launch_leaf $capture_leaf]
+    puts $out [format "    %-44s %7s %7.1f %7.1f %7s %7s  %s  %s" $name [picoseconds $skew] $buffered \
+      $slack [picoseconds $launch] [picoseconds $capture] $launch_leaf $capture_leaf]
   }
   lappend excerpts [lindex [lsort -real -decreasing -index 2 $rows] 0 0]
 }

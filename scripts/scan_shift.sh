@@ -4,7 +4,8 @@ set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 root=$(pwd)
-build=$root/${VERIF_BUILD:-build/verif}/scan
+build=${VERIF_BUILD:-build/verif}/scan
+[[ $build = /* ]] || build=$root/$build
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 stage=${SCAN_STAGE:-3_place}
 tile_db=${TILE_DB:-build/flow/tile/results/asap7/mlse_tile/base/$stage.odb}

@@ -90,6 +90,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(MLSE_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
+# The top's own chains are stitched again in clock branch order after the
+# tree, as the tile's are
+export MLSE_SCAN_ORDER = 1
 # Clock pins are repaired to 34 ps at SS after the tree, against the SDC's
 # 40 ps, where timing repair follows in full
 export MLSE_CLOCK_SLEW_TARGET = 34
@@ -129,8 +132,9 @@ export PRE_FINAL_REPORT_TCL = $(MLSE_ROOT)/flow/top/upper_layers.tcl
 
 # Repair margins. Sign-off's extraction read up to 44 ps over the 320 ps
 # slew limit on nets that the flow had repaired with no margin, and still
-# 34 ps over on two long nets of the top with 20%.
-export HOLD_SLACK_MARGIN = 15
+# 34 ps over on two long nets of the top with 20%. Hold is repaired to 3 ps
+# over sign-off's, as in the tile (specification, section "Clock trees").
+export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
