@@ -15,6 +15,7 @@
 # routing must end with no violation.
 
 source $::env(MLSE_ROOT)/flow/clock_slew.tcl
+source $::env(MLSE_ROOT)/flow/eco_route.tcl
 set ::eco_block [ord::get_db_block]
 set ::eco_rounds [expr {[info exists ::env(MLSE_ECO_ROUNDS)] ? $::env(MLSE_ECO_ROUNDS) : 3}]
 set ::eco_slew_target [expr {[info exists ::env(MLSE_ECO_SLEW_TARGET)] ? $::env(MLSE_ECO_SLEW_TARGET) : 38}]
@@ -140,6 +141,7 @@ proc eco_route {before label} {
   check_placement
 
   set touched {}
+  set cells {}
   foreach inst [$::eco_block getInsts] {
     set name [$inst getName]
     set now [eco_state $inst]
@@ -151,17 +153,15 @@ proc eco_route {before label} {
       # A pin that moved to another net leaves a gap in the old one
       foreach old [lindex $was 3] {
         if {$old ne ""} {
-          set net [$::eco_block findNet $old]
-          if {$net ne "NULL"} {
-            dict set touched $old $net
-          }
+          dict set touched $old 1
         }
       }
     }
+    lappend cells $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL"} {
-        dict set touched [$net getName] $net
+        dict set touched [$net getName] 1
       }
     }
   }
@@ -172,41 +172,22 @@ proc eco_route {before label} {
     return $changed
   }
 
-  set count 0
-  dict for {name net} $touched {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
+  set names {}
+  foreach name [dict keys $touched] {
+    set net [$::eco_block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend names $name
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr count
   }
-  utl::info FLW 961 "eco $label: $count nets rerouted"
   global_route -end_incremental
   eco_remove_pending $label
 
-  # Detailed routing can stop on DRT-1231 at a pin whose access the
-  # untouched wiring around it blocks, or end with violations where the new
-  # wires meet old ones that it may not move. The wires of every net on
-  # such a pin's cell, or named in a violation, are taken up and routing
-  # runs again, and after three tries every wire is routed anew.
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    set result [eco_detailed_route $label]
-    if {$result eq ""} {
-      return $changed
-    }
-    lassign $result why nets
-    set taken 0
-    foreach net [lsort -unique $nets] {
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
-      }
-    }
-    utl::warn FLW 963 "eco $label: detailed routing $why, wires of $taken nets taken up, attempt [expr {$attempt + 2}]"
-  }
-  eco_route_all $label
+  # Only these nets are routed, in a session of its own, and every other
+  # wire stays as it is (flow/eco_route.tcl)
+  eco_route_nets $names $cells $label
   return $changed
 }
 

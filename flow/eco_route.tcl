@@ -1,0 +1,663 @@
+# Detailed routing of chosen nets on a routed database, every other wire kept
+
+# The router rewrites the wire of every regular net that it reads, so a net
+# that must keep its wire is held for the run: its wire is detached from it,
+# and it is made a special net whose special wires repeat the wire's shapes.
+# The router reads those as fixed and leaves them. Its guides are set aside
+# too, because the router stops on a special net with guides (DRT-0218), and
+# the preferred access points of its pins are cleared, because writing them
+# back crashed the router in updateDbAccessPoints.
+set ::eco_opcode_rect 14
+
+# One decoder, encoder and path iterator for every wire: deleting them
+# after each use corrupted the heap
+set ::eco_decoder [odb::dbWireDecoder]
+set ::eco_encoder [odb::dbWireEncoder]
+set ::eco_paths [odb::dbWirePathItr]
+set ::eco_path [odb::dbWirePath]
+set ::eco_path_shape [odb::dbWirePathShape]
+
+# Patches (RECT) in the wire, which dbWirePathItr does not return. The
+# decoder gives each patch's point and layer, the raw opcodes its offsets.
+proc eco_wire_patches {wire} {
+  set offsets {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 31) == $::eco_opcode_rect} {
+      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                           [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+      incr index 3
+    }
+  }
+  if {![llength $offsets]} {
+    return {}
+  }
+  set patches {}
+  set decoder $::eco_decoder
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_RECT} {
+      lassign [$decoder getPoint] x y
+      lassign [lindex $offsets [llength $patches]] dx1 dy1 dx2 dy2
+      lappend patches [list [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  if {[llength $patches] != [llength $offsets]} {
+    error "eco: wire of [[$wire getNet] getName] decodes [llength $patches] patches of [llength $offsets]"
+  }
+  return $patches
+}
+
+# Special wires with the shapes of a net's wire. A special net carries no
+# non-default rule, so the wires of a net with one (the clock trunks' double
+# spacing) are widened by the extra spacing, to keep new wires that far off.
+proc eco_stand_in {net wire} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set rule [$net getNonDefaultRule]
+  set extra {}
+  set paths $::eco_paths
+  set path $::eco_path
+  set step $::eco_path_shape
+  set count 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set point [$step cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        set layer [$shape getTechLayer]
+        set grow 0
+        if {$rule ne "NULL"} {
+          if {![dict exists $extra $layer]} {
+            set layer_rule [$rule getLayerRule $layer]
+            dict set extra $layer [expr {$layer_rule eq "NULL" ? 0 : max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+          }
+          set grow [dict get $extra $layer]
+        }
+        odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+          [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
+      }
+      incr count
+    }
+  }
+  foreach patch [eco_wire_patches $wire] {
+    odb::dbSBox_create $swire {*}$patch NONE
+    incr count
+  }
+  return $count
+}
+
+# Bounding box of a net's guides, which cover its wire, else of its pins
+proc eco_net_box {net} {
+  set guides [$net getGuides]
+  if {![llength $guides]} {
+    set box [$net getTermBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set box [[lindex $guides 0] getBox]
+  set left [$box xMin]
+  set bottom [$box yMin]
+  set right [$box xMax]
+  set top [$box yMax]
+  foreach guide $guides {
+    set box [$guide getBox]
+    set left [expr {min($left, [$box xMin])}]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+  return [list $left $bottom $right $top]
+}
+
+# Hold every routed net outside the set, and give it back afterwards. Only
+# nets within MLSE_ECO_HOLD_REACH (um) of the set's guides get special wires
+# to stand in for them. The router works in a few gcells around the guides,
+# and the check after it reads every wire, so anything it missed there is
+# still caught.
+proc eco_hold {reroute} {
+  set dbu [[$::eco_block getTech] getDbUnitsPerMicron]
+  set reach [expr {round(([info exists ::env(MLSE_ECO_HOLD_REACH)] ? $::env(MLSE_ECO_HOLD_REACH) : 10.0) * $dbu)}]
+  set bin [expr {2 * $reach}]
+  set near {}
+  foreach name [dict keys $reroute] {
+    set net [$::eco_block findNet $name]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+        for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+          dict set near $x,$y 1
+        }
+      }
+    }
+  }
+
+  set held {}
+  set shapes 0
+  set standing 0
+  foreach net [$::eco_block getNets] {
+    if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                          [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    lassign [eco_net_box $net] left bottom right top
+    $net clearGuides
+    set close 0
+    for {set x [expr {$left / $bin}]} {!$close && $x <= $right / $bin} {incr x} {
+      for {set y [expr {$bottom / $bin}]} {$y <= $top / $bin} {incr y} {
+        if {[dict exists $near $x,$y]} {
+          set close 1
+          break
+        }
+      }
+    }
+    if {$close} {
+      incr shapes [eco_stand_in $net $wire]
+      incr standing
+    }
+    $wire detach
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $net setSpecial
+    lappend held [list $net $wire $guides]
+  }
+  utl::info FLW 990 "eco: [llength $held] nets held in place, $standing of them near the rerouted ones as $shapes special shapes"
+  return $held
+}
+
+proc eco_release {held} {
+  foreach entry $held {
+    lassign $entry net wire guides
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested to_term jumper
+      set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $created setIsConnectedToTerm $to_term
+      $created setIsJumper $jumper
+    }
+  }
+}
+
+# Markers of a detailed routing report as {type nets layer {x1 y1 x2 y2}
+# cells}, in microns. A report that does not parse is an error, never a pass.
+proc eco_read_markers {report} {
+  if {![file exists $report]} {
+    error "eco: no violation report at $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set markers {}
+  set type ""
+  set nets {}
+  set cells {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^violation type: (.*)$} $line -> next]} {
+      if {$type ne ""} {
+        error "eco: violation $type in $report has no bounding box"
+      }
+      set type $next
+      set nets {}
+      set cells {}
+    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets [string map {\\ ""} $name]
+      }
+      foreach {match name} [regexp -all -inline {inst:(\S+)} $sources] {
+        lappend cells [string map {\\ ""} $name]
+      }
+    } elseif {[regexp {^bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      if {$type eq ""} {
+        error "eco: bounding box without a violation in $report"
+      }
+      lappend markers [list $type $nets $layer [list $x1 $y1 $x2 $y2] $cells]
+      set type ""
+    } elseif {![regexp {^(comment|cost|\S+ : )} $line]} {
+      error "eco: line not understood in $report: $line"
+    }
+  }
+  if {$type ne ""} {
+    error "eco: violation $type in $report has no bounding box"
+  }
+  return $markers
+}
+
+# Nets that come within reach (um) of any of the boxes
+proc eco_nets_near {boxes reach} {
+  set dbu [[$::eco_block getTech] getDbUnitsPerMicron]
+  set areas {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend areas [list [expr {round(($x1 - $reach) * $dbu)}] [expr {round(($y1 - $reach) * $dbu)}] \
+                        [expr {round(($x2 + $reach) * $dbu)}] [expr {round(($y2 + $reach) * $dbu)}]]
+  }
+  set nets {}
+  foreach net [$::eco_block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lassign [eco_net_box $net] left bottom right top
+    foreach area $areas {
+      lassign $area x1 y1 x2 y2
+      if {$left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Cells of pins that had no access point, as their nets and outlines (um)
+proc eco_pin_cells {pins} {
+  set dbu [[$::eco_block getTech] getDbUnitsPerMicron]
+  set nets {}
+  set boxes {}
+  foreach pin $pins {
+    set inst [$::eco_block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  return [list $nets $boxes]
+}
+
+# Check of the layout with every wire in place, in sessions of their own
+# like the routing, over small squares around the new wires. The checker
+# takes about 0.05 s per square micron and one check of the whole tile took
+# over 20 GB, so the squares are shared out among NUM_CORES sessions of one
+# thread each. Markers that name neither a rerouted net nor a changed cell
+# were there before and are only counted.
+proc eco_check {db squares report reroute} {
+  set start [clock milliseconds]
+  set sessions [expr {max(1, min([llength $squares], [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4))}]
+  set parts {}
+  set running {}
+  for {set session 0} {$session < $sessions} {incr session} {
+    set script "read_db $db\n"
+    for {set index $session} {$index < [llength $squares]} {incr index $sessions} {
+      set part $report.$index
+      lappend parts $part
+      file delete $part
+      append script "drt::check_drc_cmd $part [lindex $squares $index] eco_check\n"
+    }
+    append script "puts {eco check: done}\n"
+    set log $report.$session.log
+    set pid [exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 << $script > $log 2>@1 &]
+    lappend running $pid $log
+  }
+  foreach {pid log} $running {
+    while {![catch {open /proc/$pid/stat} stat]} {
+      set state [lindex [read $stat] 2]
+      close $stat
+      if {$state eq "Z"} {
+        break
+      }
+      after 1000
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![string match "*eco check: done*" $text]} {
+      error "eco: the layout check did not finish, see $log"
+    }
+  }
+
+  set seen {}
+  set new {}
+  set old 0
+  foreach part $parts {
+    foreach marker [eco_read_markers $part] {
+      if {[dict exists $seen $marker]} {
+        continue
+      }
+      dict set seen $marker 1
+      set ours [expr {![llength [lindex $marker 1]] && ![llength [lindex $marker 4]]}]
+      foreach name [lindex $marker 1] {
+        if {[dict exists $reroute $name]} {
+          set ours 1
+        }
+      }
+      foreach name [lindex $marker 4] {
+        if {[dict exists $::eco_changed_cells $name]} {
+          set ours 1
+        }
+      }
+      if {$ours} {
+        lappend new $marker
+      } else {
+        incr old
+      }
+    }
+    file delete $part
+  }
+  utl::info FLW 992 "eco: [llength $squares] squares around the new wires checked with every wire in place in [format %.0f [expr {([clock milliseconds] - $start) / 1000.0}]] s, [llength $new] new violations, $old left from before"
+  return $new
+}
+
+# Squares of MLSE_ECO_CHECK_SQUARE (um) that the wires of the nets touch,
+# each widened by half a micron on every side, in database units
+proc eco_squares {names} {
+  set dbu [[$::eco_block getTech] getDbUnitsPerMicron]
+  set side [expr {round(([info exists ::env(MLSE_ECO_CHECK_SQUARE)] ? $::env(MLSE_ECO_CHECK_SQUARE) : 4.0) * $dbu)}]
+  set margin [expr {$dbu / 2}]
+  set touched {}
+  foreach name $names {
+    set wire [[$::eco_block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $::eco_paths begin $wire
+    while {[$::eco_paths getNextPath $::eco_path]} {
+      while {[$::eco_paths getNextShape $::eco_path_shape]} {
+        set shape [$::eco_path_shape cget -shape]
+        for {set x [expr {([$shape xMin] - $margin) / $side}]} {$x <= ([$shape xMax] + $margin) / $side} {incr x} {
+          for {set y [expr {([$shape yMin] - $margin) / $side}]} {$y <= ([$shape yMax] + $margin) / $side} {incr y} {
+            dict set touched $x,$y 1
+          }
+        }
+      }
+    }
+  }
+  set squares {}
+  foreach key [dict keys $touched] {
+    lassign [split $key ,] x y
+    lappend squares [list [expr {$x * $side - $margin}] [expr {$y * $side - $margin}] \
+                          [expr {($x + 1) * $side + $margin}] [expr {($y + 1) * $side + $margin}]]
+  }
+  return $squares
+}
+
+# Wires as lists of encoder steps, to carry them from one session to another
+proc eco_wire_steps {wire} {
+  set rects {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 31}]
+    if {$opcode == $::eco_opcode_rect} {
+      lappend rects [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                         [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+      incr index 3
+    } elseif {$opcode in {12 16 17} && [$wire getData $index] != 0} {
+      error "eco: wire of [[$wire getNet] getName] has mask colours, which are not carried over"
+    }
+  }
+  set steps {}
+  set decoder $::eco_decoder
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $opcode \
+      $odb::dbWireDecoder_PATH {
+        lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_RULE {
+        set rule [$decoder getRule]
+        set step [lindex $steps end]
+        lset steps end [list {*}$step [[$rule getNonDefaultRule] getName]]
+      } $odb::dbWireDecoder_POINT {
+        lappend steps [list point {*}[$decoder getPoint]]
+      } $odb::dbWireDecoder_POINT_EXT {
+        lappend steps [list extended {*}[$decoder getPoint_ext]]
+      } $odb::dbWireDecoder_TECH_VIA {
+        lappend steps [list tech_via [[$decoder getTechVia] getName]]
+      } $odb::dbWireDecoder_VIA {
+        lappend steps [list via [[$decoder getVia] getName]]
+      } $odb::dbWireDecoder_RECT {
+        lappend steps [list rect {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      } default {
+        error "eco: wire of [[$wire getNet] getName] has a step ($opcode) that is not carried over"
+      }
+  }
+  return $steps
+}
+
+proc eco_encode {net steps} {
+  set tech [$::eco_block getTech]
+  set wire [odb::dbWire_create $net]
+  set encoder $::eco_encoder
+  $encoder begin $wire
+  foreach step $steps {
+    set arguments [lassign $step kind]
+    switch $kind {
+      path {
+        lassign $arguments layer type rule
+        set layer [$tech findLayer $layer]
+        if {$rule eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          set ndr [$::eco_block findNonDefaultRule $rule]
+          if {$ndr eq "NULL"} {
+            set ndr [$tech findNonDefaultRule $rule]
+          }
+          $encoder newPath $layer $type [$ndr getLayerRule $layer]
+        }
+      }
+      point {
+        $encoder addPoint {*}$arguments
+      }
+      extended {
+        $encoder addPoint {*}$arguments
+      }
+      tech_via {
+        $encoder addTechVia [$tech findVia [lindex $arguments 0]]
+      }
+      via {
+        set via [$::eco_block findVia [lindex $arguments 0]]
+        if {$via eq "NULL"} {
+          error "eco: no via [lindex $arguments 0] in the design for [$net getName]"
+        }
+        $encoder addVia $via
+      }
+      rect {
+        $encoder addRect {*}$arguments
+      }
+    }
+  }
+  $encoder end
+}
+
+# The routing itself, run in a session of its own from a written database:
+# a detailed_route in a session where it or the checker has run before
+# routes the design that it read then, and sees neither held nets nor new
+# wires. Writes the routed database and the new wires.
+proc eco_route_scratch {input output names wires squares report} {
+  read_db $input
+  set ::eco_block [ord::get_db_block]
+  set reroute {}
+  set file [open $names]
+  foreach name [read $file] {
+    dict set reroute $name 1
+  }
+  close $file
+  # The router stops after iteration MLSE_ECO_ROUTE_ITERATIONS (from 0).
+  # With 46 hold buffers on the tile it stood at 6 to 7 violations in its
+  # stubborn-tile iterations (from the fifth), at 4 to 7 minutes and 20 GB
+  # each, where taking up the nets named in them costs one more pass.
+  set iterations [expr {[info exists ::env(MLSE_ECO_ROUTE_ITERATIONS)] ? $::env(MLSE_ECO_ROUTE_ITERATIONS) : 4}]
+  set held [eco_hold $reroute]
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+  eco_release $held
+  if {$failed} {
+    puts "eco scratch: detailed routing failed: $message"
+    return
+  }
+  set file [open $wires w]
+  dict for {name flag} $reroute {
+    set net [$::eco_block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      puts $file [list $name [eco_wire_steps [$net getWire]]]
+    }
+  }
+  close $file
+  set file [open $squares w]
+  puts $file [eco_squares [dict keys $reroute]]
+  close $file
+  write_db $output
+  puts "eco scratch: routed [dict size $reroute] nets"
+}
+
+# One pass: the set routed with the rest held, in a scratch session, and
+# the result checked with every wire in place. Empty when clean, else why,
+# the nets named and the boxes of the markers (um).
+proc eco_route_pass {reroute label} {
+  set count 0
+  foreach name [dict keys $reroute] {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL"} {
+      dict unset reroute $name
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+
+  set input $::env(RESULTS_DIR)/eco_route_in.odb
+  set output $::env(RESULTS_DIR)/eco_route_out.odb
+  set names $::env(RESULTS_DIR)/eco_route_nets_$label.txt
+  set wires $::env(RESULTS_DIR)/eco_route_wires_$label.txt
+  set squares $::env(RESULTS_DIR)/eco_route_squares_$label.txt
+  set report $::env(REPORTS_DIR)/eco_route_drc_$label.rpt
+  set log $::env(LOG_DIR)/eco_route_$label.log
+  file delete $output $wires $squares $report
+  set start [clock milliseconds]
+  set file [open $names w]
+  puts $file [dict keys $reroute]
+  close $file
+  write_db $input
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  set script "source $::env(MLSE_ROOT)/flow/eco_route.tcl\neco_route_scratch $input $output $names $wires $squares $report\n"
+  catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads << $script > $log 2>@1}
+  file delete $input
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  set file [open $log]
+  set text [read $file]
+  close $file
+
+  if {![regexp {eco scratch: routed} $text]} {
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {![llength $pins]} {
+      error "eco $label: detailed routing of $count nets failed in its own session, see $log"
+    }
+    utl::warn FLW 991 "eco $label: detailed routing of $count nets stopped on DRT-1231 at [llength $pins] pins after [format %.0f $seconds] s"
+    return [list "stopped on DRT-1231" {*}[eco_pin_cells $pins]]
+  }
+  set markers [eco_read_markers $report]
+  utl::info FLW 967 "eco $label: detailed routing of $count nets ended with [llength $markers] violations in [format %.0f $seconds] s"
+
+  # Second opinion (MLSE_ECO_CHECK = 1): the checker with every wire back
+  # as it is. It is stricter than the router, and on the routed tile it
+  # also flags corner spacing and end-of-line keep-out between nets that no
+  # ECO touched.
+  if {![llength $markers] && [info exists ::env(MLSE_ECO_CHECK)] && $::env(MLSE_ECO_CHECK)} {
+    set file [open $squares]
+    set boxes [read $file]
+    close $file
+    set markers [eco_check $output $boxes $::env(REPORTS_DIR)/eco_route_check_$label.rpt $reroute]
+  }
+  file delete $output
+  if {[llength $markers]} {
+    set nets {}
+    set boxes {}
+    foreach marker $markers {
+      lassign $marker type names layer box cells
+      lappend nets {*}$names
+      lappend boxes $box
+    }
+    return [list "ended with [llength $markers] violations" $nets $boxes]
+  }
+
+  set file [open $wires]
+  set imported 0
+  while {[gets $file line] >= 0} {
+    lassign $line name steps
+    eco_encode [$::eco_block findNet $name] $steps
+    incr imported
+  }
+  close $file
+  file delete $wires $squares
+  utl::info FLW 994 "eco $label: wires of $imported nets taken over from the routing session"
+  return ""
+}
+
+# Route the named nets and nothing else, widening the set until the layout
+# is clean: by the nets that the markers or failing pins name, then by the
+# nets near the markers, reaching further each time. After four widenings
+# every wire is routed anew.
+proc eco_route_nets {names cells label} {
+  set ::eco_changed_cells {}
+  foreach name $cells {
+    dict set ::eco_changed_cells $name 1
+  }
+  set reroute {}
+  foreach name $names {
+    dict set reroute $name 1
+  }
+  set reach [expr {[info exists ::env(MLSE_ECO_ROUTE_REACH)] ? $::env(MLSE_ECO_ROUTE_REACH) : 2.0}]
+  set widening 0
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    set result [eco_route_pass $reroute ${label}_$attempt]
+    if {$result eq ""} {
+      utl::info FLW 961 "eco $label: [dict size $reroute] nets rerouted, every other wire kept"
+      return [dict size $reroute]
+    }
+    if {$attempt == 4} {
+      break
+    }
+    lassign $result why nets boxes
+    set added 0
+    foreach name [lsort -unique $nets] {
+      set net [$::eco_block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute $name]} {
+        dict set reroute $name 1
+        incr added
+      }
+    }
+    if {!$added && [llength $boxes]} {
+      incr widening
+      foreach name [eco_nets_near $boxes [expr {$reach * $widening}]] {
+        if {![dict exists $reroute $name]} {
+          dict set reroute $name 1
+          incr added
+        }
+      }
+    }
+    utl::warn FLW 963 "eco $label: detailed routing $why, wires of $added more nets taken up, attempt [expr {$attempt + 2}]"
+  }
+  utl::warn FLW 993 "eco $label: routing the changed nets and their neighbours left violations, so every wire is routed anew"
+  eco_route_all $label
+  return -1
+}
