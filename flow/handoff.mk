@@ -36,7 +36,9 @@ handoff: $(TOP_ECO_RESULTS)/6_final.odb $(TILE_VIEWS)/mlse_tile_fast.lib
 	  --top $(TOP_ECO_RESULTS)/6_final.odb
 	flow/handoff/read_back.sh --views $(HANDOFF_DIR)
 
-# Liberty and LEF against the layout and the documents, then the manifest
+# Liberty and LEF against the layout and the documents, the tiles' views
+# against flat timing at the tiles' inputs, then the manifest
 	flow/handoff/check_views.sh --views $(HANDOFF_DIR)
+	flow/handoff/view_timing.sh --views $(HANDOFF_DIR)
 	$(FLOW_PYTHON) flow/handoff/manifest.py --views $(HANDOFF_DIR) \
 	  --tile-run '$(HANDOFF_TILE_RUN)' --top-run '$(HANDOFF_TOP_RUN)'
