@@ -395,7 +395,14 @@ What the views rest on
 - The Liberty views come from ``write_timing_model`` on the routed and
   extracted layout, one corner a session and without port drivers. The
   top's views time the tiles by the tiles' own Liberty views, and their
-  arcs include each level's clock tree.
+  arcs include each level's clock tree. ``write_timing_model`` leaves the
+  5% derates out of the setup and hold arcs, which a parent does not add
+  back, so from release 1.1 every setup and hold arc is timed again with
+  the derates in and written as a table over the clock pin's and the
+  input's slew. ``make handoff`` compares each tile input's setup and hold
+  in the views with flat timing of both netlists and fails where a view is
+  more than 2 ps kinder (``flow/handoff/view_timing.sh``). The top's own
+  views go through the same step, which has not yet run on a top layout.
 - The SRAMs have a typical Liberty view only, which every corner uses with
   a 10% derate. Slack on paths through an SRAM, and the power, are
   estimates for that reason. Every port meets a register before any SRAM,

@@ -548,7 +548,21 @@ than it captures from them, as many as those paths need and as the paths
 that it captures can give up (``flow/balance_tree.tcl``). In tile run 6
 this moved one shadow entry's gate. The tile's register arrivals after
 the tree lie between 264.0 and 339.3 ps at SS and between 157.5 and
-200.8 ps at FF.
+200.8 ps at FF (247.9 to 329.8 ps and 149.4 to 197.0 ps on tile run 5's
+routed layout).
+
+Hold buffer aim. What is left needs buffers that no clock work removes.
+A chain steps between leaf nets about 300 times in a tile (35 to 87 leaf
+groups a chain), and where the two leaves hang under different gates,
+about a third of those steps, the derates take the budget, so about 100
+buffers. The tile's input registers take one each against the ports'
+0 ps minimum delay (about 30), and direct paths between gates (the
+configuration registers into the shadows, and the ACS into the SRF rows
+where routing moves them under the margin) perhaps 100 more. So the aim
+is at most 300 hold buffers a tile. At the top the same reasoning over
+its 2,314 flops in five chains, its input ports and the paths between
+``axi_clk`` and ``clk`` gives at most 500. Tile run 6 inserted 135 after
+the tree and 45 at global route.
 
 Clock transition limit. Every pin of either level's clock tree (buffers,
 gates, macro and register clock pins, and the clock ports) must see at
@@ -621,21 +635,40 @@ at SS. After the tree is built, each tile therefore gets a BUFx12f beside
 its ``clk`` pin, between the leaf buffer and the pin, which brought the
 pins to 10.3 to 10.5 ps at SS in top run 2. The tree builder and the slew
 repair leave the tiles' pins at different arrivals, so BUFx4 delay buffers
-ahead of each tile's BUFx12f bring every pin to one arrival at SS. The aim
-is the top's mean register arrival less the tile view's mid insertion
-delay, or the latest tile's pin where that is later. In top run 2 this took
-0 to 7 buffers a tile and put the pins at 421 to 440 ps against an aim of
-430 ps.
+ahead of each tile's BUFx12f first bring every pin to the latest pin's
+arrival at SS.
+
+A tile's registers then sit at its pin arrival plus the view's mid
+insertion delay, at each corner. Release 1.0 aimed the pins at the top's
+mean register arrival less that delay, or at the latest pin where that
+came later, and left the top's registers where the tree builder put them.
+The latest pin was already past the aim, so in top run 4 the tiles'
+registers arrived 176 ps (SS) and 94 ps (FF) after the top's, and every
+path from a top register into a tile needed that much more hold. Now the
+side that is early gets a delay chain: the top's register tree ahead of
+its root buffer (the tree builder's ``clk_regs`` tree), or every tile pin.
+The chain's kinds are chosen one buffer at a time from BUFx4 in SLVT,
+BUFx12f, BUFx4 and BUFx2, whichever brings the larger of the SS and FF
+mismatches down most, measured again after each, because the tiles' own
+trees scale from FF to SS by another ratio than any one buffer kind. We
+aim for the tiles' mean register arrival within 20 ps of the top's at SS
+and FF. In the top trials on tile run 6's views (runs/closure_2.rst) five
+to seven buffers took the mismatch from 116 to 157 ps (SS) and 72 to 91 ps
+(FF) to within 7 ps at both corners, on placement parasitics.
 
 SRAM clocks. The SRAMs' clock pins are taken off the tree before it is
 built, because the tree builder stops with a segmentation fault in
 writeClockNetsToDb when they are on its macro tree with the tiles. After
 the tree, each SRAM clock pin is joined, through a BUFx16f beside its 25 fF
-pin, to the leaf net that feeds the nearest tile's BUFx12f. That net
-arrives about a tile's insertion delay ahead of the registers that write
-the SRAM, so BUFx4 delay buffers ahead of the BUFx16f bring the SRAM's
-clock to a lead of 80 ps (the flow setting ``MLSE_SRAM_CLOCK_LEAD``) over
-the mean arrival of those registers at SS.
+pin, to the leaf net that feeds the nearest tile's BUFx12f. Once the
+tiles and the top's registers are set, the BUFx16f moves to the ``clk``
+net, driven within 45 um of it, that brings it nearest its lead without
+passing it, counting the wire at 0.5 ps per um at SS. The tiles' and the
+SRAMs' own buffers and delay chains are never taps, because one SRAM
+hanging on another's chain made a loop in an early trial. BUFx4 delay
+buffers ahead of the BUFx16f then bring the SRAM's clock to a lead of
+80 ps (the flow setting ``MLSE_SRAM_CLOCK_LEAD``) over the mean arrival of
+the registers that write the SRAM at SS.
 
 The lead is sized from hold. The SRAM's view asks for 50 ps of hold at
 every corner, and we estimate the shortest path into it at FF (a
@@ -667,11 +700,18 @@ net within reach arrives nearer its lead.
 Hold into the tiles. The top times the tiles by their Liberty views,
 which in closure run 1 read the hold of a scan input into tile 1 about
 10 ps more kindly than the flat netlist of both levels does: +7.6 ps at the
-top against -2.2 ps flat, at FF. The flow therefore sets 20 ps of hold
-uncertainty on the tiles' ``clk`` pins, 12 ps over the SDC's 8 ps, which
-applies only to the checks of the tiles' own arcs (``flow/top/flow.sdc``;
-sign-off reads the SDC alone). Flat timing of top run 4 finds +18.7 ps of
-hold on the worst path across a tile boundary.
+top against -2.2 ps flat, at FF. Release 1.0 covered it with 12 ps of
+extra hold uncertainty on the tiles' ``clk`` pins in the flow's SDC. The
+cause was in the views. OpenSTA's ``write_timing_model`` times the level
+with the SDC's derates taken out, and the top derates a view's delay arcs
+but not its setup and hold arcs, so the tile's own clock tree and input
+paths lost their 5%: 6.4 to 12.7 ps of hold at FF and 9.0 to 22.3 ps at
+SS on tile run 5's routed layout. ``flow/abstract.tcl`` now times every
+setup and hold arc of the view again with the derates in and writes it as
+a table over the clock pin's and the input's slew, so the flow-only
+margin is gone. ``make handoff`` compares every tile input of every tile
+instance, views against flat timing, at SS and FF in both modes, and fails
+where a view is more than 2 ps kinder (``flow/handoff/view_timing.sh``).
 
 Hold buffers at the top. Top run 4 holds 7,124 hold buffers, 4,063 from
 the base flow and 3,061 from the ECO's timing passes, which repair hold to
@@ -679,14 +719,21 @@ a 25 ps margin because every full reroute moves the arrivals by some ps.
 Counted by the pins they guard (``scripts/hold_buffers.tcl``), 3,410 sit
 on scan paths into the top's own flops (``SI``), 3,149 before other logic,
 975 before ``D`` pins, 737 before the tiles' ``scan_in`` and 212 before the
-SRAMs, a buffer counting once for each kind it reaches. The scan chains
-are stitched by placement before the tree, so neighbours on a chain can
-sit on branches whose clocks arrive far apart, and the tiles' registers
-arrive 94 ps (FF) to 176 ps (SS) after the top's, because the delay buffers
-ahead of the tiles' pins were set against placement estimates of the
-top's registers. Ordering the chains by clock branch after the tree, and
-setting the tiles' pins again on the routed layout, are the ways to the
-few hundred buffers the plan aimed at.
+SRAMs, a buffer counting once for each kind it reaches. The chains
+stitched before the tree, the 15 ps repair margin and the tiles' late
+arrival are fixed as described above. In the top trials on tile run 6's
+views the repair after the tree then left 24 buffers on ``SI`` pins, but
+still inserted 1,739 (``runs/closure_2.rst``), most of them in the
+feeder readers, the AXI4-Lite slave, the configuration bus and the input
+stage. The cause is the spread of the top's own register tree: its
+registers arrive over 525 to 646 ps at SS as the tree builder leaves
+them, and over about 200 ps once the slew repair has put repeaters on its
+long branches, while the delay buffers ahead of clock branches
+(``flow/balance_tree.tcl``, as in the tile) only recover part of it. The
+``axi_clk`` chain, chosen one buffer at a time, also ended 24 ps early at
+FF in one trial. A tree balanced where it is built, with the long
+branches buffered by the tree builder rather than repaired after it, is
+the next step toward the few hundred buffers the plan aims at.
 
 ``axi_clk``. The small ``axi_clk`` tree would arrive several hundred ps
 before ``clk`` at the registers (537 ps in the top rehearsal), and the two

@@ -31,6 +31,10 @@ proc balance_arrival {pin corner} {
 proc balance_groups {} {
   set groups {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
+    # Hard macros keep the clock that the level set for them
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
     set net [get_nets -quiet -of_objects $pin]
     set head ""
     set leaf $net

@@ -91,8 +91,10 @@ export PRE_CTS_TCL = $(MLSE_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MLSE_ROOT)/flow/top/post_cts.tcl
 # The top's own chains are stitched again in clock branch order after the
-# tree, as the tile's are
+# tree, and clock branches that launch short paths into later ones get
+# delay buffers, as in the tile
 export MLSE_SCAN_ORDER = 1
+export MLSE_BALANCE_MARGIN = 3
 # Clock pins are repaired to 34 ps at SS after the tree, against the SDC's
 # 40 ps, where timing repair follows in full
 export MLSE_CLOCK_SLEW_TARGET = 34

@@ -21,6 +21,12 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
+The latest release is 1.0 (commit db011cd), and the table below gives its
+figures. This branch holds work toward release 1.1, which recovers the
+area and power that the hold buffers of release 1.0 take by fixing each
+clock skew where it starts. That work is not released and is not signed
+off as a whole; its state is under "Toward release 1.1" below.
+
 **Release 1.0.** Release run 1 (`runs/release_1.rst`) rebuilt both levels
 from a clean checkout of commit 2cbf2ed with an empty `build/`, by the
 steps of `make signoff` (`scripts/release_run.sh`): tile run 5 and top run
@@ -87,9 +93,10 @@ Open, estimated and weak points:
   steps.
 * SRAM clock leads at SS: 58.9 to 83.8 ps against the planned 80 ps,
   except reorder 1 at 35.6 ps, whose hold the flow's buffers cover.
-* The flow repairs hold into the tiles with 12 ps over sign-off's 8 ps,
-  because the tile's Liberty view read one scan input's hold about 10 ps
-  more kindly than flat timing did in closure run 1.
+* In release 1.0 the flow repairs hold into the tiles with 12 ps over
+  sign-off's 8 ps, because the tile's Liberty view read one scan input's
+  hold about 10 ps more kindly than flat timing did in closure run 1 (the
+  cause is fixed toward release 1.1).
 * SRAM timing rests on a typical-only Liberty with a 10% derate, so every
   figure through an SRAM is an estimate, and the SRAMs have no layout.
 * The DRC deck runs on its default sample of windows.
@@ -98,9 +105,46 @@ Open, estimated and weak points:
   assertions added for 104, 107 and 96 catch them in RTL simulation, but
   the sign-off's mutant check reads the RTL without assertions.
 
+## Toward release 1.1
+
+Closure run 2 (`runs/closure_2.rst`) read the paths behind the tile's
+hold buffers and tried the fixes. In the tile, 2,168 of the 2,408 hold
+buffers of tile run 5's routed layout guard scan inputs between flops
+whose clocks arrive within 0.2 ps of each other (median at FF): the flow
+repaired hold to 15 ps over sign-off, against a budget of about 16 ps
+for a flop-to-flop scan path, and the chains were stitched before the
+tree. So, from commit 2894f1e:
+
+* both levels repair hold to 3 ps over sign-off (was 15 ps), and the ECO
+  rounds measure it again on extracted wires;
+* the chains of both levels are stitched again after the tree, in clock
+  branch order, with the same counts and lengths (`flow/scan_order.tcl`);
+* a clock branch that launches more short paths into later branches than
+  it captures gets delay buffers (`flow/balance_tree.tcl`);
+* at the top, a delay chain of mixed kinds ahead of the register tree
+  meets the tiles' mean register arrival at SS and FF, and each SRAM's
+  clock is tapped by arrival when the tree is built;
+* the ECO rounds route only the nets they changed (`flow/eco_route.tcl`;
+  the top still routes every wire anew until this is tried there);
+* the tile's Liberty views time their setup and hold arcs with the 5%
+  derates, which `write_timing_model` had left out and which made hold
+  into the tiles read about 10 ps kind, and `make handoff` compares every
+  tile input with flat timing; the flow-only 12 ps at the tiles' `clk`
+  pins is gone.
+
+At the tile's clock tree step this took the hold repair from 2,261
+buffers to 135 and setup from +31.4 to +55.2 ps. In top trials to the
+clock tree on tile run 6's views, the tiles met the top within 6.2 ps at
+SS and FF (was 176 and 94 ps late), every SRAM clock led by 72 to 86 ps at
+SS (reorder 1 was at 35.6 ps), and 24 hold buffers sat on scan inputs
+(1,077 in release run 1's base flow). The top still needed 1,739 hold
+buffers at its clock tree step, because its own register tree spreads
+over about 200 ps at SS. That, the top's routed figures, the SLVT share
+of each level, and the clean `make signoff` of release 1.1 are open.
+
 ## Release 1.0
 
-Release 1.0 is this commit, whose design content (RTL, constraints, flow
+Release 1.0 is commit db011cd, whose design content (RTL, constraints, flow
 and its ECO, the project's own checks and the sign-off record) is that of
 commit 2cbf2ed, on which release run 1 passed; the commits since then add
 records, documents and pictures only. Its records are
@@ -140,7 +184,8 @@ Python 3 with `venv` (the Makefile installs pytest and numpy from PyPI into
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the clock report, the scan shift simulation, the four-state run and the targets script |
 | `scripts/flat_timing.sh`, `scripts/clock_tree.sh`, `scripts/scan_shift.sh`, `scripts/four_state.sh`, `scripts/targets.sh` | the project's own checks of what the sign-off command does not measure; the clock report fails on any clock pin over the SDC's transition limit |
 | `scripts/release_run.sh` | the release run: the steps of `make signoff` from a clean checkout with an empty `build/`, independent ones side by side, each timed, then `signoff run --release` at both levels |
-| `scripts/hold_buffers.tcl` | counts a routed level's hold buffers by the pins they guard (`MLSE_DB=... openroad -exit scripts/hold_buffers.tcl`) |
+| `scripts/hold_buffers.tcl` | counts a routed level's hold buffers by the pins they guard and by unit (`MLSE_DB=... openroad -exit scripts/hold_buffers.tcl`); run through the flow with `MLSE_PATHS`, `MLSE_SDC`, `MLSE_SPEF` and one corner, it also times the paths behind them with their launch and capture clock branches |
+| `flow/handoff/view_timing.sh` | part of `make handoff`: every tile input's setup and hold with the tiles' views against flat timing of both netlists, at SS and FF in both modes; fails where a view is more than 2 ps kinder |
 | `scripts/check_faults.sh` | plants the bad inputs of `tests/faults/` in a scratch copy and requires each own check to fail on them |
 
 CI took 13 minutes from a clean clone of commit 6b6e688 with an empty
