@@ -548,8 +548,9 @@ than it captures from them, as many as those paths need and as the paths
 that it captures can give up (``flow/balance_tree.tcl``). In tile run 6
 this moved one shadow entry's gate. The tile's register arrivals after
 the tree lie between 264.0 and 339.3 ps at SS and between 157.5 and
-200.8 ps at FF (247.9 to 329.8 ps and 149.4 to 197.0 ps on tile run 5's
-routed layout).
+200.8 ps at FF on placement parasitics, and between 247.2 and 328.5 ps
+at SS and 149.1 and 196.4 ps at FF on tile run 6's routed layout, about
+as on tile run 5's (247.9 to 329.8 ps and 149.4 to 197.0 ps).
 
 Hold buffer aim. What is left needs buffers that no clock work removes.
 A chain steps between leaf nets about 300 times in a tile (35 to 87 leaf
@@ -562,7 +563,7 @@ where routing moves them under the margin) perhaps 100 more. So the aim
 is at most 300 hold buffers a tile. At the top the same reasoning over
 its 2,314 flops in five chains, its input ports and the paths between
 ``axi_clk`` and ``clk`` gives at most 500. Tile run 6 inserted 135 after
-the tree and 45 at global route.
+the tree, 45 at global route and 13 in its ECO rounds, and holds 193.
 
 Clock transition limit. Every pin of either level's clock tree (buffers,
 gates, macro and register clock pins, and the clock ports) must see at
@@ -605,11 +606,27 @@ over 38 ps at SS is mended by the rules above (a single load farther than
 45 um gets a repeater every 45 um), the level makes its own clock
 corrections, the changed nets are routed, and the next round measures
 again. Setup and hold are repaired after the last clock round. The tile
-runs the rounds at the end of detailed routing, and the top in its ECO,
-where every wire is routed anew after each round because routing only the
-changed nets left violations among the clock nets beside the SRAMs. A
+runs the rounds at the end of detailed routing, and the top in its ECO. A
 2 ps margin under the limit is enough, because the ECO's extraction and
 sign-off's read the same slews to 0.1 ps.
+
+Routing an ECO round. A detailed routing pass over the whole tile costs
+12 to 28 minutes an iteration on eight threads here, however few nets a
+round changed, and it moves wires that the round did not touch, so the
+arrivals that the round measured move too. Release 1.0 therefore repaired
+hold in the top's ECO to 25 ps. The rounds now route only the nets they
+changed (``flow/eco_route.tcl``). The database goes to an OpenROAD session
+of its own, in which every other routed net within 10 um of a changed net
+stands as a special net whose shapes repeat its wire, so the router
+treats it as fixed, and the new wires come back into the flow's session
+unchanged. Where the router leaves a violation, the nets it names, then
+the nets near its markers, are routed too, and after five passes every
+wire is routed anew. On tile run 5's routed layout a round that added one
+buffer rerouted 6 nets in 4 minutes at four threads, left the other
+30,822 wires as they were, and moved no untouched register's clock by
+more than 0.43 ps, so the ECO's 3 ps hold margin is enough for the tile.
+The top keeps routing every wire anew until the same is shown there, and
+with it the 25 ps margin.
 
 Hard macros in the way. The straight line from a clock driver to a far
 load can cross a tile or an SRAM, where no cell may stand and over which

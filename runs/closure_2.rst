@@ -135,7 +135,116 @@ about as much as the skew removed on paths between gates.
 Tile run 6
 ----------
 
-(Figures of the routed tile follow when its run ends.)
+Tile run 6 ran commit 2894f1e from tile run 5's placed database (its
+synthesis, floorplan and placement have the same inputs at that commit),
+at eight threads, to GDS; its views were written by the abstract of
+commit 1044c4f, with the derated check arcs. Its detailed-route hook
+still routed each ECO round with a whole-design pass, because the routing
+of only the changed nets came later (commit abebef7)::
+
+   [INFO RSZ-0032] Inserted 135 hold buffers.          (after the tree)
+   [INFO RSZ-0032] Inserted 4 hold buffers.            (global route, before the clock slew repair)
+   [INFO RSZ-0032] Inserted 41 hold buffers.           (global route)
+   [INFO FLW-0965] eco clock_0: setup 17.5 ps, hold -7.6 ps
+   [INFO FLW-0961] eco clock_0: 10 nets rerouted
+   [INFO FLW-0965] eco timing_0: setup 17.5 ps, hold -7.6 ps
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   [INFO FLW-0961] eco timing_0: 50 nets rerouted
+   [INFO FLW-0965] eco final: setup 17.5 ps, hold 3.1 ps
+   [INFO FLW-0960] eco: 0 clock nets over 40 ps on the extracted layout
+
+The ECO's hold figures are on the flow's SDC, which leaves ``scan_en``
+free. The routed tile's hold buffers, by what they guard::
+
+   HOLD register:D                      105
+   HOLD logic                            40
+   HOLD register:SI                      51
+   HOLD total 193 of 65081 instances
+   HOLD unit (level) register:D          100
+
+So 100 of the 193 now sit on the tile's own input registers, against the
+ports' minimum delay of 0 ps from the mean clock arrival.
+
+Wall time of the flow's stages (the flow's own logs)::
+
+   4_1_cts        323 s
+   5_1_grt        490 s
+   5_2_route    8,999 s   main pass 5,031 s, ECO clock_0 pass 1,472 s,
+                          ECO timing_0 pass 1,806 s, the rest extraction
+                          and repair
+   6_report       141 s
+
+The two ECO passes, which routed 10 and 50 nets, took 55 minutes of
+whole-tile routing. On tile run 5's routed layout the routing of only the
+changed nets took 4 minutes at four threads for a one-buffer round.
+
+Sign-off on tile run 6 (``signoff run signoff/mlse_tile.toml``) passed
+every check but the record, which compares the figures with release 1.0's
+and so has to be written again by a ``--record`` run of the release's own
+tile::
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  record       17 of 18 items passed
+           fail cell_area_um2: 3941.7, recorded as 4103.8 (within 82.1)
+   SIGNOFF FAIL mlse_tile (not signed off): 26 passed; failed: record
+   figures: cell_area_um2=3941.7 power_mw=8.2221 setup_slack_ns=0.017497 hold_slack_ns=0.00312
+
+The project's own checks on the same layout::
+
+   mlse_tile SS, insertion delay from the clock port (ps)
+     clk registers            3268    247.2    328.5    285.0     81.3
+   mlse_tile FF, insertion delay from the clock port (ps)
+     clk registers            3268    149.1    196.4    171.7     47.3
+   mlse_tile SS func, worst clock slew 38.4 ps at sample_q[0]$_DFF_P_/CLK (clk), limit 40 ps
+   tile: SCAN SHIFT PASS: 8 chains, 3268 flops, longest 409
+   TARGET mlse_tile  SLVT share    21.3% (6111 of 28741)    at most 28%    PASS
+
+The insertion spread is that of tile run 5 (247.9 to 329.8 ps at SS
+before its ECO), since the branch delays moved one gate. Setup came out
+7 ps lower than tile run 5's +24.5 ps. Its worst path was not read in this
+run; the chains' longer scan wiring (7,169 um against 5,041 um) and the
+different legalization around fewer hold buffers are the likely
+candidates, and both levels keep positive slack.
+
+.. list-table:: Tile run 5 against tile run 6
+   :header-rows: 1
+
+   * - Figure
+     - Tile run 5 (release 1.0)
+     - Tile run 6
+   * - hold buffers after the tree
+     - 2,261
+     - 135
+   * - hold buffers at global route
+     - 107 (after 40 before the clock slew repair)
+     - 41 (after 4)
+   * - hold buffers in the routed tile
+     - 2,408 before the ECO rounds
+     - 193
+   * - cell area, sign-off (um2)
+     - 4,103.8 (release run 1)
+     - 3,941.7
+   * - setup and hold slack, sign-off (ps)
+     - +24.5, +6.3 (release run 1)
+     - +17.5, +3.1
+   * - power, workload at TT (mW)
+     - 8.28 (release run 1)
+     - 8.22
+   * - SLVT share
+     - 19.7% (6,111 of 30,955, before its ECO)
+     - 21.3% (6,111 of 28,741)
+   * - worst clock pin at SS (ps, limit 40)
+     - 35.5 (release run 1)
+     - 38.4
+   * - registers' clock arrival at SS and FF (ps)
+     - 247.9 to 329.8, 149.4 to 197.0 (before its ECO)
+     - 247.2 to 328.5, 149.1 to 196.4
+   * - scan chains
+     - 8, 408 or 409 flops, 5,041 um
+     - 8, 408 or 409 flops, 7,169 um
 
 Top: trials to the clock tree
 -----------------------------

@@ -38,3 +38,12 @@ top_route_4_trial,dd0d854,mlse_top,6 GDS and ECO and sign-off with --record on t
 release_1_attempt_2,55e7e72,both,tile 6 GDS and sign-off and --release (PASS) then top ECO (stopped by hand: making signoff-top started the top's ECO again under the own checks),24.5,0,6.3,0,0,4104
 tile_route_5,2cbf2ed,mlse_tile,6 GDS and sign-off in release run 1 (PASS; --release PASS; database and views as tile run 4),24.5,0,6.3,0,0,4104
 top_route_4,2cbf2ed,mlse_top,6 GDS and ECO and sign-off in release run 1 (PASS; --release PASS; clock report: none over 40 ps; own checks PASS),214.0,0,18.5,0,0,2107
+tile_route_5_rebuild,db011cd,mlse_tile,5_2 ECO clock round 0 of a rebuild of release 1.0 (stopped by hand in its whole-design routing pass; its routed database read for hold paths),24.5,,7.7,,,
+tile_cts_trial_margin3,2894f1e-draft,mlse_tile,4_1 clock tree from tile run 5's placement (hold margin 3 ps: 465 endpoints and 704 hold buffers),31.4,,-6.0,,,
+tile_cts_trial_order,2894f1e,mlse_tile,4_1 clock tree from tile run 5's placement (margin 3 ps and chains in clock branch order: 135 hold buffers),55.2,,2.7,,,
+top_cts_trial_1,3651efd-draft,mlse_top,4_1 clock tree on tile run 6's early views (stopped: clock loop through two SRAM taps),,,,,,
+top_cts_trial_2,3651efd-draft,mlse_top,4_1 clock tree on tile run 6's early views (2324 hold buffers; tiles - top -2.9/-2.3 ps),18.5,,-14.3,,,
+top_cts_trial_3,3651efd,mlse_top,4_1 clock tree on tile run 6's early views (no stacked splits: 2001 hold buffers),33.2,,-6.6,,,
+top_cts_trial_4,ca72c0f-draft,mlse_top,4_1 clock tree on tile run 6's early views (branch delays: 1679 hold buffers),64.2,,-6.6,,,
+top_cts_trial_5,ca72c0f,mlse_top,4_1 clock tree on tile run 6's early views (branch delays without macros: 1739 hold buffers),64.2,,-6.6,,,
+tile_route_6,2894f1e,mlse_tile,6 GDS and sign-off from tile run 5's placement (FAIL on the record only: cell area 3941.7 against 4103.8; 193 hold buffers; clock report none over 40 ps; scan shift PASS),17.5,0,3.1,0,0,3942

@@ -132,8 +132,13 @@ tree. So, from commit 2894f1e:
   tile input with flat timing; the flow-only 12 ps at the tiles' `clk`
   pins is gone.
 
-At the tile's clock tree step this took the hold repair from 2,261
-buffers to 135 and setup from +31.4 to +55.2 ps. In top trials to the
+Tile run 6 (commit 2894f1e, from tile run 5's placement) holds 193 hold
+buffers against 2,408 in tile run 5 before its ECO, and its sign-off
+passes every check but the record, which still holds release 1.0's
+figures: cell area 3,941.7 um2 (4,103.8), power 8.22 mW (8.28), setup
++17.5 ps (+24.5), hold +3.1 ps (+6.3), SLVT share 21.3%, worst clock pin
+38.4 ps at SS, scan shift PASS. Its two ECO rounds still routed the whole
+tile each time and took 55 minutes of its 2.5 hours of routing. In top trials to the
 clock tree on tile run 6's views, the tiles met the top within 6.2 ps at
 SS and FF (was 176 and 94 ps late), every SRAM clock led by 72 to 86 ps at
 SS (reorder 1 was at 35.6 ps), and 24 hold buffers sat on scan inputs
