@@ -137,15 +137,26 @@ buffers against 2,408 in tile run 5 before its ECO, and its sign-off
 passes every check but the record, which still holds release 1.0's
 figures: cell area 3,941.7 um2 (4,103.8), power 8.22 mW (8.28), setup
 +17.5 ps (+24.5), hold +3.1 ps (+6.3), SLVT share 21.3%, worst clock pin
-38.4 ps at SS, scan shift PASS. Its two ECO rounds still routed the whole
-tile each time and took 55 minutes of its 2.5 hours of routing. In top trials to the
+38.4 ps at SS, scan shift PASS. From its placed database to GDS and
+views it took 2 h 56 min at eight threads on this machine, 2 h 30 min of
+it detailed routing: 84 minutes for the first pass and 55 minutes for its
+two ECO rounds, which still routed the whole tile each time. Detailed
+routing sets the run time of either level, so a release run with the
+ECO's routing of only the changed nets (about 4 minutes a round in the
+trials) should take the tile to GDS in about 2 hours here; that figure is
+an estimate until a run gives it. In top trials to the
 clock tree on tile run 6's views, the tiles met the top within 6.2 ps at
 SS and FF (was 176 and 94 ps late), every SRAM clock led by 72 to 86 ps at
 SS (reorder 1 was at 35.6 ps), and 24 hold buffers sat on scan inputs
 (1,077 in release run 1's base flow). The top still needed 1,739 hold
 buffers at its clock tree step, because its own register tree spreads
-over about 200 ps at SS. That, the top's routed figures, the SLVT share
-of each level, and the clean `make signoff` of release 1.1 are open.
+over about 200 ps at SS. Open toward release 1.1: the top's register
+tree; a top built to GDS on the new flow, with its routed figures, its
+SLVT share and the macro's; the ECO's routing of only the changed nets in
+a whole flow run, and at the top, where its 25 ps hold margin waits on
+it; a tile run with that routing; the sign-off record written again by a
+`--record` run; and the clean `make signoff` of release 1.1. Tile run 6
+was built by steps from a placed database, not by `make signoff`.
 
 ## Release 1.0
 
