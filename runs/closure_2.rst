@@ -308,6 +308,28 @@ out of its groups, as committed::
 Setup after the repair rose from +33.2 ps (third trial) to +64.2 ps,
 since fewer buffers sit on paths that are also long.
 
+A sixth trial ran the committed flow (commit 05859fa) on tile run 6's
+final views, with their derated check tables, at eight threads::
+
+   [INFO FLW-0955] tiles - top mean register arrival 97.1 ps at SS, 56.7 ps at FF before the chains
+   [INFO FLW-0957] tiles - top mean register arrival 4.1 ps at SS, 1.2 ps at FF
+   [INFO FLW-0948] u_reorder_1/u_ram: clock at 606.5 ps, 80.0 ps ahead of its launching registers at SS
+   [INFO FLW-0951] balance_clocks: 27 steps, chain BUFx12f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 26, clk - axi_clk mean register arrival -18.9 ps at SS, 22.2 ps at FF
+   [INFO FLW-0984] balance: 18 delay buffers ahead of 13 groups
+   [INFO RSZ-0046] Found 614 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1575 hold buffers.
+   worst slack max 67.24
+
+   HOLD register:D                      723
+   HOLD logic                           760
+   HOLD register:SI                      42
+   HOLD mlse_tile:scan_in                19
+   HOLD fakeram7_128x64:addr_in          22
+   HOLD total 1575 of 18939 instances
+
+The SRAM leads were 72.4 to 83.2 ps at SS, and 19 buffers sit before the
+tiles' ``scan_in`` pins, where top run 4 had 737 at the end.
+
 .. list-table:: Top at the clock tree step, on placement parasitics
    :header-rows: 1
 

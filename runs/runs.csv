@@ -47,3 +47,4 @@ top_cts_trial_3,3651efd,mlse_top,4_1 clock tree on tile run 6's early views (no 
 top_cts_trial_4,ca72c0f-draft,mlse_top,4_1 clock tree on tile run 6's early views (branch delays: 1679 hold buffers),64.2,,-6.6,,,
 top_cts_trial_5,ca72c0f,mlse_top,4_1 clock tree on tile run 6's early views (branch delays without macros: 1739 hold buffers),64.2,,-6.6,,,
 tile_route_6,2894f1e,mlse_tile,6 GDS and sign-off from tile run 5's placement (FAIL on the record only: cell area 3941.7 against 4103.8; 193 hold buffers; clock report none over 40 ps; scan shift PASS),17.5,0,3.1,0,0,3942
+top_cts_trial_6,05859fa,mlse_top,4_1 clock tree on tile run 6's final views (1575 hold buffers; tiles - top 4.1/1.2 ps; SRAM leads 72.4 to 83.2 ps),67.2,,-7.2,,,

@@ -147,8 +147,9 @@ trials) should take the tile to GDS in about 2 hours here; that figure is
 an estimate until a run gives it. In top trials to the
 clock tree on tile run 6's views, the tiles met the top within 6.2 ps at
 SS and FF (was 176 and 94 ps late), every SRAM clock led by 72 to 86 ps at
-SS (reorder 1 was at 35.6 ps), and 24 hold buffers sat on scan inputs
-(1,077 in release run 1's base flow). The top still needed 1,739 hold
+SS (reorder 1 was at 35.6 ps), and 24 to 42 hold buffers sat on scan
+inputs (1,077 in release run 1's base flow). The top still needed 1,575
+to 1,739 hold
 buffers at its clock tree step, because its own register tree spreads
 over about 200 ps at SS. Open toward release 1.1: the top's register
 tree; a top built to GDS on the new flow, with its routed figures, its
