@@ -330,6 +330,16 @@ final views, with their derated check tables, at eight threads::
 The SRAM leads were 72.4 to 83.2 ps at SS, and 19 buffers sit before the
 tiles' ``scan_in`` pins, where top run 4 had 737 at the end.
 
+The ``axi_clk`` chain ended 18.9 ps late at SS and 22.2 ps early at FF.
+Setting the chain's mix as a whole after the greedy steps, as the ECO
+does, was tried on this database and did not help (-17.7 and +20.6 ps,
+1,572 hold buffers), so it was not kept. The two mismatches have opposite
+signs: ``axi_clk`` needs less delay at SS and more at FF, which no mix of
+buffers whose delay grows by 1.63 to 1.93 from FF to SS can give, because
+the ``clk`` registers' arrival, with its new register-tree chain, now grows
+by less than that. A delay element of a lower ratio (a larger SLVT buffer,
+or wire) is needed.
+
 .. list-table:: Top at the clock tree step, on placement parasitics
    :header-rows: 1
 
