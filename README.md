@@ -113,7 +113,7 @@ buffers of tile run 5's routed layout guard scan inputs between flops
 whose clocks arrive within 0.2 ps of each other (median at FF): the flow
 repaired hold to 15 ps over sign-off, against a budget of about 16 ps
 for a flop-to-flop scan path, and the chains were stitched before the
-tree. So, from commit 2894f1e:
+tree. So, in commits 2894f1e to 0d04f38:
 
 * both levels repair hold to 3 ps over sign-off (was 15 ps), and the ECO
   rounds measure it again on extracted wires;
@@ -149,10 +149,11 @@ clock tree on tile run 6's views, the tiles met the top within 6.2 ps at
 SS and FF (was 176 and 94 ps late), every SRAM clock led by 72 to 86 ps at
 SS (reorder 1 was at 35.6 ps), and 24 to 42 hold buffers sat on scan
 inputs (1,077 in release run 1's base flow). The top still needed 1,575
-to 1,739 hold
-buffers at its clock tree step, because its own register tree spreads
-over about 200 ps at SS. Open toward release 1.1: the top's register
-tree; a top built to GDS on the new flow, with its routed figures, its
+to 1,739 hold buffers at its clock tree step, because its own register
+tree spreads over about 200 ps at SS. Open toward release 1.1: the top's
+register tree; the `axi_clk` chain, which no mix of its buffer kinds
+brings within 15 ps of `clk` at both corners once the register tree
+has its chain; a top built to GDS on the new flow, with its routed figures, its
 SLVT share and the macro's; the ECO's routing of only the changed nets in
 a whole flow run, and at the top, where its 25 ps hold margin waits on
 it; a tile run with that routing; the sign-off record written again by a
