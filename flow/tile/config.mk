@@ -73,6 +73,9 @@ export MLSE_SCAN_ORDER = 1
 # the tree under a finished repair.
 export MLSE_CLOCK_SLEW_TARGET = 34
 export MLSE_CLOCK_SLEW_TARGET_GRT = 38
+# Global routing takes fewer tracks on M2 and M3 (flow/pre_grt.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/pre_grt.tcl
+export MLSE_GRT_LAYER_ADJUSTMENT = M2 0.55 M3 0.5 M4 0.2 M5 0.2 M6 0.2
 export POST_GLOBAL_ROUTE_TCL = $(MLSE_ROOT)/flow/post_grt.tcl
 # Once routed, clock pins are repaired again on extracted wires, to 38 ps
 # at SS against the SDC's 40 ps, and timing after them
