@@ -61,82 +61,92 @@ proc axi_chain {block port} {
   }
 }
 
-# On extracted parasitics the chain keeps its length, and the mix of kinds
-# is chosen as a whole: the greedy step below stops where no single swap
-# helps, while swaps of one kind for another in numbers do. The mix whose
-# predicted mismatches have the smallest larger one is set, and the
-# arrivals are measured again, up to three times.
-proc axi_best_mix {slow fast now kinds} {
-  set names [dict keys $kinds]
-  set total [llength [concat {*}[lmap {kind count} $now {lrepeat $count $kind}]]]
+# The mix of kinds is chosen as a whole, since the greedy step below stops
+# where no single add or swap helps while changes in numbers do: in the
+# sixth top trial it left the chain 18.9 ps late at SS and 22.2 ps early
+# at FF, where three more buffers and 25 of them SLVT met both. The mix
+# whose predicted mismatches have the smallest larger one is set, with
+# between least and most buffers, and the arrivals are measured again, up
+# to three times. On extracted parasitics the chain keeps its length.
+proc axi_best_mix {slow fast now kinds least most} {
+  lassign [dict keys $kinds] k1 k2 k3 k4
+  set had {}
+  foreach kind [dict keys $kinds] {
+    dict set had $kind [expr {[dict exists $now $kind] ? [dict get $now $kind] : 0}]
+  }
+  # Mismatch with no chain, then each kind's share
+  foreach kind [dict keys $kinds] {
+    lassign [dict get $kinds $kind] delay_slow delay_fast
+    set slow [expr {$slow + [dict get $had $kind] * $delay_slow}]
+    set fast [expr {$fast + [dict get $had $kind] * $delay_fast}]
+  }
+  lassign [dict get $kinds $k1] s1 f1
+  lassign [dict get $kinds $k2] s2 f2
+  lassign [dict get $kinds $k3] s3 f3
+  lassign [dict get $kinds $k4] s4 f4
   set best ""
   set best_value ""
-  proc mixes {names total} {
-    if {[llength $names] == 1} {
-      return [list [list [lindex $names 0] $total]]
-    }
-    set found {}
-    for {set n 0} {$n <= $total} {incr n} {
-      foreach rest [mixes [lrange $names 1 end] [expr {$total - $n}]] {
-        lappend found [concat [list [lindex $names 0] $n] $rest]
+  for {set n1 0} {$n1 <= $most} {incr n1} {
+    for {set n2 0} {$n1 + $n2 <= $most} {incr n2} {
+      for {set n3 0} {$n1 + $n2 + $n3 <= $most} {incr n3} {
+        set n4 [expr {max(0, $least - $n1 - $n2 - $n3)}]
+        for {} {$n1 + $n2 + $n3 + $n4 <= $most} {incr n4} {
+          set value [worse [expr {$slow - $n1 * $s1 - $n2 * $s2 - $n3 * $s3 - $n4 * $s4}] \
+                           [expr {$fast - $n1 * $f1 - $n2 * $f2 - $n3 * $f3 - $n4 * $f4}]]
+          if {$best eq "" || $value < $best_value} {
+            set best [list $k1 $n1 $k2 $n2 $k3 $n3 $k4 $n4]
+            set best_value $value
+          }
+        }
       }
-    }
-    return $found
-  }
-  foreach mix [mixes $names $total] {
-    set s $slow
-    set f $fast
-    foreach {kind count} $mix {
-      set had [expr {[dict exists $now $kind] ? [dict get $now $kind] : 0}]
-      lassign [dict get $kinds $kind] delay_slow delay_fast
-      set s [expr {$s - ($count - $had) * $delay_slow}]
-      set f [expr {$f - ($count - $had) * $delay_fast}]
-    }
-    set value [worse $s $f]
-    if {$best eq "" || $value < $best_value} {
-      set best $mix
-      set best_value $value
     }
   }
   return $best
 }
 
+set count [llength [axi_chain $block $port]]
 set steps 0
-if {$parasitics eq "-extracted"} {
-  for {set pass 0} {$pass < 3} {incr pass} {
-    lassign [axi_mismatch] slow fast
-    set chain [axi_chain $block $port]
-    set now {}
-    foreach inst $chain {
-      dict incr now [[$inst getMaster] getName]
-    }
-    set mix [axi_best_mix $slow $fast $now $kinds]
-    set surplus {}
-    set wanted {}
-    foreach {kind count} $mix {
-      set had [expr {[dict exists $now $kind] ? [dict get $now $kind] : 0}]
-      if {$count > $had} {
-        lappend wanted {*}[lrepeat [expr {$count - $had}] $kind]
-      }
-    }
-    if {![llength $wanted]} {
-      break
-    }
-    foreach inst $chain {
-      set kind [[$inst getMaster] getName]
-      set target [dict get [dict merge {} $mix] $kind]
-      if {[dict get $now $kind] > $target && [llength $wanted]} {
-        replace_cell [get_cells [$inst getName]] [lindex $wanted 0]
-        set wanted [lrange $wanted 1 end]
-        dict incr now $kind -1
-        incr steps
-      }
-    }
-    utl::info FLW 954 [format "balance_clocks: mix %s set from %.1f ps at SS, %.1f ps at FF" $mix $slow $fast]
+for {set pass 0} {$pass < 3} {incr pass} {
+  lassign [axi_mismatch] slow fast
+  set chain [axi_chain $block $port]
+  set now {}
+  foreach inst $chain {
+    dict incr now [[$inst getMaster] getName]
   }
+  set length [llength $chain]
+  set most [expr {$parasitics eq "-extracted" ? $length : max(40, $length + 12)}]
+  set mix [axi_best_mix $slow $fast $now $kinds $length $most]
+  set wanted {}
+  foreach {kind number} $mix {
+    set had [expr {[dict exists $now $kind] ? [dict get $now $kind] : 0}]
+    if {$number > $had} {
+      lappend wanted {*}[lrepeat [expr {$number - $had}] $kind]
+    }
+  }
+  if {![llength $wanted]} {
+    break
+  }
+  foreach inst $chain {
+    set kind [[$inst getMaster] getName]
+    if {[dict get $now $kind] > [dict get $mix $kind] && [llength $wanted]} {
+      replace_cell [get_cells [$inst getName]] [lindex $wanted 0]
+      set wanted [lrange $wanted 1 end]
+      dict incr now $kind -1
+      incr steps
+    }
+  }
+  foreach kind $wanted {
+    insert_buffer -buffer_cell $kind -net [[$port getNet] getName] -location $location \
+      -buffer_name axi_clk_delay_$count
+    incr count
+    incr steps
+  }
+  if {$parasitics ne "-extracted"} {
+    estimate_parasitics $parasitics
+  }
+  utl::info FLW 954 [format "balance_clocks: mix %s set from %.1f ps at SS, %.1f ps at FF" $mix $slow $fast]
 }
 
-set count [llength [axi_chain $block $port]]
 while {$parasitics ne "-extracted"} {
   lassign [axi_mismatch] slow fast
   set now [worse $slow $fast]

@@ -119,13 +119,13 @@ export MLSE_ECO_CLOCK_TCL = $(MLSE_ROOT)/flow/top/eco_clocks.tcl
 export MLSE_ECO_SLEW_TARGET = 38
 export MLSE_ECO_PORT_WINDOW = 50
 export MLSE_ECO_ROUNDS = 4
-# Every wire is routed anew after each round: routing only the changed nets
-# stalled at 170 violations among the clock nets near the SRAM pins
-export MLSE_ECO_REROUTE = all
-# Routing every wire anew moves the clock arrivals by some ps, and a trial
-# whose hold repair aimed at 5 ps ended 23 ps short at the tiles' scan
-# inputs, so the top repairs hold to 25 ps, in up to three passes
-export MLSE_ECO_HOLD_MARGIN = 25
+# Each round routes only the nets it changed, with the other wires held
+# (flow/eco_route.tcl), so the arrivals that it measured stay put and hold
+# is repaired to 3 ps over sign-off's, as in the tile. Release 1.0 routed
+# every wire anew and repaired hold to 25 ps (specification, section
+# "Clock trees"). Up to three timing passes.
+export MLSE_ECO_REROUTE = changed
+export MLSE_ECO_HOLD_MARGIN = 3
 export MLSE_ECO_TIMING_PASSES = 3
 
 # Final report: M8 and M9 carry only the mesh, and the platform gives them

@@ -75,6 +75,10 @@ repair_clock_slew $::env(MLSE_CLOCK_SLEW_TARGET) -placement clock_slew 1
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# The register tree levelled, before the chains below move it as a whole
+source $::env(MLSE_ROOT)/flow/level_tree.tcl
+level_register_tree [list [[$block findBTerm clk] getNet]]
+
 # Delay buffers ahead of a clock pin's driver until the pin's arrival at
 # SS reaches a target, measured after each one
 proc delay_clock_pin {pin target location label} {
