@@ -740,17 +740,41 @@ SRAMs, a buffer counting once for each kind it reaches. The chains
 stitched before the tree, the 15 ps repair margin and the tiles' late
 arrival are fixed as described above. In the top trials on tile run 6's
 views the repair after the tree then left 24 buffers on ``SI`` pins, but
-still inserted 1,739 (``runs/closure_2.rst``), most of them in the
-feeder readers, the AXI4-Lite slave, the configuration bus and the input
-stage. The cause is the spread of the top's own register tree: its
-registers arrive over 525 to 646 ps at SS as the tree builder leaves
-them, and over about 200 ps once the slew repair has put repeaters on its
-long branches, while the delay buffers ahead of clock branches
-(``flow/balance_tree.tcl``, as in the tile) only recover part of it. The
-``axi_clk`` chain, chosen one buffer at a time, also ended 24 ps early at
-FF in one trial. A tree balanced where it is built, with the long
-branches buffered by the tree builder rather than repaired after it, is
-the next step toward the few hundred buffers the plan aims at.
+still inserted 1,575 to 1,739 (``runs/closure_2.rst``), because the top's
+own registers arrived over 535 to 649 ps at SS as the tree builder left
+them, and over about 200 ps once the slew repair had put repeaters on the
+long branches.
+
+Most of that spread lies between units, not inside a leaf net (within a
+leaf the registers lie within 1.5 ps of each other). The tree builder
+balances its own model of wires and buffers, and at the top its buffers
+must move off the tiles and SRAMs, so whole branches come out early: the
+output stage and half the collectors at about 540 ps against the readers
+at about 635 ps. So once the slew repair has run, the register tree is
+levelled bottom up (``flow/level_tree.tcl``). Registers that share a net
+with more of the tree first get a buffer of the net's driver kind, so
+that every branch is a buffer. Then, from the leaves up, every branch
+whose registers' mean arrival at SS lies 12 ps or more before its latest
+sibling's gets a short chain of BUFx12f, BUFx4 in SLVT and BUFx4, the mix
+whose delays add up nearest the difference, and the pass is made twice,
+measured again at every level. The chain of the register tree ahead of
+its root then moves the levelled tree as a whole to meet the tiles. In
+the seventh top trial this took the registers from 566 to 733 ps to 724
+to 753 ps at SS (356 to 480 ps to 455 to 488 ps at FF) with 147 delay
+buffers, and the repair after the tree inserted 1,141 hold buffers
+against 1,575 in the sixth trial.
+
+What is left is mostly set by the ports and the clock crossing, not by
+skew. An input port's hold is timed from the register that the SDC takes
+as the clock's mean arrival (``-reference_pin``), and the path from the
+clock port to that register gets no reconvergence credit against the
+capturing register's, so the 5% derates take about a tenth of the top's
+insertion delay (42 ps of 420 ps at FF) on every input, before the 8 ps
+uncertainty and the flop's hold. The 33 sample inputs took 237 buffers in
+the seventh trial, and the AXI4-Lite inputs and the paths between
+``axi_clk`` and ``clk``, which carry 28 ps of hold uncertainty, about 500
+more. The aim of at most 500 hold buffers at the top counted neither of
+these in full.
 
 ``axi_clk``. The small ``axi_clk`` tree would arrive several hundred ps
 before ``clk`` at the registers (537 ps in the top rehearsal), and the two
@@ -762,16 +786,17 @@ from FF to SS, while the ``clk`` tree, part of whose delay is wire, grows by
 less. In top run 1 ``axi_clk`` came out 73 ps late at SS and 1.5 ps early
 at FF. The chain therefore draws on BUFx4 in SLVT (1.63), BUFx12f (1.71),
 BUFx4 (1.79) and BUFx2 (1.93) in LVT. It is built after the tree on
-placement parasitics. Each step adds a buffer, or swaps one buffer of the
-chain for another kind, whichever most reduces the larger of the two
-mismatches, and both corners are measured again after every step. No
-buffer is taken out, because a net deleted there upsets the parasitics
-estimator. On the routed layout of top run 2 ``axi_clk`` arrived 62 ps
-after ``clk`` at SS and 0.3 ps before it at FF. A swap changes neither
-the chain's nets nor their wires, so the top's ECO sets the chain's mix of
-kinds again on the extracted layout, chosen as a whole rather than a swap
-at a time, since no single swap improves both corners once the larger
-mismatch is within 20 ps. In top run 4 the mean ``axi_clk`` register
+placement parasitics: the mix of kinds whose table delays bring the larger
+of the two mismatches lowest, with the chain's length free, is set as a
+whole and measured again, up to three times, and single adds or swaps of
+one buffer then finish it. Release 1.0 chose every buffer one at a time,
+which stopped where no single buffer helped both corners: in the sixth
+top trial it left ``axi_clk`` 18.9 ps late at SS and 22.2 ps early at FF,
+where three buffers more, 25 of them SLVT, met both. In the seventh trial
+the whole mix (27 SLVT BUFx4, three BUFx12f and one BUFx4) left 0.0 ps at
+SS and 1.0 ps at FF. A swap changes neither the chain's nets nor their
+wires, so the top's ECO sets the chain's mix again on the extracted
+layout, with its length kept. In top run 4 the mean ``axi_clk`` register
 arrival is 6.5 ps after ``clk``'s at SS and 5.3 ps before it at FF. The
 20 ps that ``axi_clk`` may stand apart from
 ``clk`` at the ports is the only allowance between the clocks in the SDC.

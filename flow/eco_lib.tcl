@@ -298,6 +298,7 @@ proc eco_rounds {} {
     global_route -start_incremental
     set limits [expr {[info exists ::env(MLSE_REPAIR_ARGS)] ? $::env(MLSE_REPAIR_ARGS) : ""}]
     repair_timing -setup -setup_margin 10 -skip_last_gasp {*}$limits
+    unset_dont_use [get_lib_cells $::env(MLSE_HOLD_CELLS)]
     repair_timing -hold -hold_margin $::eco_hold_margin {*}$limits
     if {![eco_route $before timing_$pass]} {
       break

@@ -26,6 +26,11 @@ if {[info exists ::env(MLSE_SCAN_ORDER)]} {
   estimate_parasitics -placement
 }
 
+# Hold repair may use the kit's delay cells, which the platform's *xp*
+# pattern bars with the weak gates. One delay cell took the place of about
+# two BUFx2 at the top's ports.
+unset_dont_use [get_lib_cells $::env(MLSE_HOLD_CELLS)]
+
 # A level may allow more repair buffers than the stock 20% of its cells
 repair_timing_helper {*}$::env(MLSE_REPAIR_ARGS)
 

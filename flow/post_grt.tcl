@@ -20,6 +20,7 @@ estimate_parasitics -global_routing
 if {$::env(SKIP_INCREMENTAL_REPAIR)} {
   repair_design_helper
 }
+unset_dont_use [get_lib_cells $::env(MLSE_HOLD_CELLS)]
 repair_timing_helper {*}$::env(MLSE_REPAIR_ARGS)
 
 # The new hold buffers by the SRF fence can leave the incremental route

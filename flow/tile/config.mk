@@ -89,6 +89,8 @@ export MLSE_REPAIR_ARGS =
 # repaired to 3 ps over sign-off's at every stage: the ECO rounds measure
 # it again on extracted wires (specification, section "Clock trees").
 export HOLD_SLACK_MARGIN = 3
+# Delay cells for hold repair after the tree and in the ECO
+export MLSE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export MLSE_ECO_HOLD_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 20

@@ -7,14 +7,15 @@
 # early. A delay chain at the axi_clk port makes up the difference at SS
 # and FF together. Buffers of one kind scale from FF to SS by a single
 # ratio, and the clk tree's ratio is lower, because part of its delay is
-# wire, so the chain mixes kinds whose ratios run from 1.6 to 1.9. Each
-# step adds a buffer or swaps one for another kind, whichever most reduces
-# the larger of the two mismatches (no buffer is taken out, since a net
-# deleted there upsets the parasitics estimator), and the arrivals are measured
-# again after every step. The flow runs this after the tree on placement
-# parasitics, and in the ECO on extracted parasitics (::mlse_balance_parasitics
-# -extracted), where only swaps are made, since a swap keeps the chain's
-# nets and their extracted wires.
+# wire, so the chain mixes kinds whose ratios run from 1.6 to 1.9. The mix
+# is first chosen as a whole (below), and then each step adds a buffer or
+# swaps one for another kind, whichever most reduces the larger of the two
+# mismatches (no buffer is taken out, since a net deleted there upsets the
+# parasitics estimator), with the arrivals measured again after every
+# step. The flow runs this after the tree on placement parasitics, and in
+# the ECO on extracted parasitics (::mlse_balance_parasitics -extracted),
+# where only swaps are made, since a swap keeps the chain's nets and their
+# extracted wires.
 
 set kinds {
   BUFx4_ASAP7_75t_SL {24.3 14.9}
@@ -133,16 +134,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set wanted [lrange $wanted 1 end]
       dict incr now $kind -1
       incr steps
+      if {$parasitics ne "-extracted"} {
+        estimate_parasitics $parasitics
+      }
     }
   }
+  # The estimate after every buffer: several inserted between two estimates
+  # stopped the eighth top trial on EST-0104
   foreach kind $wanted {
     insert_buffer -buffer_cell $kind -net [[$port getNet] getName] -location $location \
       -buffer_name axi_clk_delay_$count
+    estimate_parasitics $parasitics
     incr count
     incr steps
-  }
-  if {$parasitics ne "-extracted"} {
-    estimate_parasitics $parasitics
   }
   utl::info FLW 954 [format "balance_clocks: mix %s set from %.1f ps at SS, %.1f ps at FF" $mix $slow $fast]
 }

@@ -137,6 +137,8 @@ export PRE_FINAL_REPORT_TCL = $(MLSE_ROOT)/flow/top/upper_layers.tcl
 # 34 ps over on two long nets of the top with 20%. Hold is repaired to 3 ps
 # over sign-off's, as in the tile (specification, section "Clock trees").
 export HOLD_SLACK_MARGIN = 3
+# Delay cells for hold repair after the tree and in the ECO
+export MLSE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
