@@ -347,9 +347,13 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
         }
       }
       # A far half that is only a buffer of an earlier split or repeat is
-      # left: in the top trial of tile run 6 a net whose slew was not its
-      # own put 14 such buffers in a row in front of four registers
-      if {[llength $best_pins] == 1 &&
+      # left where it stands within 24 um: in the top trial of tile run 6 a
+      # net whose slew was not its own put 14 such buffers in a row in front
+      # of four registers. A farther one is met halfway, since the long wire
+      # is the slew's cause: left alone, the top's nets from the
+      # placer's long-wire buffers to the tiles' clock buffers kept 54 to
+      # 130 ps through the ECO of top run 5.
+      if {[llength $best_pins] == 1 && $best_reach < 24.0 * $dbu &&
           [regexp {clock_slew.*_(split|repeat)_[0-9]+$} [get_full_name [get_cells -of_objects $best_pins]]]} {
         continue
       }

@@ -589,27 +589,36 @@ proc eco_route_pass {reroute label} {
     set markers [eco_check $output $boxes $::env(REPORTS_DIR)/eco_route_check_$label.rpt $reroute]
   }
   file delete $output
-  if {[llength $markers]} {
-    set nets {}
-    set boxes {}
-    foreach marker $markers {
-      lassign $marker type names layer box cells
-      lappend nets {*}$names
-      lappend boxes $box
-    }
-    return [list "ended with [llength $markers] violations" $nets $boxes]
+  set nets {}
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker type names layer box cells
+    lappend nets {*}$names
+    lappend boxes $box
   }
 
+  # The wires of every net that no marker names are kept, so that the next
+  # pass routes only the nets at the markers. Routing the whole set again
+  # moved the few violations elsewhere on the tile, pass after pass.
+  set named {}
+  foreach name $nets {
+    dict set named $name 1
+  }
   set file [open $wires]
   set imported 0
   while {[gets $file line] >= 0} {
     lassign $line name steps
-    eco_encode [$::eco_block findNet $name] $steps
-    incr imported
+    if {![dict exists $named $name]} {
+      eco_encode [$::eco_block findNet $name] $steps
+      incr imported
+    }
   }
   close $file
   file delete $wires $squares
   utl::info FLW 994 "eco $label: wires of $imported nets taken over from the routing session"
+  if {[llength $markers]} {
+    return [list "ended with [llength $markers] violations" $nets $boxes]
+  }
   return ""
 }
 
@@ -628,22 +637,36 @@ proc eco_route_nets {names cells label} {
   }
   set reach [expr {[info exists ::env(MLSE_ECO_ROUTE_REACH)] ? $::env(MLSE_ECO_ROUTE_REACH) : 2.0}]
   set widening 0
+  set routed {}
   for {set attempt 0} {$attempt < 5} {incr attempt} {
+    set routed [dict merge $routed $reroute]
     set result [eco_route_pass $reroute ${label}_$attempt]
     if {$result eq ""} {
-      utl::info FLW 961 "eco $label: [dict size $reroute] nets rerouted, every other wire kept"
-      return [dict size $reroute]
+      utl::info FLW 961 "eco $label: [dict size $routed] nets rerouted, every other wire kept"
+      return [dict size $routed]
     }
     if {$attempt == 4} {
       break
     }
     lassign $result why nets boxes
+    # After violations the set is the nets they name, whose wires the pass
+    # left out; nets that were not in it are taken up as well. Where that
+    # adds nothing new, so do the nets near the markers, further each time.
+    set kept [dict keys $reroute]
+    set reroute {}
     set added 0
     foreach name [lsort -unique $nets] {
       set net [$::eco_block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute $name]} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
         dict set reroute $name 1
-        incr added
+        if {$name ni $kept} {
+          incr added
+        }
+      }
+    }
+    if {[string match stopped* $why]} {
+      foreach name $kept {
+        dict set reroute $name 1
       }
     }
     if {!$added && [llength $boxes]} {
@@ -655,7 +678,7 @@ proc eco_route_nets {names cells label} {
         }
       }
     }
-    utl::warn FLW 963 "eco $label: detailed routing $why, wires of $added more nets taken up, attempt [expr {$attempt + 2}]"
+    utl::warn FLW 963 "eco $label: detailed routing $why, [dict size $reroute] nets to route again ($added not routed before), attempt [expr {$attempt + 2}]"
   }
   utl::warn FLW 993 "eco $label: routing the changed nets and their neighbours left violations, so every wire is routed anew"
   eco_route_all $label
