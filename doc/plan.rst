@@ -451,6 +451,18 @@ span the core's full height, so no traceback cell is placed on the SRF's
 west side. Samples enter on the west edge, decisions leave on the east, and
 configuration, scan, clock and reset enter on the north.
 
+The tile routes on M2 to M6. At the stock global-route adjustment of 0.25
+on every layer, global routing put 90% of the wire demand on M2 and M3,
+which also carry the grid's rails and its via stacks from M2 to M5, and
+detailed routing needed nine iterations and 84 minutes on eight threads
+in tile run 6, most of its violations being end-of-line keep-outs on M2.
+Global routing therefore takes 0.55 of M2's tracks and 0.5 of M3's, and
+0.2 above (``flow/pre_grt.tcl``, set for global routing only, so that
+placement sees the stock figures). In tile run 7 M4 and M5 then carried
+25% and 21% of their tracks against 12% and 7%, with no overflow, and
+detailed routing needed five iterations and 52 minutes, with 26 ps more
+setup slack after it.
+
 Power, scan and clock gating
 ----------------------------
 
@@ -565,6 +577,16 @@ its 2,314 flops in five chains, its input ports and the paths between
 ``axi_clk`` and ``clk`` gives at most 500. Tile run 6 inserted 135 after
 the tree, 45 at global route and 13 in its ECO rounds, and holds 193.
 
+Hold repair may use the kit's delay cells, HB1xp67 to HB4xp67, which the
+platform's ``*xp*`` pattern bars along with the weak gates. The flow
+frees them only where hold is repaired (``MLSE_HOLD_CELLS``: after the
+tree, at the tile's global route and in the ECO), so that no other repair
+picks a slow cell. One HB4xp67 gives about as much hold as two BUFx2 at FF
+in about 90% of their area. In tile run 8 the repair after the tree
+inserted 70 delay cells where tile run 6 inserted 135 buffers, at the same
+setup slack, and in the eighth top trial 627 against 1,141. The aims
+above count hold cells of either kind.
+
 Clock transition limit. Every pin of either level's clock tree (buffers,
 gates, macro and register clock pins, and the clock ports) must see at
 most 40 ps of transition at every corner, and both levels' SDC set it with
@@ -619,14 +641,20 @@ changed (``flow/eco_route.tcl``). The database goes to an OpenROAD session
 of its own, in which every other routed net within 10 um of a changed net
 stands as a special net whose shapes repeat its wire, so the router
 treats it as fixed, and the new wires come back into the flow's session
-unchanged. Where the router leaves a violation, the nets it names, then
-the nets near its markers, are routed too, and after five passes every
-wire is routed anew. On tile run 5's routed layout a round that added one
-buffer rerouted 6 nets in 4 minutes at four threads, left the other
-30,822 wires as they were, and moved no untouched register's clock by
-more than 0.43 ps, so the ECO's 3 ps hold margin is enough for the tile.
-The top keeps routing every wire anew until the same is shown there, and
-with it the 25 ps margin.
+unchanged. Where the router leaves violations, the wires of every net
+that no marker names are kept, and the next pass routes only the nets
+that the markers name, then also the nets near the markers; after five
+passes every wire is routed anew. On tile run 5's routed layout a round
+that added one buffer rerouted 6 nets in 4 minutes at four threads, left
+the other 30,822 wires as they were, and moved no untouched register's
+clock by more than 0.43 ps, so the ECO repairs hold to 3 ps at both
+levels, as the earlier stages do.
+
+In tile run 7 the clock rounds routed 24 and 14 nets cleanly in under six
+minutes each, but a timing round of 21 hold buffers left 1 to 19
+violations in each of five passes, which then routed the whole widening
+set again, and the violations moved elsewhere each time
+(``runs/closure_3.rst``). Keeping the clean wires is the fix for that.
 
 Hard macros in the way. The straight line from a clock driver to a far
 load can cross a tile or an SRAM, where no cell may stand and over which

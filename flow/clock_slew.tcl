@@ -188,10 +188,13 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
 
       set driver_name [expr {$driver eq "" ? "port" : [get_full_name $driver]}]
 
-      # A slow edge into the driver is mended upstream first, and a driver
-      # is worked on once a call, or once a round where the caller asks for
-      # it, so that no net is split again and again for a slew that is not
-      # its own
+      # A slow edge into the driver is mended upstream first, unless the
+      # net's own slew is well over its input's, and a driver is worked on
+      # once a call, or once a round where the caller asks for it, so that
+      # no net is split again and again for a slew that is not its own. On
+      # placement parasitics the top's nets from the tree builder's
+      # long-wire buffers to the leaf buffers (149 ps behind 39 ps inputs)
+      # were otherwise never mended.
       if {$driver ne ""} {
         set driver_cell [get_cells -of_objects $driver]
         set driver_inputs [get_pins -of_objects $driver_cell -filter "direction == input"]
@@ -201,7 +204,7 @@ proc repair_clock_slew {target parasitics {label clock_slew} {per_round 0}} {
             set input_slew [expr {max($input_slew, [get_property $input slew_max])}]
           }
         }
-        if {$input_slew > $target && (!$extracted || $slew < $input_slew + 5.0)} {
+        if {$input_slew > $target && $slew < $input_slew + 5.0} {
           continue
         }
         set key [get_full_name $driver_cell]
