@@ -185,6 +185,23 @@ proc eco_route {before label} {
   global_route -end_incremental
   eco_remove_pending $label
 
+  # Every other net that has lost its wire is routed too. A net that the
+  # repair edited and then restored reads as unchanged, and in tile run 8
+  # 23 such nets were left without a wire.
+  set listed {}
+  foreach name $names {
+    dict set listed $name 1
+  }
+  foreach net [$::eco_block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $listed [$net getName]]
+        || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+
   # Only these nets are routed, in a session of its own, and every other
   # wire stays as it is (flow/eco_route.tcl)
   eco_route_nets $names $cells $label
