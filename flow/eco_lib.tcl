@@ -185,9 +185,9 @@ proc eco_route {before label} {
   global_route -end_incremental
   eco_remove_pending $label
 
-  # Every other net that has lost its wire is routed too. A net that the
-  # repair edited and then restored reads as unchanged, and in tile run 8
-  # 23 such nets were left without a wire.
+  # Every other net that has lost its wire is routed too. In tile run 8,
+  # 23 nets whose cells had not changed were left without a wire, and the
+  # stage stopped on unrouted nets.
   set listed {}
   foreach name $names {
     dict set listed $name 1
