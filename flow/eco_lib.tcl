@@ -41,6 +41,12 @@ proc eco_extract {label} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  # The SDC again, so that its mean arrivals and the reference registers
+  # of the port delays are those of the tree as it now stands. Top run 7's
+  # ECO kept the ones chosen before its clock rounds and read +0.4 ps of
+  # hold where sign-off read -2.4 ps (scan_in[1] into u_tile_0).
+  set ::clock_tree_built 1
+  source $::env(MLSE_SDC)
   report_parasitic_annotation
   utl::info FLW 965 "eco $label: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
