@@ -92,6 +92,11 @@ export HOLD_SLACK_MARGIN = 3
 # Delay cells for hold repair after the tree and in the ECO
 export MLSE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export MLSE_ECO_HOLD_MARGIN = 3
+# The checker reads each rerouted wire again with every other wire in
+# place: in top run 7 the router's own count was 0, and sign-off found 31
+# corner-spacing violations on M2 and M3, each between a rerouted net and
+# a held one
+export MLSE_ECO_CHECK = 1
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -126,6 +126,11 @@ export MLSE_ECO_ROUNDS = 4
 # "Clock trees"). Up to three timing passes.
 export MLSE_ECO_REROUTE = changed
 export MLSE_ECO_HOLD_MARGIN = 3
+# The checker reads each rerouted wire again with every other wire in
+# place: in top run 7 the router's own count was 0, and sign-off found 31
+# corner-spacing violations on M2 and M3, each between a rerouted net and
+# a held one
+export MLSE_ECO_CHECK = 1
 export MLSE_ECO_TIMING_PASSES = 3
 
 # Final report: M8 and M9 carry only the mesh, and the platform gives them
