@@ -699,7 +699,10 @@ trees scale from FF to SS by another ratio than any one buffer kind. We
 aim for the tiles' mean register arrival within 20 ps of the top's at SS
 and FF. In the top trials on tile run 6's views (runs/closure_2.rst) five
 to seven buffers took the mismatch from 116 to 157 ps (SS) and 72 to 91 ps
-(FF) to within 7 ps at both corners, on placement parasitics.
+(FF) to within 7 ps at both corners, on placement parasitics. On top run
+7's routed layout (``scripts/clock_tree.sh`` on its sign-off extraction)
+the tiles' registers arrive 17.0 ps after the top's at SS and 5.5 ps after
+them at FF.
 
 SRAM clocks. The SRAMs' clock pins are taken off the tree before it is
 built, because the tree builder stops with a segmentation fault in
@@ -802,7 +805,8 @@ uncertainty and the flop's hold. The 33 sample inputs took 237 buffers in
 the seventh trial, and the AXI4-Lite inputs and the paths between
 ``axi_clk`` and ``clk``, which carry 28 ps of hold uncertainty, about 500
 more. The aim of at most 500 hold buffers at the top counted neither of
-these in full.
+these in full. Top run 7, with the delay cells, holds 659 hold cells on
+its routed layout, against 7,124 in top run 4.
 
 ``axi_clk``. The small ``axi_clk`` tree would arrive several hundred ps
 before ``clk`` at the registers (537 ps in the top rehearsal), and the two

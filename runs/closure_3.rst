@@ -6,8 +6,9 @@ hold buffers, the ``axi_clk`` chain unable to meet ``clk`` at both
 corners, the ECO's routing of only the changed nets untried in a whole
 flow, and detailed routing as what sets the run time. This run worked on
 those four, rebuilt the tile from CTS (tile runs 7 and 8) and the top from
-CTS on tile run 6's views (top runs 5 and 6). It is not a release run.
-FIGURES_PENDING
+CTS on tile run 6's views (top runs 5 to 7). It is not a release run,
+and neither level reached a sign-off that can pass: the record check
+still holds release 1.0's figures.
 
 What was run
 ------------
@@ -42,12 +43,22 @@ thread counts given, several side by side on this machine.
      - 4
    * - tile run 8
      - bff646f
-     - clock tree to GDS and views
+     - clock tree to detailed routing with its ECO rounds; stopped at the
+       stage's end on unrouted nets
      - 8
    * - top run 6
      - bff646f
-     - clock tree to GDS, ECO
+     - clock tree, global route; stopped in detailed routing for top run 7
      - 4
+   * - top trial 9
+     - 71d2208 (the slew repair's change tried on bff646f)
+     - clock tree
+     - 4
+   * - top run 7
+     - 71d2208 to the routed base, a8d13ab for its ECO (the earlier stages
+       read no file that a8d13ab changed)
+     - trial 9 continued: global route to GDS, ECO, sign-off
+     - 8
    * - ECO routing test
      - bff646f
      - one hold round at an 8 ps margin on tile run 6's routed layout
@@ -138,7 +149,31 @@ hold buffers and routed their 200 nets in 893 s with no violation on the
 first pass (four threads, beside three other runs), and its hold then
 read +1.0 ps against the 8 ps aimed at, so the new wires' own delay is
 worth a few ps; that test had no violation to exercise the new second
-pass. ECO_PENDING
+pass.
+
+Tile run 8 then ran every round in the flow::
+
+   [INFO FLW-0965] eco clock_0: setup 38.5 ps, hold -0.9 ps
+   [INFO FLW-0967] eco clock_0_0: detailed routing of 10 nets ended with 0 violations in 228 s
+   [INFO FLW-0967] eco clock_1_0: detailed routing of 6 nets ended with 1 violations in 172 s
+   [WARNING FLW-0963] eco clock_1: detailed routing ended with 1 violations, 2 nets to route again (1 not routed before), attempt 2
+   [INFO FLW-0967] eco clock_1_1: detailed routing of 2 nets ended with 0 violations in 36 s
+   [INFO FLW-0965] eco timing_0: setup 38.4 ps, hold -14.5 ps
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   [INFO FLW-0967] eco timing_0_0: detailed routing of 45 nets ended with 0 violations in 349 s
+   [INFO FLW-0965] eco final: setup 38.4 ps, hold 2.2 ps
+   [INFO FLW-0960] eco: 0 clock nets over 40 ps on the extracted layout
+   Error: detail_route.tcl, 79 Design has unrouted nets.
+
+The rounds took 13 minutes of routing against 55 in tile run 6. But the
+stage stopped after them, and its database was not written: the
+extraction's count of drivers without parasitics had risen from 166 to
+189 over the rounds (tile run 7 shows the same rise, 166 to 171, after its
+first clock round). The hold test above left one such net
+(``u_config/_0160_``, four pins, none on a changed cell) without a wire.
+Why these nets lose their wires was not found. The ECO now routes every
+signal net without a wire along with the changed ones (commit a8d13ab).
+The tile has not been run again with it.
 
 Top: the register tree levelled
 -------------------------------
@@ -228,9 +263,140 @@ the tile's global route and in the ECO). In tile run 8 the repair after
 the tree inserted 70 delay cells where tile run 6 inserted 135 buffers,
 at the same setup (+55.2 ps).
 
-TOP_PENDING
+Top run 7
+---------
+
+Top run 6 (commit bff646f) reached global route with 604 hold cells after
+the tree, but its slew repair still left 31 clock nets over 34 ps after
+the tree, among them nets from the tree builder's long-wire buffers to
+twelve leaf buffers at 149 ps, whose inputs (39 ps) were themselves over
+the target, so the repair never took them up. Top run 5 (trial 7
+continued, commit 46a8fc5) showed where that ends: its ECO left 11 clock
+nets over 38 ps in every round (net2133 at 130 ps), because a far half
+that was an earlier split buffer was skipped at any distance. Both rules
+were changed (commits bff646f and 71d2208), top run 6 was stopped in
+detailed routing, and the ninth trial, which carried both, was continued
+as top run 7::
+
+   [INFO FLW-0971] clock_slew: 1 buffers resized, 200 inserted, 15 clock nets still over 34 ps
+   [INFO FLW-0990] level before at slow: 2215 registers, 562.7 to 785.8 ps
+   [INFO FLW-0990] level after at slow: 2215 registers, 770.1 to 800.1 ps
+   [INFO FLW-0991] level: 204 delay buffers ahead of 111 branches
+   [INFO FLW-0957] tiles - top mean register arrival 5.0 ps at SS, 0.0 ps at FF
+   [INFO FLW-0951] balance_clocks: 36 steps, chain BUFx4_ASAP7_75t_L 4 BUFx12f_ASAP7_75t_L 5 BUFx4_ASAP7_75t_SL 24, clk - axi_clk mean register arrival 1.2 ps at SS, 0.6 ps at FF
+   [INFO FLW-0971] clock_slew: 0 buffers resized, 0 inserted, 0 clock nets still over 34 ps
+   [INFO RSZ-0046] Found 384 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 483 hold buffers.
+
+Global route added 78 hold buffers (BUFx2: the top runs the stock global
+route step, whose repair does not see the delay cells) at +108.2 ps of
+setup. Detailed routing took 1,749 s on eight threads. The ECO then found
+the routed top at +99.0 ps setup and -39.3 ps hold, made three clock
+rounds and one timing round, each routed with only its own nets::
+
+   [INFO FLW-0965] eco clock_0: setup 99.0 ps, hold -39.3 ps
+   [INFO FLW-0971] eco_clock_slew_0: 0 buffers resized, 2 inserted, 0 clock nets still over 38 ps
+   [INFO FLW-0961] eco clock_1: 7 nets rerouted, every other wire kept
+   [INFO FLW-0965] eco timing_0: setup 178.3 ps, hold -8.9 ps
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   [INFO FLW-0961] eco timing_0: 357 nets rerouted, every other wire kept
+   [INFO FLW-0965] eco final: setup 178.3 ps, hold 0.4 ps
+   [INFO FLW-0960] eco: 0 clock nets over 40 ps on the extracted layout
+   [INFO FLW-0952] eco final: u_reorder_1/u_ram clock at 669.3 ps, 82.9 ps ahead of its launching registers at SS
+
+The ECO took 1,412 s, against about 80 minutes with every wire routed anew
+in release run 1. Its count of drivers without parasitics stayed at 106
+throughout. The timing passes stop once setup and hold are both met, so
+hold ended at +0.4 ps rather than the 3 ps aimed at: the new wires of the
+40 hold cells took 3.4 ps more than the repair's estimate of them.
+
+.. list-table:: Top run 7 against top run 4 (release run 1)
+   :header-rows: 1
+
+   * - Figure
+     - top run 4
+     - top run 7
+   * - hold buffers (``scripts/hold_buffers.tcl``)
+     - 7,124
+     - 659 (295 HB4xp67 and 56 BUFx2 named ``hold``, the rest in units)
+   * - on ``SI`` / ``D`` / logic / tiles' ``scan_in`` / SRAMs
+     - 3,410 / 975 / 3,149 / 737 / 212
+     - 40 / 169 / 419 / 32 / 1
+   * - SRAM leads at SS (ECO, extracted)
+     - 35.6 to 83.8 ps
+     - 60.3 to 95.3 ps (reorder 1 82.9 ps)
+   * - ``axi_clk`` against ``clk`` (ECO, extracted)
+     - +6.5 ps SS, -5.3 ps FF
+     - -2.8 ps SS, +1.1 ps FF
+   * - port registers, farthest from the mean at SS
+     - 40.8 ps (sign-off)
+     - 39.9 ps (ECO)
+   * - SLVT share (``scripts/targets.sh``)
+     - not recorded
+     - 22.8% (2,475 of 10,850 cells); macro 21.3% with tile run 6
+
+Sign-off of top run 7 (``signoff run signoff/mlse_top.toml``, with tile run
+6's views and GDS) fails on two checks besides the record::
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.002426 ns (at least 0), scan_in[1] to u_tile_0/scan_in[1]; 1 of 5320 endpoints miss
+         fail hold/shift/FF: -0.002426 ns (at least 0), scan_in[1] to u_tile_0/scan_in[1]; 1 of 5320 endpoints miss
+   FAIL  routing      5 of 7 items passed
+         fail rules/Corner_Spacing/M2: 17 ...
+         fail rules/Corner_Spacing/M3: 14 ...
+
+The hold miss: the ECO sources the SDC once, before its clock rounds, so
+its port delays kept the reference registers chosen on the tree before
+the rounds moved it. Read again on the ECO's final parasitics, the SDC
+gives -1.9 ps on the same path, where the ECO had read +0.4 ps. The ECO
+now reads the SDC again after every extraction (commit a176ac5).
+
+The routing rules: every one of the 31 corner-spacing violations lies
+between a net that the ECO rerouted and one that it held (384 nets were
+rerouted in all). The router in its own session counted none, so the
+held neighbours' stand-in shapes do not carry that rule. The flow already
+had the second opinion for this, the checker run over small squares
+around the new wires with every wire in place (``MLSE_ECO_CHECK``), but
+left it off; both levels now run it (commit 7c3e5ab). Neither fix has run
+in a flow. The other checks that had finished passed, among them LVS,
+IR drop, power, equivalence, crossings, clocks and mutants.
+
+The clock report (``scripts/clock_tree.sh`` on the sign-off's
+extraction) puts the tiles' mean register arrival 17.0 ps after the top's
+at SS and 5.5 ps after it at FF, within the 20 ps aimed at, and no clock
+pin over 37.4 ps at the top (38.4 ps in tile run 6)::
+
+   mean tile register mid-point 759.3 ps, mean top clk register 742.3 ps, top - tiles -17.0 ps
+   mean tile register mid-point 474.5 ps, mean top clk register 469.0 ps, top - tiles -5.5 ps
+
+The scan shift simulation passed at both levels on this layout (top run 7
+with tile run 6)::
+
+   tile: SCAN SHIFT PASS: 8 chains, 3268 flops, longest 409
+   top: SCAN SHIFT PASS: 69 chains, 28458 flops, longest 554
+
 
 Left open
 ---------
 
-OPEN_PENDING
+- Tile and top on the current commit: the tile's ECO with every net that
+  lost its wire routed, the checker's second opinion, and the SDC read
+  after each extraction have each run only in the tests named above.
+- The top's hold cells: 659 in top run 7 against the aim of at most 500.
+  The input ports, timed from the SDC's reference register without
+  reconvergence credit, and the 28 ps of hold uncertainty between the
+  clocks set most of the rest, so the aim itself needs to be derived again
+  from those budgets.
+- The register tree's spread after its levelling (to 733 to 820 ps at SS
+  in trial 7, from 724 to 753 ps just after levelling): the second slew
+  repair, the SRAM buffers on register leaf nets and the branch delays
+  undo part of it.
+- The top's global route still runs the stock step, whose repair inserted
+  78 BUFx2 in top run 7, since the delay cells are freed only in the
+  project's own hooks.
+- Why some nets lose their wires in the tile's ECO rounds was not found;
+  the ECO now routes them.
+- Item 1 on top run 4 (release 1.0's top) was not rebuilt; the top's
+  groups come from the trials and top run 7.
+- The sign-off record, the release run and ``make handoff`` with the view
+  check on a real top remain for release 1.1.

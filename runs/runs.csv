@@ -48,3 +48,11 @@ top_cts_trial_4,ca72c0f-draft,mlse_top,4_1 clock tree on tile run 6's early view
 top_cts_trial_5,ca72c0f,mlse_top,4_1 clock tree on tile run 6's early views (branch delays without macros: 1739 hold buffers),64.2,,-6.6,,,
 tile_route_6,2894f1e,mlse_tile,6 GDS and sign-off from tile run 5's placement (FAIL on the record only: cell area 3941.7 against 4103.8; 193 hold buffers; clock report none over 40 ps; scan shift PASS),17.5,0,3.1,0,0,3942
 top_cts_trial_6,05859fa,mlse_top,4_1 clock tree on tile run 6's final views (1575 hold buffers; tiles - top 4.1/1.2 ps; SRAM leads 72.4 to 83.2 ps),67.2,,-7.2,,,
+tile_route_7,9128ac7,mlse_tile,5_2 detailed route and ECO rounds from tile run 6's clock tree (layer adjustments: 52 min and 5 iterations against 84 and 9; stopped when the ECO fell back to routing every wire),44.1,,-0.7,0,,
+top_cts_trial_7,46a8fc5,mlse_top,4_1 clock tree on tile run 6's views (levelled register tree: 1141 hold buffers; axi_clk -0.0/-1.0 ps),200.6,,-7.4,,,
+top_cts_trial_8,46a8fc5+delay cells,mlse_top,4_1 clock tree on tile run 6's views (delay cells freed: 627 hold cells),146.3,,-6.3,,,
+top_route_5,46a8fc5,mlse_top,5_2 detailed route and ECO clock rounds (11 clock nets left over 38 ps; stopped in the ECO's timing round),88.7,,-44.0,0,,
+tile_route_8,bff646f,mlse_tile,5_2 detailed route with ECO rounds (13 min of ECO routing; stopped on 23 nets without a wire),38.4,,2.2,0,,
+top_route_6,bff646f,mlse_top,5_1 global route (604 hold cells after the tree; stopped in detailed routing),88.2,0,,0,,
+top_cts_trial_9,71d2208,mlse_top,4_1 clock tree on tile run 6's views (483 hold cells; 0 clock nets over 34 ps),51.8,,-3.7,,,
+top_route_7,71d2208/a8d13ab,mlse_top,6 GDS with ECO and sign-off on tile run 6 (FAIL: hold -2.4 ps at scan_in[1] and 31 corner-spacing violations from the ECO's routing; 659 hold cells),178.3,,-2.4,0,31,

@@ -68,6 +68,7 @@ removes both.
 | DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, release run 1 |
 | Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, release run 1 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, release run 1 |
+| SLVT share | at most 28% of cells | not recorded by release run 1; tile run 6 21.3%, top run 7 22.8%, macro 21.3% (work toward release 1.1) | `scripts/targets.sh` |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS, and `--release` at both | `runs/release_1.rst` |
 
 Closed: specification, interface and design review (read against the
@@ -107,58 +108,85 @@ Open, estimated and weak points:
 
 ## Toward release 1.1
 
-Closure run 2 (`runs/closure_2.rst`) read the paths behind the tile's
-hold buffers and tried the fixes. In the tile, 2,168 of the 2,408 hold
-buffers of tile run 5's routed layout guard scan inputs between flops
-whose clocks arrive within 0.2 ps of each other (median at FF): the flow
-repaired hold to 15 ps over sign-off, against a budget of about 16 ps
-for a flop-to-flop scan path, and the chains were stitched before the
-tree. So, in commits 2894f1e to 0d04f38:
+Release 1.1 recovers the hold buffers of release 1.0 by fixing each clock
+skew where it starts. It is not built yet: no run of it has gone from a
+clean checkout to sign-off, and the sign-off record (`runs/signoff.csv`)
+still holds release 1.0's figures, so any new layout fails the `record`
+check until a `--record` run of the release's own layouts. The work so
+far is in closure runs 2 and 3 (`runs/closure_2.rst`,
+`runs/closure_3.rst`), in commits 2894f1e to a8d13ab and later:
 
-* both levels repair hold to 3 ps over sign-off (was 15 ps), and the ECO
-  rounds measure it again on extracted wires;
-* the chains of both levels are stitched again after the tree, in clock
-  branch order, with the same counts and lengths (`flow/scan_order.tcl`);
-* a clock branch that launches more short paths into later branches than
-  it captures gets delay buffers (`flow/balance_tree.tcl`);
-* at the top, a delay chain of mixed kinds ahead of the register tree
-  meets the tiles' mean register arrival at SS and FF, and each SRAM's
-  clock is tapped by arrival when the tree is built;
-* the ECO rounds route only the nets they changed (`flow/eco_route.tcl`;
-  the top still routes every wire anew until this is tried there);
-* the tile's Liberty views time their setup and hold arcs with the 5%
-  derates, which `write_timing_model` had left out and which made hold
-  into the tiles read about 10 ps kind, and `make handoff` compares every
-  tile input with flat timing; the flow-only 12 ps at the tiles' `clk`
-  pins is gone.
+* hold is repaired to 3 ps over sign-off's at every stage and in the ECO
+  at both levels (was 15 ps, and 25 ps in the top's ECO), and the
+  flow-only 12 ps at the tiles' `clk` pins is gone, because the tile's
+  views now time their setup and hold arcs with the derates
+  (`flow/view_checks.tcl`, checked by `flow/handoff/view_timing.sh`);
+* the chains of both levels are stitched again after the tree in clock
+  branch order (`flow/scan_order.tcl`), and clock branches that launch
+  short paths into later ones get delay buffers (`flow/balance_tree.tcl`);
+* the top's register tree is levelled bottom up after the tree
+  (`flow/level_tree.tcl`), which took its spread at SS from 167 to 28 to
+  38 ps in the top trials; a delay chain of mixed kinds ahead of it meets
+  the tiles' mean register arrival at SS and FF, and the `axi_clk`
+  chain's mix is chosen as a whole, which met `clk` within 1.2 ps at both
+  corners in the trials (was 18.9 and 22.2 ps);
+* each SRAM's clock is tapped by arrival when the tree is built;
+* hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
+  halved the hold cells after the tree at both levels;
+* the ECO rounds route only the nets they changed, with every other wire
+  held, keep what routed clean when a pass leaves violations, and route
+  every net that lost its wire (`flow/eco_route.tcl`);
+* the tile's global routing takes fewer tracks on M2 and M3, which cut
+  its detailed routing from nine iterations and 84 minutes to five and 52
+  minutes and left 26 ps more setup slack;
+* the clock slew repair mends the top's long clock nets that it used to
+  leave over the limit.
 
-Tile run 6 (commit 2894f1e, from tile run 5's placement) holds 193 hold
-buffers against 2,408 in tile run 5 before its ECO, and its sign-off
-passes every check but the record, which still holds release 1.0's
-figures: cell area 3,941.7 um2 (4,103.8), power 8.22 mW (8.28), setup
-+17.5 ps (+24.5), hold +3.1 ps (+6.3), SLVT share 21.3%, worst clock pin
-38.4 ps at SS, scan shift PASS. From its placed database to GDS and
-views it took 2 h 56 min at eight threads on this machine, 2 h 30 min of
-it detailed routing: 84 minutes for the first pass and 55 minutes for its
-two ECO rounds, which still routed the whole tile each time. Detailed
-routing sets the run time of either level, so a release run with the
-ECO's routing of only the changed nets (about 4 minutes a round in the
-trials) should take the tile to GDS in about 2 hours here; that figure is
-an estimate until a run gives it. In top trials to the
-clock tree on tile run 6's views, the tiles met the top within 6.2 ps at
-SS and FF (was 176 and 94 ps late), every SRAM clock led by 72 to 86 ps at
-SS (reorder 1 was at 35.6 ps), and 24 to 42 hold buffers sat on scan
-inputs (1,077 in release run 1's base flow). The top still needed 1,575
-to 1,739 hold buffers at its clock tree step, because its own register
-tree spreads over about 200 ps at SS. Open toward release 1.1: the top's
-register tree; the `axi_clk` chain, which no mix of its buffer kinds
-brings within 15 ps of `clk` at both corners once the register tree
-has its chain; a top built to GDS on the new flow, with its routed figures, its
-SLVT share and the macro's; the ECO's routing of only the changed nets in
-a whole flow run, and at the top, where its 25 ps hold margin waits on
-it; a tile run with that routing; the sign-off record written again by a
-`--record` run; and the clean `make signoff` of release 1.1. Tile run 6
-was built by steps from a placed database, not by `make signoff`.
+Top run 7 (commit 71d2208 to its routed base and a8d13ab for its ECO, on
+tile run 6's views, from the sixth top trial's placement) is the first top
+built to GDS on this flow. It holds 659 hold cells against 7,124 in top
+run 4, with 483 of them from the repair after the tree, and its ECO took
+24 minutes against about 80, with every clock pin at 40 ps or less, the
+SRAM clocks 60.3 to 95.3 ps ahead of their registers at SS (reorder 1
+82.9 ps, was 35.6 ps) and `axi_clk` within 2.8 ps of `clk` at SS and FF.
+Its SLVT share is 22.8%, and 21.3% for the macro with tile run 6. Its
+sign-off fails by 2.4 ps of hold on one input (`scan_in[1]` into
+`u_tile_0` at FF), because the ECO measured hold on the reference
+registers that the SDC had chosen before its clock rounds; the ECO now
+reads the SDC again after each extraction (commit a176ac5), which has not
+run in a flow yet.
+On its sign-off's extraction the tiles' registers arrive 17.0 ps (SS)
+and 5.5 ps (FF) after the top's, within the 20 ps aimed at (were 176 and
+94 ps), and the scan shift simulation passed on it. Its sign-off also
+fails on 31 corner-spacing violations, each between a net that the ECO
+rerouted and a held one; the ECO now checks its new wires with every wire
+in place (commit 7c3e5ab, not yet run in a flow).
+
+Tile runs 7 and 8 did not reach GDS: tile run 7 was stopped when its ECO
+fell back to routing every wire, and tile run 8 stopped at the end of
+detailed routing on 23 nets that its ECO rounds had left without a wire,
+which the ECO now routes too (commit a8d13ab, tried on a hold round only).
+Tile run 6 stays the tile of record for this work.
+
+Open toward release 1.1: a tile and a top built on the current commit;
+the top's hold cells against the aim of at most 500, which the ports and
+the clock crossing alone come near (specification, section "Clock
+trees"); the register tree's spread after the repairs that follow its
+levelling; the top's global route, whose stock repair still inserts
+BUFx2; the sign-off record written again by a `--record` run; and the
+clean `make signoff` of release 1.1, which needs two full builds, one to
+record and one clean.
+
+Run time. Detailed routing sets the run time of either level. On eight
+threads here the tile's first routing pass took 52 to 62 minutes in tile
+runs 7 and 8 (84 in tile run 6), and its ECO rounds, routing only the
+changed nets, 13 minutes in tile run 8 (55 in tile run 6, which routed
+the whole tile in each). The top took 83 minutes from its clock tree to GDS in top run 7 (the clock
+tree step at four threads, the rest at eight): 29 minutes of detailed
+routing and 24 of ECO. A release run should therefore take about four
+hours here, three of them in the two levels' flows; that figure is an
+estimate until a release run gives it. A release run (`make signoff` or
+`scripts/release_run.sh`) records each flow stage's wall time.
 
 ## Release 1.0
 
