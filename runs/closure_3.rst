@@ -358,8 +358,16 @@ held neighbours' stand-in shapes do not carry that rule. The flow already
 had the second opinion for this, the checker run over small squares
 around the new wires with every wire in place (``MLSE_ECO_CHECK``), but
 left it off; both levels now run it (commit 7c3e5ab). Neither fix has run
-in a flow. The other checks that had finished passed, among them LVS,
-IR drop, power, equivalence, crossings, clocks and mutants.
+in a flow. The DRC deck found the same 31 places (M2.S.6 and M3.S.6,
+corner-to-corner spacing, on 198 of 987 windows). The record fails only
+on the figures that the work was meant to move, cell area 1,720.9 um2
+against 2,107 recorded for top run 4 and setup +178.3 ps against
++214.0 ps, and levels fails because tile run 6's own report holds the
+same record failure. The other 24 checks passed, among them LVS, IR drop,
+equivalence, crossings, clocks and mutants, and the macro's power at TT
+came to 101.17 mW (101.15 mW in release run 1)::
+
+   SIGNOFF FAIL mlse_top (not signed off): 24 passed; failed: routing, drc, slack, levels, record
 
 The clock report (``scripts/clock_tree.sh`` on the sign-off's
 extraction) puts the tiles' mean register arrival 17.0 ps after the top's

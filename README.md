@@ -160,7 +160,11 @@ and 5.5 ps (FF) after the top's, within the 20 ps aimed at (were 176 and
 94 ps), and the scan shift simulation passed on it. Its sign-off also
 fails on 31 corner-spacing violations, each between a net that the ECO
 rerouted and a held one; the ECO now checks its new wires with every wire
-in place (commit 7c3e5ab, not yet run in a flow).
+in place (commit 7c3e5ab, not yet run in a flow). The DRC deck found the
+same 31, and the record check fails on the figures the work moved (top
+cell area 1,720.9 um2 against 2,107, setup +178.3 ps against +214.0 ps).
+The other 24 checks passed, and the macro's power at TT is 101.17 mW
+(101.15 mW in release run 1).
 
 Tile runs 7 and 8 did not reach GDS: tile run 7 was stopped when its ECO
 fell back to routing every wire, and tile run 8 stopped at the end of
