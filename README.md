@@ -114,7 +114,7 @@ clean checkout to sign-off, and the sign-off record (`runs/signoff.csv`)
 still holds release 1.0's figures, so any new layout fails the `record`
 check until a `--record` run of the release's own layouts. The work so
 far is in closure runs 2 and 3 (`runs/closure_2.rst`,
-`runs/closure_3.rst`), in commits 2894f1e to a8d13ab and later:
+`runs/closure_3.rst`), in commits 2894f1e to 7c3e5ab:
 
 * hold is repaired to 3 ps over sign-off's at every stage and in the ECO
   at both levels (was 15 ps, and 25 ps in the top's ECO), and the
@@ -125,8 +125,8 @@ far is in closure runs 2 and 3 (`runs/closure_2.rst`,
   branch order (`flow/scan_order.tcl`), and clock branches that launch
   short paths into later ones get delay buffers (`flow/balance_tree.tcl`);
 * the top's register tree is levelled bottom up after the tree
-  (`flow/level_tree.tcl`), which took its spread at SS from 167 to 28 to
-  38 ps in the top trials; a delay chain of mixed kinds ahead of it meets
+  (`flow/level_tree.tcl`), which took its spread at SS from 167 and
+  223 ps to 29 and 30 ps in two top trials; a delay chain of mixed kinds ahead of it meets
   the tiles' mean register arrival at SS and FF, and the `axi_clk`
   chain's mix is chosen as a whole, which met `clk` within 1.2 ps at both
   corners in the trials (was 18.9 and 22.2 ps);
@@ -155,6 +155,7 @@ sign-off fails by 2.4 ps of hold on one input (`scan_in[1]` into
 registers that the SDC had chosen before its clock rounds; the ECO now
 reads the SDC again after each extraction (commit a176ac5), which has not
 run in a flow yet.
+
 On its sign-off's extraction the tiles' registers arrive 17.0 ps (SS)
 and 5.5 ps (FF) after the top's, within the 20 ps aimed at (were 176 and
 94 ps), and the scan shift simulation passed on it. Its sign-off also
@@ -185,8 +186,8 @@ Run time. Detailed routing sets the run time of either level. On eight
 threads here the tile's first routing pass took 52 to 62 minutes in tile
 runs 7 and 8 (84 in tile run 6), and its ECO rounds, routing only the
 changed nets, 13 minutes in tile run 8 (55 in tile run 6, which routed
-the whole tile in each). The top took 83 minutes from its clock tree to GDS in top run 7 (the clock
-tree step at four threads, the rest at eight): 29 minutes of detailed
+the whole tile in each). The top took 83 minutes from its clock tree to
+GDS in top run 7 (the clock tree step at four threads, the rest at eight): 29 minutes of detailed
 routing and 24 of ECO. A release run should therefore take about four
 hours here, three of them in the two levels' flows; that figure is an
 estimate until a release run gives it. A release run (`make signoff` or
