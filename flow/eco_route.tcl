@@ -242,7 +242,11 @@ proc eco_read_markers {report} {
   return $markers
 }
 
-# Nets that come within reach (um) of any of the boxes
+# Nets whose wires come within reach (um) of any of the boxes. A net's
+# outline is only the first sieve: a long net's outline covers much that
+# its wires never reach, and taking up every net whose outline met a
+# marker's square grew the set to 442 nets after three violations on the
+# tile, and to 2,074 two passes later.
 proc eco_nets_near {boxes reach} {
   set dbu [[$::eco_block getTech] getDbUnitsPerMicron]
   set areas {}
@@ -257,15 +261,35 @@ proc eco_nets_near {boxes reach} {
       continue
     }
     lassign [eco_net_box $net] left bottom right top
+    set near {}
     foreach area $areas {
       lassign $area x1 y1 x2 y2
       if {$left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1} {
-        lappend nets [$net getName]
-        break
+        lappend near $area
       }
+    }
+    if {[llength $near] && [eco_wire_meets [$net getWire] $near]} {
+      lappend nets [$net getName]
     }
   }
   return $nets
+}
+
+# Whether any shape of the wire overlaps any of the areas (database units)
+proc eco_wire_meets {wire areas} {
+  $::eco_paths begin $wire
+  while {[$::eco_paths getNextPath $::eco_path]} {
+    while {[$::eco_paths getNextShape $::eco_path_shape]} {
+      set shape [$::eco_path_shape cget -shape]
+      foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        if {[$shape xMin] <= $x2 && [$shape xMax] >= $x1 && [$shape yMin] <= $y2 && [$shape yMax] >= $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Cells of pins that had no access point, as their nets and outlines (um)
@@ -372,7 +396,11 @@ proc eco_squares {names} {
   set margin [expr {$dbu / 2}]
   set touched {}
   foreach name $names {
-    set wire [[$::eco_block findNet $name] getWire]
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
     if {$wire eq "NULL"} {
       continue
     }
@@ -527,8 +555,12 @@ proc eco_route_scratch {input output names wires squares report} {
 
 # One pass: the set routed with the rest held, in a scratch session, and
 # the result checked with every wire in place. Empty when clean, else why,
-# the nets named and the boxes of the markers (um).
-proc eco_route_pass {reroute label} {
+# the nets named and the boxes of the markers (um). Routed holds every net
+# that the round has routed so far, this pass's too: the check covers all
+# their wires, because a pass that the router leaves with violations is
+# not checked, and the wires that it hands on must be checked by a later
+# one.
+proc eco_route_pass {reroute routed label} {
   set count 0
   foreach name [dict keys $reroute] {
     set net [$::eco_block findNet $name]
@@ -586,7 +618,15 @@ proc eco_route_pass {reroute label} {
     set file [open $squares]
     set boxes [read $file]
     close $file
-    set markers [eco_check $output $boxes $::env(REPORTS_DIR)/eco_route_check_$label.rpt $reroute]
+    # The earlier passes' wires are in this session as they were handed on
+    set earlier {}
+    foreach name [dict keys $routed] {
+      if {![dict exists $reroute $name]} {
+        lappend earlier $name
+      }
+    }
+    set boxes [lsort -unique [concat $boxes [eco_squares $earlier]]]
+    set markers [eco_check $output $boxes $::env(REPORTS_DIR)/eco_route_check_$label.rpt [dict merge $routed $reroute]]
   }
   file delete $output
   set nets {}
@@ -624,8 +664,10 @@ proc eco_route_pass {reroute label} {
 
 # Route the named nets and nothing else, widening the set until the layout
 # is clean: by the nets that the markers or failing pins name, then by the
-# nets near the markers, reaching further each time. After four widenings
-# every wire is routed anew.
+# nets near the markers, reaching further each time. After
+# MLSE_ECO_ROUTE_PASSES passes (8) every wire is routed anew. A pass over a
+# few nets costs a minute or two, and routing every wire an hour on the
+# tile.
 proc eco_route_nets {names cells label} {
   set ::eco_changed_cells {}
   foreach name $cells {
@@ -636,16 +678,17 @@ proc eco_route_nets {names cells label} {
     dict set reroute $name 1
   }
   set reach [expr {[info exists ::env(MLSE_ECO_ROUTE_REACH)] ? $::env(MLSE_ECO_ROUTE_REACH) : 2.0}]
+  set passes [expr {[info exists ::env(MLSE_ECO_ROUTE_PASSES)] ? $::env(MLSE_ECO_ROUTE_PASSES) : 8}]
   set widening 0
   set routed {}
-  for {set attempt 0} {$attempt < 5} {incr attempt} {
+  for {set attempt 0} {$attempt < $passes} {incr attempt} {
     set routed [dict merge $routed $reroute]
-    set result [eco_route_pass $reroute ${label}_$attempt]
+    set result [eco_route_pass $reroute $routed ${label}_$attempt]
     if {$result eq ""} {
       utl::info FLW 961 "eco $label: [dict size $routed] nets rerouted, every other wire kept"
       return [dict size $routed]
     }
-    if {$attempt == 4} {
+    if {$attempt == $passes - 1} {
       break
     }
     lassign $result why nets boxes

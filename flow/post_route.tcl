@@ -12,5 +12,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {![info exists ::eco_log]} {
   set ::eco_log $::env(LOG_DIR)/5_2_route.tmp.log
 }
+# The routed tile as detailed routing left it, so that the ECO rounds can
+# be run again from it (flow/eco_rerun.tcl) without routing the tile anew
+if {![info exists ::eco_rerun]} {
+  write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+}
 source $::env(MLSE_ROOT)/flow/eco_lib.tcl
 eco_rounds
