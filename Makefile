@@ -5,7 +5,7 @@ VENV := build/venv
 JOBS ?= 8
 
 .PHONY: all ci venv model-test vectors bench signoff-function signoff-early check-floorplan clean
-.PHONY: scan-shift four-state flat-timing clock-report targets signoff-tile signoff-top signoff
+.PHONY: scan-shift four-state flat-timing clock-report power-groups targets signoff-tile signoff-top signoff
 
 all: ci
 
@@ -56,6 +56,9 @@ flat-timing:
 clock-report:
 	scripts/clock_tree.sh
 
+power-groups:
+	scripts/power_groups.py build/signoff/mlse_tile build/signoff/mlse_top
+
 targets: bench
 	scripts/targets.sh --top $(TOP_ECO_RESULTS)/6_final.odb
 
@@ -70,7 +73,7 @@ signoff-top: top-eco
 
 signoff:
 	status=0; \
-	for step in signoff-tile signoff-top flat-timing clock-report scan-shift four-state targets; do \
+	for step in signoff-tile signoff-top flat-timing clock-report power-groups scan-shift four-state targets; do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status

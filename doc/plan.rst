@@ -572,9 +572,9 @@ buffers. The tile's input registers take one each against the ports'
 0 ps minimum delay (about 30), and direct paths between gates (the
 configuration registers into the shadows, and the ACS into the SRF rows
 where routing moves them under the margin) perhaps 100 more. So the aim
-is at most 300 hold buffers a tile. At the top the same reasoning over
-its 2,314 flops in five chains, its input ports and the paths between
-``axi_clk`` and ``clk`` gives at most 500. Tile run 6 inserted 135 after
+is at most 300 hold buffers a tile. At the top the aim is at most 700
+hold cells, derived under "Hold buffers at the top" below (500 at first,
+which left out the ports' and the tiles' derates). Tile run 6 inserted 135 after
 the tree, 45 at global route and 13 in its ECO rounds, and holds 193.
 
 Hold repair may use the kit's delay cells, HB1xp67 to HB4xp67, which the
@@ -643,8 +643,20 @@ stands as a special net whose shapes repeat its wire, so the router
 treats it as fixed, and the new wires come back into the flow's session
 unchanged. Where the router leaves violations, the wires of every net
 that no marker names are kept, and the next pass routes only the nets
-that the markers name, then also the nets near the markers; after five
-passes every wire is routed anew. On tile run 5's routed layout a round
+that the markers name, then also the nets whose wires come within 2 um
+of a marker, further each time; after eight passes every wire is routed
+anew.
+
+The router in that session does not hold its wires to the corner-spacing
+rule (M2.S.6, M3.S.6) against the stand-ins, so once a pass is clean the
+checker runs over small squares around the wires of every net that the
+round has routed, with every wire in place (``MLSE_ECO_CHECK``), and a
+violation that it finds sends the nets it names to the next pass. Top
+run 7, which ran without the check, left 31 such violations, each between
+a rerouted and a held net. Checking only the last pass's nets was not
+enough: on top run 7's routed base, the timing round's first pass of 361
+nets ended with router violations, the check then covered only the next
+passes' four and two nets, and the result still held 33. On tile run 5's routed layout a round
 that added one buffer rerouted 6 nets in 4 minutes at four threads, left
 the other 30,822 wires as they were, and moved no untouched register's
 clock by more than 0.43 ps, so the ECO repairs hold to 3 ps at both
@@ -655,6 +667,10 @@ minutes each, but a timing round of 21 hold buffers left 1 to 19
 violations in each of five passes, which then routed the whole widening
 set again, and the violations moved elsewhere each time
 (``runs/closure_3.rst``). Keeping the clean wires is the fix for that.
+The nets near a marker were first found by their outlines, which on the
+tile took three violations against VSS to 442 nets, then 969 and 2,074,
+and then to a full reroute (``runs/closure_4.rst``); they are now found
+by their wires.
 
 Hard macros in the way. The straight line from a clock driver to a far
 load can cross a tile or an SRAM, where no cell may stand and over which
@@ -804,9 +820,63 @@ insertion delay (42 ps of 420 ps at FF) on every input, before the 8 ps
 uncertainty and the flop's hold. The 33 sample inputs took 237 buffers in
 the seventh trial, and the AXI4-Lite inputs and the paths between
 ``axi_clk`` and ``clk``, which carry 28 ps of hold uncertainty, about 500
-more. The aim of at most 500 hold buffers at the top counted neither of
-these in full. Top run 7, with the delay cells, holds 659 hold cells on
-its routed layout, against 7,124 in top run 4.
+more. Top run 7, with the delay cells, holds 659 hold cells on its routed
+layout, against 7,124 in top run 4.
+
+The top's aim follows from the hold budget of a path whose launch and
+capture clocks part at some point of the tree: the capturing register's
+hold time (about 5 ps at FF), the 8 ps uncertainty, and the derates on the
+two clock paths below that point (5% early on the launch side and 5% late
+on the capture side), against the launching register's clock-to-output
+(about 30 to 35 ps for SDFHx1 at FF) and the path's own delay. The top's
+registers see about 470 ps of insertion at FF and their branches part
+about 135 ps below the port, so two registers on different branches carry
+about 0.05 x 2 x 335 = 33 ps of derate, and a direct register-to-register
+path between them, such as a shift register step or a scan step, is
+10 to 20 ps short: one delay cell each. A path from an input port has no
+common clock path with its reference register (about 47 ps of derate at
+FF), a tile's output is timed by its view with the tile's tree inside the
+fixed clock-to-output arc, so only the top's part of the common path is
+credited, and paths between ``clk`` and ``axi_clk`` carry 28 ps of hold
+uncertainty. Counted by what drives each chain (``scripts/hold_buffers.tcl``,
+``HOLD source``) on top run 7's routed base (561 hold cells before its
+ECO), at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Paths
+     - Hold cells
+     - Aim
+   * - input ports: 33 sample and 65 AXI4-Lite bits, 69 scan inputs and
+       ``scan_en``
+     - about 47 ps of derate, 8 ps, hold time, less the port's buffer and wire
+     - 91, 68 and 35
+     - 2 a sample bit, 1 an AXI4-Lite bit and a scan input: 200
+   * - the tiles' outputs (``cfg_rd_data``, ``dec_data``) into top registers
+     - the top's derates on both branches and the view's fixed arc
+     - 94
+     - 1 to 2 a bit: 100
+   * - register to register in ``clk``, branches parting high in the tree
+       (the readers' lanes, scan steps, collectors)
+     - about 33 ps of derate against 30 to 35 ps of clock-to-output
+     - 214 (163 from the readers)
+     - 250
+   * - between ``axi_clk`` and ``clk`` (configuration bus, AXI4-Lite slave)
+     - 28 ps of hold uncertainty on top of the derates
+     - 59
+     - 100
+   * - added by the ECO on the routed wires
+     - the same groups, measured on extracted wires
+     - 40 in top run 7
+     - 50
+
+So the aim at the top is at most 700 hold cells. It would fall further
+only by changing a budget: reference registers for the inputs that share
+more of the tree with the input registers, or a register tree that parts
+lower, which the floorplan (tiles and SRAMs between the top's units)
+does not allow.
 
 ``axi_clk``. The small ``axi_clk`` tree would arrive several hundred ps
 before ``clk`` at the registers (537 ps in the top rehearsal), and the two

@@ -4,12 +4,14 @@
 #
 # Counts the buffers that the flow's hold repair inserted (named hold*,
 # with any hierarchy before the name) and, for each, follows its output
-# through further buffers to the first cells that are not buffers: a
-# register pin (D, SI, SE, ...), a hard macro's pin, other logic, or an
-# output port. A buffer counts once under each kind it reaches. Prints
-# one 'HOLD' line per kind, a 'HOLD total' line and 'HOLD unit' lines by
-# the unit (first name in the hierarchy, or '(level)' for the
-# level's own cells) and kind; fails when the
+# through further buffers and delay cells to the first cells that are
+# neither: a register pin (D, SI, SE, ...), a hard macro's pin, other
+# logic, or an output port. A buffer counts once under each kind it
+# reaches. Prints one 'HOLD' line per kind, a 'HOLD total' line, 'HOLD
+# unit' lines by the unit (first name in the hierarchy, or '(level)' for
+# the level's own cells) and kind, and 'HOLD source' lines by what drives
+# the buffer's chain (an input port, a macro's output, a register or
+# other logic, by unit); fails when the
 # database cannot be read or holds no instance at all.
 #
 # With MLSE_PATHS (a report file), MLSE_SDC and MLSE_SPEF, and run through
@@ -46,6 +48,42 @@ if {![llength [$block getInsts]]} {
   puts "FAIL $::env(MLSE_DB) holds no instance"
   exit 1
 }
+# What drives a hold buffer's chain: back through buffers and delay cells
+# to the first other driver, an input port (by bus), a hard macro's output
+# (by master and pin bus), a register (by unit) or other logic (by unit)
+proc hold_source {inst} {
+  for {set steps 0} {$steps < 1000} {incr steps} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return unconnected
+    }
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set port [lindex [$net getBTerms] 0]
+      return [expr {$port eq "" ? "undriven" : "port:[regsub {\[.*} [$port getName] {}]"}]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+      continue
+    }
+    set unit [expr {[string first / [$inst getName]] < 0 ? "(level)" : [lindex [split [$inst getName] /] 0]}]
+    if {[$master isBlock]} {
+      return "[$master getName]:[regsub {\[.*} [[$driver getMTerm] getName] {}]"
+    } elseif {[$master isSequential]} {
+      return "register:$unit"
+    }
+    return "logic:$unit"
+  }
+  return loop
+}
+set sources [dict create]
 set tally [dict create]
 set by_unit [dict create]
 set guarded [dict create]
@@ -77,7 +115,7 @@ foreach inst [$block getInsts] {
         set sink [$iterm getInst]
         set master [$sink getMaster]
         set pin [[$iterm getMTerm] getName]
-        if {[string match BUF* [$master getName]]} {
+        if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
           lappend next $sink
           incr steps
           continue
@@ -99,6 +137,7 @@ foreach inst [$block getInsts] {
   foreach kind [lsort -unique $kinds] {
     dict incr tally $kind
   }
+  dict incr sources [hold_source $inst]
   foreach unit [lsort -unique $units] {
     dict incr by_unit $unit
   }
@@ -109,6 +148,9 @@ foreach kind [lsort [dict keys $tally]] {
 puts "HOLD total $total of [llength [$block getInsts]] instances"
 foreach unit [lsort [dict keys $by_unit]] {
   puts [format "HOLD unit %-40s %6d" $unit [dict get $by_unit $unit]]
+}
+foreach {source count} [lsort -stride 2 -index 1 -integer -decreasing $sources] {
+  puts [format "HOLD source %-39s %6d" $source $count]
 }
 if {!$timed} {
   exit 0

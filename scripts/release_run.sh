@@ -49,7 +49,8 @@ checks_job=$!
 step signoff-top signoff run signoff/mlse_top.toml -j 8
 # The own checks that read the sign-off folders, beside the top's release sign-off
 ( step flat-timing make --no-print-directory flat-timing
-  step clock-report make --no-print-directory clock-report ) &
+  step clock-report make --no-print-directory clock-report
+  step power-groups make --no-print-directory power-groups ) &
 late_job=$!
 release top
 wait $checks_job $late_job

@@ -235,7 +235,8 @@ Python 3 with `venv` (the Makefile installs pytest and numpy from PyPI into
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the clock report, the scan shift simulation, the four-state run and the targets script |
 | `scripts/flat_timing.sh`, `scripts/clock_tree.sh`, `scripts/scan_shift.sh`, `scripts/four_state.sh`, `scripts/targets.sh` | the project's own checks of what the sign-off command does not measure; the clock report fails on any clock pin over the SDC's transition limit |
 | `scripts/release_run.sh` | the release run: the steps of `make signoff` from a clean checkout with an empty `build/`, independent ones side by side, each timed, then `signoff run --release` at both levels |
-| `scripts/hold_buffers.tcl` | counts a routed level's hold buffers by the pins they guard and by unit (`MLSE_DB=... openroad -exit scripts/hold_buffers.tcl`); run through the flow with `MLSE_PATHS`, `MLSE_SDC`, `MLSE_SPEF` and one corner, it also times the paths behind them with their launch and capture clock branches |
+| `scripts/hold_buffers.tcl` | counts a routed level's hold buffers by the pins they guard, by unit and by what drives each chain (`MLSE_DB=... openroad -exit scripts/hold_buffers.tcl`); run through the flow with `MLSE_PATHS`, `MLSE_SDC`, `MLSE_SPEF` and one corner, it also times the paths behind them with their launch and capture clock branches |
+| `scripts/power_groups.py` | power at TT of each level by group of cells (clock network, hold cells, hard macros, the rest) from its sign-off folder (`make power-groups`) |
 | `flow/handoff/view_timing.sh` | part of `make handoff`: every tile input's setup and hold with the tiles' views against flat timing of both netlists, at SS and FF in both modes; fails where a view is more than 2 ps kinder |
 | `scripts/check_faults.sh` | plants the bad inputs of `tests/faults/` in a scratch copy and requires each own check to fail on them |
 
