@@ -643,8 +643,8 @@ stands as a special net whose shapes repeat its wire, so the router
 treats it as fixed, and the new wires come back into the flow's session
 unchanged. Where the router leaves violations, the wires of every net
 that no marker names are kept, and the next pass routes only the nets
-that the markers name, then also the nets whose wires come within 2 um
-of a marker, further each time; after eight passes every wire is routed
+that the markers name, then also the nets whose wires come within
+0.5 um of a marker, further each time; after eight passes every wire is routed
 anew.
 
 The router in that session does not hold its wires to the corner-spacing

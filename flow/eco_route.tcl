@@ -246,7 +246,10 @@ proc eco_read_markers {report} {
 # outline is only the first sieve: a long net's outline covers much that
 # its wires never reach, and taking up every net whose outline met a
 # marker's square grew the set to 442 nets after three violations on the
-# tile, and to 2,074 two passes later.
+# tile, and to 2,074 two passes later. The reach grows by
+# MLSE_ECO_ROUTE_REACH (0.5 um) each time: at 2 um, one marker by the
+# top's input stage took up 205 nets, whose wires on six layers cross a
+# square of 4 um.
 proc eco_nets_near {boxes reach} {
   set dbu [[$::eco_block getTech] getDbUnitsPerMicron]
   set areas {}
@@ -677,7 +680,7 @@ proc eco_route_nets {names cells label} {
   foreach name $names {
     dict set reroute $name 1
   }
-  set reach [expr {[info exists ::env(MLSE_ECO_ROUTE_REACH)] ? $::env(MLSE_ECO_ROUTE_REACH) : 2.0}]
+  set reach [expr {[info exists ::env(MLSE_ECO_ROUTE_REACH)] ? $::env(MLSE_ECO_ROUTE_REACH) : 0.5}]
   set passes [expr {[info exists ::env(MLSE_ECO_ROUTE_PASSES)] ? $::env(MLSE_ECO_ROUTE_PASSES) : 8}]
   set widening 0
   set routed {}
