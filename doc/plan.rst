@@ -644,19 +644,25 @@ treats it as fixed, and the new wires come back into the flow's session
 unchanged. Where the router leaves violations, the wires of every net
 that no marker names are kept, and the next pass routes only the nets
 that the markers name, then also the nets whose wires come within
-0.5 um of a marker, further each time; after eight passes every wire is routed
+0.5 um of a marker, further each time; after twelve passes every wire is routed
 anew.
 
 The router in that session does not hold its wires to the corner-spacing
 rule (M2.S.6, M3.S.6) against the stand-ins, so once a pass is clean the
-checker runs over small squares around the wires of every net that the
-round has routed, with every wire in place (``MLSE_ECO_CHECK``), and a
-violation that it finds sends the nets it names to the next pass. Top
+checker runs over small squares around the wires of every net routed
+since its last run, with every wire in place (``MLSE_ECO_CHECK``), and a
+violation that names a net of the round sends the nets it names to the
+next pass. Top
 run 7, which ran without the check, left 31 such violations, each between
 a rerouted and a held net. Checking only the last pass's nets was not
 enough: on top run 7's routed base, the timing round's first pass of 361
 nets ended with router violations, the check then covered only the next
-passes' four and two nets, and the result still held 33. On tile run 5's routed layout a round
+passes' four and two nets, and the result still held 33. On the tile
+this does not yet converge: in tile run 9 the checks found 27, 11, 11, 7,
+7 and 6 such violations in turn, at 5 to 8 minutes a check, and the
+round fell back to a full reroute after eight passes
+(``runs/closure_4.rst``). Until the stand-ins carry the rule, the ECO's
+routing of a tile round is not bounded by the few nets it changes. On tile run 5's routed layout a round
 that added one buffer rerouted 6 nets in 4 minutes at four threads, left
 the other 30,822 wires as they were, and moved no untouched register's
 clock by more than 0.43 ps, so the ECO repairs hold to 3 ps at both

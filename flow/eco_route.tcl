@@ -559,10 +559,12 @@ proc eco_route_scratch {input output names wires squares report} {
 # One pass: the set routed with the rest held, in a scratch session, and
 # the result checked with every wire in place. Empty when clean, else why,
 # the nets named and the boxes of the markers (um). Routed holds every net
-# that the round has routed so far, this pass's too: the check covers all
-# their wires, because a pass that the router leaves with violations is
-# not checked, and the wires that it hands on must be checked by a later
-# one.
+# that the round has routed so far, this pass's too, and a marker that
+# names one of them is the round's. The check covers the wires of every
+# net routed since the last check (::eco_unchecked), because a pass that
+# the router leaves with violations is not checked, and the wires that it
+# hands on must be checked by a later one; a wire checked once is met
+# again in the squares of any neighbour routed after it.
 proc eco_route_pass {reroute routed label} {
   set count 0
   foreach name [dict keys $reroute] {
@@ -623,13 +625,14 @@ proc eco_route_pass {reroute routed label} {
     close $file
     # The earlier passes' wires are in this session as they were handed on
     set earlier {}
-    foreach name [dict keys $routed] {
+    foreach name [dict keys $::eco_unchecked] {
       if {![dict exists $reroute $name]} {
         lappend earlier $name
       }
     }
     set boxes [lsort -unique [concat $boxes [eco_squares $earlier]]]
     set markers [eco_check $output $boxes $::env(REPORTS_DIR)/eco_route_check_$label.rpt [dict merge $routed $reroute]]
+    set ::eco_unchecked {}
   }
   file delete $output
   set nets {}
@@ -668,7 +671,7 @@ proc eco_route_pass {reroute routed label} {
 # Route the named nets and nothing else, widening the set until the layout
 # is clean: by the nets that the markers or failing pins name, then by the
 # nets near the markers, reaching further each time. After
-# MLSE_ECO_ROUTE_PASSES passes (8) every wire is routed anew. A pass over a
+# MLSE_ECO_ROUTE_PASSES passes (12) every wire is routed anew. A pass over a
 # few nets costs a minute or two, and routing every wire an hour on the
 # tile.
 proc eco_route_nets {names cells label} {
@@ -681,11 +684,13 @@ proc eco_route_nets {names cells label} {
     dict set reroute $name 1
   }
   set reach [expr {[info exists ::env(MLSE_ECO_ROUTE_REACH)] ? $::env(MLSE_ECO_ROUTE_REACH) : 0.5}]
-  set passes [expr {[info exists ::env(MLSE_ECO_ROUTE_PASSES)] ? $::env(MLSE_ECO_ROUTE_PASSES) : 8}]
+  set passes [expr {[info exists ::env(MLSE_ECO_ROUTE_PASSES)] ? $::env(MLSE_ECO_ROUTE_PASSES) : 12}]
   set widening 0
   set routed {}
+  set ::eco_unchecked {}
   for {set attempt 0} {$attempt < $passes} {incr attempt} {
     set routed [dict merge $routed $reroute]
+    set ::eco_unchecked [dict merge $::eco_unchecked $reroute]
     set result [eco_route_pass $reroute $routed ${label}_$attempt]
     if {$result eq ""} {
       utl::info FLW 961 "eco $label: [dict size $routed] nets rerouted, every other wire kept"

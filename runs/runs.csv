@@ -56,3 +56,6 @@ tile_route_8,bff646f,mlse_tile,5_2 detailed route with ECO rounds (13 min of ECO
 top_route_6,bff646f,mlse_top,5_1 global route (604 hold cells after the tree; stopped in detailed routing),88.2,0,,0,,
 top_cts_trial_9,71d2208,mlse_top,4_1 clock tree on tile run 6's views (483 hold cells; 0 clock nets over 34 ps),51.8,,-3.7,,,
 top_route_7,71d2208/a8d13ab,mlse_top,6 GDS with ECO and sign-off on tile run 6 (FAIL: hold -2.4 ps at scan_in[1] and 31 corner-spacing violations from the ECO's routing; 659 hold cells),178.3,,-2.4,0,31,
+tile_route_9a,eba7016,mlse_tile,5_2 detailed route with ECO rounds in a release-style build (stopped when the timing round's widening by net outlines reached a full reroute),43.6,,0.0,0,,
+top_eco_trial_9a,eba7016,mlse_top,6 ECO on top run 7's routed base and sign-off (slack passed; routing FAIL on 33 corner-spacing violations from an unchecked first pass),178.1,,0.4,0,33,
+tile_route_9,535e15c,mlse_tile,5_2 detailed route with ECO rounds from tile run 9a's global route (checks found 27 to 6 violations in six runs; stopped in the full reroute that followed),43.6,,0.0,0,,

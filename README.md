@@ -113,8 +113,9 @@ skew where it starts. It is not built yet: no run of it has gone from a
 clean checkout to sign-off, and the sign-off record (`runs/signoff.csv`)
 still holds release 1.0's figures, so any new layout fails the `record`
 check until a `--record` run of the release's own layouts. The work so
-far is in closure runs 2 and 3 (`runs/closure_2.rst`,
-`runs/closure_3.rst`), in commits 2894f1e to 7c3e5ab:
+far is in closure runs 2 to 4 (`runs/closure_2.rst`,
+`runs/closure_3.rst`, `runs/closure_4.rst`), in commits 2894f1e to
+the current one:
 
 * hold is repaired to 3 ps over sign-off's at every stage and in the ECO
   at both levels (was 15 ps, and 25 ps in the top's ECO), and the
@@ -134,8 +135,10 @@ far is in closure runs 2 and 3 (`runs/closure_2.rst`,
 * hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
   halved the hold cells after the tree at both levels;
 * the ECO rounds route only the nets they changed, with every other wire
-  held, keep what routed clean when a pass leaves violations, and route
-  every net that lost its wire (`flow/eco_route.tcl`);
+  held, keep what routed clean when a pass leaves violations, route
+  every net that lost its wire, check every wire of the round with every
+  other wire in place, and widen a pass only by the nets whose wires lie
+  within 0.5 um of a marker (`flow/eco_route.tcl`);
 * the tile's global routing takes fewer tracks on M2 and M3, which cut
   its detailed routing from nine iterations and 84 minutes to five and 52
   minutes and left 26 ps more setup slack;
@@ -153,40 +156,61 @@ Its SLVT share is 22.8%, and 21.3% for the macro with tile run 6. Its
 sign-off fails by 2.4 ps of hold on one input (`scan_in[1]` into
 `u_tile_0` at FF), because the ECO measured hold on the reference
 registers that the SDC had chosen before its clock rounds; the ECO now
-reads the SDC again after each extraction (commit a176ac5), which has not
-run in a flow yet.
+reads the SDC again after each extraction (commit a176ac5). In closure
+run 4 the ECO of that commit, run again on top run 7's routed base,
+passed the sign-off's slack check (36 of 36 items, hold +0.4 ps at the
+ECO's end) and every check before routing.
 
 On its sign-off's extraction the tiles' registers arrive 17.0 ps (SS)
 and 5.5 ps (FF) after the top's, within the 20 ps aimed at (were 176 and
 94 ps), and the scan shift simulation passed on it. Its sign-off also
 fails on 31 corner-spacing violations, each between a net that the ECO
-rerouted and a held one; the ECO now checks its new wires with every wire
-in place (commit 7c3e5ab, not yet run in a flow). The DRC deck found the
+rerouted and a held one. With the checker's second opinion on (commit
+7c3e5ab) the same ECO still left 33, because the check covered only the
+passes after one that the router had left with violations; the check
+now covers every net of the round (commit 26638f7), and in trials it
+found and sent back 26, 19 and 12 such violations in turn. The DRC deck found the
 same 31, and the record check fails on the figures the work moved (top
 cell area 1,720.9 um2 against 2,107, setup +178.3 ps against +214.0 ps).
 The other 24 checks passed, and the macro's power at TT is 101.17 mW
 (101.15 mW in release run 1).
 
-Tile runs 7 and 8 did not reach GDS: tile run 7 was stopped when its ECO
-fell back to routing every wire, and tile run 8 stopped at the end of
-detailed routing on 23 nets that its ECO rounds had left without a wire,
-which the ECO now routes too (commit a8d13ab, tried on a hold round only).
+Tile runs 7 to 9 did not reach GDS: tile run 7 was stopped when its ECO
+fell back to routing every wire, tile run 8 stopped at the end of
+detailed routing on 23 nets that its ECO rounds had left without a wire
+(the ECO now routes those too, commit a8d13ab), and tile run 9 (commit
+535e15c, closure run 4) was stopped in the full reroute that its ECO's
+timing round fell back to after eight passes. Its checks found 27, 11,
+11, 7, 7 and 6 violations in turn, almost all corner spacing between a
+rerouted net and a held one, which the router in its own session does
+not see. Up to that point it holds about 88 hold cells (70 after the
+tree, 12 at global route, 6 in the ECO) against 2,368 in tile run 5.
 Tile run 6 stays the tile of record for this work.
 
-Open toward release 1.1: a tile and a top built on the current commit;
-the top's hold cells against the aim of at most 500, which the ports and
-the clock crossing alone come near (specification, section "Clock
-trees"); the register tree's spread after the repairs that follow its
-levelling; the top's global route, whose stock repair still inserts
-BUFx2; the sign-off record written again by a `--record` run; and the
-clean `make signoff` of release 1.1, which needs two full builds, one to
-record and one clean.
+The top's hold aim is now derived from its budgets, group by group, at
+most 700 hold cells (specification, section "Clock trees"): input ports
+timed from a reference register with no common clock path, the tiles'
+outputs timed through their views, paths between the clocks with 28 ps
+of hold uncertainty, and register-to-register paths whose branches part
+high in the tree. Top run 7's 659 are within it.
+
+Open toward release 1.1: the ECO's routing on the tile, which does not
+yet converge without a full reroute, because the router does not hold
+its new wires to corner spacing against the held wires' stand-ins (the next step is
+to find why the stand-ins do not carry the rule, since each check costs
+5 to 8 minutes); a tile and a top built on one commit; the register
+tree's spread after the repairs that follow its levelling; the top's
+global route, whose stock repair still inserts BUFx2; the sign-off
+record written again by a `--record` run; and the clean `make signoff`
+of release 1.1, which needs two full builds, one to record and one
+clean.
 
 Run time. Detailed routing sets the run time of either level. On eight
 threads here the tile's first routing pass took 52 to 62 minutes in tile
-runs 7 and 8 (84 in tile run 6), and its ECO rounds, routing only the
+runs 7 to 9 (84 in tile run 6), and its ECO rounds, routing only the
 changed nets, 13 minutes in tile run 8 (55 in tile run 6, which routed
-the whole tile in each). The top took 83 minutes from its clock tree to
+the whole tile in each) and about 75 minutes in tile run 9 before it fell back
+to a full reroute, most of them in the checks. The top took 83 minutes from its clock tree to
 GDS in top run 7 (the clock tree step at four threads, the rest at eight): 29 minutes of detailed
 routing and 24 of ECO. A release run should therefore take about four
 hours here, three of them in the two levels' flows; that figure is an
