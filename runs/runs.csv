@@ -59,3 +59,4 @@ top_route_7,71d2208/a8d13ab,mlse_top,6 GDS with ECO and sign-off on tile run 6 (
 tile_route_9a,eba7016,mlse_tile,5_2 detailed route with ECO rounds in a release-style build (stopped when the timing round's widening by net outlines reached a full reroute),43.6,,0.0,0,,
 top_eco_trial_9a,eba7016,mlse_top,6 ECO on top run 7's routed base and sign-off (slack passed; routing FAIL on 33 corner-spacing violations from an unchecked first pass),178.1,,0.4,0,33,
 tile_route_9,535e15c,mlse_tile,5_2 detailed route with ECO rounds from tile run 9a's global route (checks found 27 to 6 violations in six runs; stopped in the full reroute that followed),43.6,,0.0,0,,
+tile_eco_trial_9f,e28be19,mlse_tile,5_2 ECO rounds again from tile run 9's routed database (checks of new wires only: 19/11/7/5 violations in four checks; stopped in the ninth pass),43.6,,0.0,0,,
