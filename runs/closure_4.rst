@@ -33,8 +33,11 @@ ECO trials, on this machine (15 cores, 48 GB), side by side.
   had taken up 260 nets; 9d, at commit 26638f7, was stopped in its eighth
   pass, before the full reroute that would have followed; 9e, which
   checks only the wires routed since the last check and allows twelve
-  passes (not committed), was stopped in its first timing pass to give
-  the build the machine.
+  passes (later commit e28be19), was stopped in its first timing pass to
+  give the build the machine.
+- Trial 9f: the tile's ECO rounds with that change, from tile run 9's
+  routed database before its ECO (``flow/eco_rerun.tcl``), stopped in its
+  ninth pass when this run ended.
 - Tile run 9: the tile of the build from its global route again
   (the stages before detailed routing have the same inputs), detailed
   routing with the ECO rounds, to be followed by finish, views and the top
@@ -224,15 +227,18 @@ Trial 9f ran the tile's ECO rounds again from ``5_2_route_pre_eco.odb``
 each check covering only the wires routed since the last one, and twelve
 passes allowed. Its hold repair at six threads chose other cells than the
 build's at eight (33 nets in the first pass against 47). It was stopped
-when this run ended, after its first two checks::
-
+when this run ended, in its ninth pass, after four checks::
 
    [INFO FLW-0992] eco: 194 squares around the new wires checked with every wire in place in 475 s, 19 new violations, 145 left from before
    [INFO FLW-0992] eco: 136 squares around the new wires checked with every wire in place in 366 s, 11 new violations, 99 left from before
+   [INFO FLW-0992] eco: 86 squares around the new wires checked with every wire in place in 248 s, 7 new violations, 71 left from before
+   [INFO FLW-0992] eco: 96 squares around the new wires checked with every wire in place in 222 s, 5 new violations, 74 left from before
 
-So checking only the new wires cut the second check by a third, but the
-count of violations fell no faster than in the build. That change is in
-commit form now (twelve passes, checks of the wires routed since the
+So checking only the new wires halved the later checks, and the count of
+violations kept falling (19, 11, 7, 5), but only by about a third a
+check, not fast enough to call the rounds bounded: the trial had run
+about 50 minutes of ECO routing when it was stopped. That change is in
+commit e28be19 (twelve passes, checks of the wires routed since the
 last check); it has run only in trial 9f.
 
 Why the stand-ins miss the rule was not found. Held nets stand in as
