@@ -2,11 +2,13 @@
 
 # The router rewrites the wire of every regular net that it reads, so a net
 # that must keep its wire is held for the run: its wire is detached from it,
-# and it is made a special net whose special wires repeat the wire's shapes.
-# The router reads those as fixed and leaves them. Its guides are set aside
-# too, because the router stops on a special net with guides (DRT-0218), and
-# the preferred access points of its pins are cleared, because writing them
-# back crashed the router in updateDbAccessPoints.
+# and near the nets to be routed, obstructions repeat the wire's shapes.
+# Its guides are set aside, so that the router does not route it. A held
+# net further off is made special, with no shapes, so that the router does
+# not look for access to its pins (with guides, the router stops on a
+# special net: DRT-0218). The preferred access points of the held
+# nets' pins are cleared, because writing them back crashed the router in
+# updateDbAccessPoints.
 set ::eco_opcode_rect 14
 
 # One decoder, encoder and path iterator for every wire: deleting them
@@ -48,11 +50,17 @@ proc eco_wire_patches {wire} {
   return $patches
 }
 
-# Special wires with the shapes of a net's wire. A special net carries no
-# non-default rule, so the wires of a net with one (the clock trunks' double
-# spacing) are widened by the extra spacing, to keep new wires that far off.
+# Obstructions with the shapes of a net's wire, a via's as the boxes of its
+# layers. The router keeps its new wires to every rule against them,
+# corner spacing too. Special wires in the same place (tile run 9, trial
+# 9f) did not hold it: every check found new corner spacing on M2 and M3
+# between a new via's enclosure and a held net's, which the router had
+# passed (a trial of 60 nets on tile run 9's routed tile: 3 with special
+# wires, 6 with special wires whose vias were boxes, 0 with obstructions).
+# A net with a non-default rule (the clock trunks' double spacing) has
+# its wires widened by the extra spacing, to keep new wires that far off.
 proc eco_stand_in {net wire} {
-  set swire [odb::dbSWire_create $net ROUTED]
+  set block $::eco_block
   set rule [$net getNonDefaultRule]
   set extra {}
   set paths $::eco_paths
@@ -69,7 +77,12 @@ proc eco_stand_in {net wire} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [$via getBoxes] {
+          lappend ::eco_obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
       } else {
         set layer [$shape getTechLayer]
         set grow 0
@@ -80,14 +93,14 @@ proc eco_stand_in {net wire} {
           }
           set grow [dict get $extra $layer]
         }
-        odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
-          [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
+        lappend ::eco_obstructions [odb::dbObstruction_create $block $layer \
+          [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
       }
       incr count
     }
   }
   foreach patch [eco_wire_patches $wire] {
-    odb::dbSBox_create $swire {*}$patch NONE
+    lappend ::eco_obstructions [odb::dbObstruction_create $block {*}$patch]
     incr count
   }
   return $count
@@ -116,7 +129,7 @@ proc eco_net_box {net} {
 }
 
 # Hold every routed net outside the set, and give it back afterwards. Only
-# nets within MLSE_ECO_HOLD_REACH (um) of the set's guides get special wires
+# nets within MLSE_ECO_HOLD_REACH (um) of the set's guides get obstructions
 # to stand in for them. The router works in a few gcells around the guides,
 # and the check after it reads every wire, so anything it missed there is
 # still caught.
@@ -138,6 +151,7 @@ proc eco_hold {reroute} {
   }
 
   set held {}
+  set ::eco_obstructions {}
   set shapes 0
   set standing 0
   foreach net [$::eco_block getNets] {
@@ -172,18 +186,28 @@ proc eco_hold {reroute} {
     foreach iterm [$net getITerms] {
       $iterm clearPrefAccessPoints
     }
-    $net setSpecial
-    lappend held [list $net $wire $guides]
+    # A held net near the set stays a regular net with no wire and no
+    # guides, which the router leaves alone; one further off is made
+    # special, so that the router does not look for access to its pins
+    if {!$close} {
+      $net setSpecial
+    }
+    lappend held [list $net $wire $guides $close]
   }
-  utl::info FLW 990 "eco: [llength $held] nets held in place, $standing of them near the rerouted ones as $shapes special shapes"
+  utl::info FLW 990 "eco: [llength $held] nets held in place, $standing of them near the rerouted ones as $shapes obstructions"
   return $held
 }
 
 proc eco_release {held} {
+  foreach obstruction $::eco_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::eco_obstructions {}
   foreach entry $held {
-    lassign $entry net wire guides
-    $net destroySWires
-    $net clearSpecial
+    lassign $entry net wire guides close
+    if {!$close} {
+      $net clearSpecial
+    }
     $wire attach $net
     foreach guide $guides {
       lassign $guide layer via_layer box congested to_term jumper
@@ -561,10 +585,10 @@ proc eco_route_scratch {input output names wires squares report} {
 # the nets named and the boxes of the markers (um). Routed holds every net
 # that the round has routed so far, this pass's too, and a marker that
 # names one of them is the round's. The check covers the wires of every
-# net routed since the last check (::eco_unchecked), because a pass that
-# the router leaves with violations is not checked, and the wires that it
-# hands on must be checked by a later one; a wire checked once is met
-# again in the squares of any neighbour routed after it.
+# net routed since the last check (::eco_unchecked), so that a wire that a
+# pass hands on unchecked (MLSE_ECO_CHECK = 0) is checked by a later one; a
+# wire checked once is met again in the squares of any neighbour routed
+# after it.
 proc eco_route_pass {reroute routed label} {
   set count 0
   foreach name [dict keys $reroute] {
@@ -615,11 +639,19 @@ proc eco_route_pass {reroute routed label} {
   set markers [eco_read_markers $report]
   utl::info FLW 967 "eco $label: detailed routing of $count nets ended with [llength $markers] violations in [format %.0f $seconds] s"
 
-  # Second opinion (MLSE_ECO_CHECK = 1): the checker with every wire back
-  # as it is. It is stricter than the router, and on the routed tile it
-  # also flags corner spacing and end-of-line keep-out between nets that no
-  # ECO touched.
-  if {![llength $markers] && [info exists ::env(MLSE_ECO_CHECK)] && $::env(MLSE_ECO_CHECK)} {
+  # The judge (MLSE_ECO_CHECK = 1): the checker with every wire back as it
+  # is, after every pass, whatever the router reported. Its markers, not
+  # the router's, decide the pass. The router reports end-of-line keep-out
+  # against the obstructions that stand in for held wires where the
+  # checker, with the held nets' own wires in place, finds none (a trial of
+  # 60 nets on tile run 9's routed tile: 2 router markers, 0 from the
+  # checker), and with every wire in place the checker also flags corner
+  # spacing and end-of-line keep-out between nets that no ECO touched,
+  # which it counts as there before.
+  if {[info exists ::env(MLSE_ECO_CHECK)] && $::env(MLSE_ECO_CHECK)} {
+    if {[llength $markers]} {
+      utl::info FLW 995 "eco $label: the router's [llength $markers] violations go to the check with every wire in place"
+    }
     set file [open $squares]
     set boxes [read $file]
     close $file
