@@ -639,31 +639,33 @@ arrivals that the round measured move too. Release 1.0 therefore repaired
 hold in the top's ECO to 25 ps. The rounds now route only the nets they
 changed (``flow/eco_route.tcl``). The database goes to an OpenROAD session
 of its own, in which every other routed net within 10 um of a changed net
-stands as a special net whose shapes repeat its wire, so the router
-treats it as fixed, and the new wires come back into the flow's session
-unchanged. Where the router leaves violations, the wires of every net
-that no marker names are kept, and the next pass routes only the nets
-that the markers name, then also the nets whose wires come within
-0.5 um of a marker, further each time; after twelve passes every wire is routed
+loses its wire and guides for the run, and obstructions repeat its
+wire's shapes, so the router keeps every rule against them and leaves
+them in place; the new wires come back into the flow's session
+unchanged. After every pass the checker runs over small squares around
+the wires routed since its last run, with every wire in place
+(``MLSE_ECO_CHECK``), and its markers decide: a violation that names a
+net of the round sends the nets it names to the next pass, and the wires
+of every other net of the pass are kept. Where that adds no net, the
+next pass also takes the nets whose wires come within 0.5 um of a
+marker, further each time; after twelve passes every wire is routed
 anew.
 
-The router in that session does not hold its wires to the corner-spacing
-rule (M2.S.6, M3.S.6) against the stand-ins, so once a pass is clean the
-checker runs over small squares around the wires of every net routed
-since its last run, with every wire in place (``MLSE_ECO_CHECK``), and a
-violation that names a net of the round sends the nets it names to the
-next pass. Top
-run 7, which ran without the check, left 31 such violations, each between
-a rerouted and a held net. Checking only the last pass's nets was not
-enough: on top run 7's routed base, the timing round's first pass of 361
-nets ended with router violations, the check then covered only the next
-passes' four and two nets, and the result still held 33. On the tile
-this does not yet converge: in tile run 9 the checks found 27, 11, 11, 7,
-7 and 6 such violations in turn, at 5 to 8 minutes a check, and the
-round fell back to a full reroute after eight passes
-(``runs/closure_4.rst``). Until the stand-ins carry the rule, the ECO's
-routing of a tile round is not bounded by the few nets it changes. On tile run 5's routed layout a round
-that added one buffer rerouted 6 nets in 4 minutes at four threads, left
+The held wires first stood in as special wires. The router then did not
+hold its new wires to the corner-spacing rule (M2.S.6, M3.S.6) against
+them: top run 7 left 31 such violations, each between a rerouted and a
+held net, and on the tile the checks found 27, 11, 11, 7, 7 and 6 in turn
+in tile run 9, which fell back to a full reroute. In a trial of 60 nets
+on tile run 9's routed tile, the check found 3 with special wires, 6 with
+special wires whose vias were boxes, and none with obstructions
+(``runs/closure_5.rst``). The router reports end-of-line keep-out
+against obstructions that the checker, with the held nets' own wires,
+does not find, which is why the checker and not the router decides a
+pass. With obstructions, top run 7's ECO routed 375 nets in its rounds
+and its layout passed sign-off's routing check, and the tile's timing
+round of tile run 10 converged in four passes over 171 nets.
+
+On tile run 5's routed layout a round that added one buffer rerouted 6 nets in 4 minutes at four threads, left
 the other 30,822 wires as they were, and moved no untouched register's
 clock by more than 0.43 ps, so the ECO repairs hold to 3 ps at both
 levels, as the earlier stages do.

@@ -135,10 +135,12 @@ the current one:
 * hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
   halved the hold cells after the tree at both levels;
 * the ECO rounds route only the nets they changed, with every other wire
-  held, keep what routed clean when a pass leaves violations, route
-  every net that lost its wire, check every wire of the round with every
-  other wire in place, and widen a pass only by the nets whose wires lie
-  within 0.5 um of a marker (`flow/eco_route.tcl`);
+  held (near the changed nets as obstructions, which the router keeps
+  every rule against), keep what routed clean when a pass leaves
+  violations, route every net that lost its wire, check the new wires
+  with every other wire in place after every pass, and widen a pass only
+  by the nets whose wires lie within 0.5 um of a marker
+  (`flow/eco_route.tcl`);
 * the tile's global routing takes fewer tracks on M2 and M3, which cut
   its detailed routing from nine iterations and 84 minutes to five and 52
   minutes and left 26 ps more setup slack;
