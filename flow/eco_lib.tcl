@@ -101,12 +101,19 @@ proc eco_remove_unloaded {net} {
     odb::dbNet_destroy $net
     incr removed
     set net $input
+    # The net that fed the buffer has lost a pin, and its wire still runs
+    # to where the pin was
+    if {$net ne "NULL"} {
+      lappend ::eco_pin_lost [$net getName]
+    }
   }
   return $removed
 }
 
+# Returns the names of the nets that fed a removed buffer and are left
 proc eco_remove_pending {label} {
   set removed 0
+  set ::eco_pin_lost {}
   foreach net $::eco_unloaded {
     incr removed [eco_remove_unloaded $net]
   }
@@ -114,6 +121,13 @@ proc eco_remove_pending {label} {
   if {$removed} {
     utl::info FLW 969 "eco $label: $removed buffers that drove nothing taken out"
   }
+  set left {}
+  foreach name [lsort -unique $::eco_pin_lost] {
+    if {[$::eco_block findNet $name] ne "NULL"} {
+      lappend left $name
+    }
+  }
+  return $left
 }
 
 # Legalize the changed cells around the others, then reroute every net on
@@ -189,7 +203,15 @@ proc eco_route {before label} {
     }
   }
   global_route -end_incremental
-  eco_remove_pending $label
+  # A net that fed a removed buffer is routed again too: in top run 8 one
+  # kept its wire to the removed buffer's pin, whose M1 landing then broke
+  # the minimum area and the spacing to the filler put in its place.
+  foreach name [eco_remove_pending $label] {
+    set net [$::eco_block findNet $name]
+    if {[$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 
   # Every other net that has lost its wire is routed too. In tile run 8,
   # 23 nets whose cells had not changed were left without a wire, and the
