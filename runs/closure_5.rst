@@ -142,3 +142,46 @@ and 38 from its input ports.
 .. image:: tile_route_10.png
 
 Tile run 10's final layout, cells by unit (``make tile-final-image``).
+
+Top run 8
+---------
+
+The top of the build, from synthesis on tile run 10's views (``make
+top-eco``, 6,113 s): the clock tree step took 1,322 s and inserted 418
+hold buffers (327 endpoints), detailed routing 1,650 s, and the ECO about
+34 minutes. Its clock rounds took out 18 buffers that drove nothing and
+moved the clock buffers of three SRAMs whose lead was off by more than
+30 ps at SS (``u_feeder_0``: +37.6 ps, ``u_feeder_1``: +31.8 ps,
+``u_feeder_2``: +30.6 ps). Its timing round repaired hold from -17.8 ps
+and routed 263 nets in one pass, which the check found clean::
+
+   [INFO FLW-0992] eco: 237 squares around the new wires checked with every wire in place in 153 s, 0 new violations, 45 left from before
+   [INFO FLW-0961] eco timing_0: 263 nets rerouted, every other wire kept
+   [INFO FLW-0965] eco final: setup 46.0 ps, hold 3.0 ps
+   [INFO FLW-0960] eco: 0 clock nets over 40 ps on the extracted layout
+
+``scripts/hold_buffers.tcl`` on its final layout counts 609 hold cells
+of 93,103 instances (7,124 in top run 4, release 1.0; the specification's
+aim: at most 700): 293 in logic, 273 before register data pins, 29
+before scan inputs, 18 before the tiles' ``scan_in``. By what drives
+them, the most come from the tiles' ``cfg_rd_data`` (86), the input
+port ``smp_data`` (72) and the configuration bus's registers (71).
+
+Its sign-off with ``--record`` failed on routing, with two markers at
+one place::
+
+   fail rules/Metal_Spacing/M1: 1 in .../routing/violations.txt: inst:FILLER_704_4188 and net2094 at 227.270 191.380 um
+   fail rules/Min_Area/M1: 1 in .../routing/violations.txt: net2094 at 227.259 191.385 um
+
+``net2094`` is a clock net that fed ``u_feeder_0/clock_slew_split_1162267``,
+one of the 18 buffers that the clock round took out. The net kept its
+wire, whose ``VIA12`` landing on the removed buffer's pin was left as a
+lone M1 shape under the minimum area, beside the filler put in the
+buffer's place. The ECO collected the nets to route before it took the
+buffers out, so the feeding net was never routed again. Commit 9206cac
+routes every net that fed a removed buffer with the round's other nets.
+The 24 other checks that had run passed; the sign-off was stopped there,
+before its DRC and mutant checks, and the top's ECO was run again from
+the routed top with that commit (the recipe of ``make top-eco``, run
+directly so that the stages before it, whose inputs had not changed,
+were not made again).

@@ -60,3 +60,7 @@ tile_route_9a,eba7016,mlse_tile,5_2 detailed route with ECO rounds in a release-
 top_eco_trial_9a,eba7016,mlse_top,6 ECO on top run 7's routed base and sign-off (slack passed; routing FAIL on 33 corner-spacing violations from an unchecked first pass),178.1,,0.4,0,33,
 tile_route_9,535e15c,mlse_tile,5_2 detailed route with ECO rounds from tile run 9a's global route (checks found 27 to 6 violations in six runs; stopped in the full reroute that followed),43.6,,0.0,0,,
 tile_eco_trial_9f,e28be19,mlse_tile,5_2 ECO rounds again from tile run 9's routed database (checks of new wires only: 19/11/7/5 violations in four checks; stopped in the ninth pass),43.6,,0.0,0,,
+tile_eco_trial_10,d72cb2c,mlse_tile,5_2 reroute of 60 nets on tile run 9's routed tile with held wires as special wires / their boxes / obstructions (check: 3 / 6 / 0 new violations),,,,,,
+top_eco_trial_10,d72cb2c,mlse_top,6 ECO on top run 7's routed base with held wires as obstructions and sign-off --only routing slack (routing PASS; 375 nets rerouted),179.8,,0.4,0,0,
+tile_route_10,0508aad/d72cb2c,mlse_tile,6 GDS and sign-off --record from tile run 9a's global route (PASS; 88 hold cells; ECO timing round 171 nets in four passes),43.6,0,3.0,0,0,3937
+top_route_8a,d72cb2c,mlse_top,6 GDS with ECO on tile run 10's views and sign-off (routing FAIL: a net kept its wire to a buffer the ECO took out; the 24 other checks that had run passed; stopped before DRC and mutants; 609 hold cells),46.0,,3.0,0,2,
