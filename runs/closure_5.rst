@@ -185,3 +185,37 @@ before its DRC and mutant checks, and the top's ECO was run again from
 the routed top with that commit (the recipe of ``make top-eco``, run
 directly so that the stages before it, whose inputs had not changed,
 were not made again).
+
+The ECO again (commit 9206cac, 1,863 s with its report and GDS) routed
+38 nets in its first clock pass (37 before, ``net2094`` now among them)
+and ended as the first: 263 nets in one timing pass, setup +46.0 ps, hold
++3.0 ps, 609 hold cells. Its sign-off with ``--record`` (ten jobs,
+2,549 s, most of it in the DRC deck's windows) passed and wrote the
+top's rows of ``runs/signoff.csv``::
+
+   figures: bench_decisions_per_cycle=4 bench_latency_cycles=110 bench_latency_spread_cycles=0 bench_cycles=2995 synth_cells=8939 die_area_um2=94243 core_area_um2=92801 cell_area_um2=1685 wire_length_um=1.4445e+05 power_mw=99.909 period_ns=1.176 setup_slack_ns=0.045951 hold_slack_ns=0.003044 timed_endpoints=10882 exceptions=10 excepted_endpoints=8 max_delays_ns=3.528
+   SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack at the top fell from +214.0 ps (release 1.0) and +179.8 ps
+(top run 7) to +46.0 ps; its worst paths were not read in this run.
+
+.. image:: top_route_8.png
+
+Top run 8's final layout with its clock nets (``make top-final-image``).
+
+Left open
+---------
+
+- The release run of 1.1 (a clean checkout, an empty ``build/``,
+  ``make signoff`` and ``make handoff``) has not started; tile run 10 and
+  top run 8 are its layouts of record. The clock report, the power by
+  group, the targets (SLVT share) and the scan shift simulation were not
+  run on them here.
+- The top's setup slack fell to +46.0 ps; why was not read.
+- The ECO's clock rounds still move the clock buffers of SRAMs whose lead
+  is off by more than 30 ps at SS (three in top run 8), so their taps
+  planned with the tree are not yet where the routed layout needs them.
+- Each ECO pass on the tile costs 4 to 10 minutes however few nets it
+  routes, most of it access points for the held nets' pins.
+- The third check of tile run 10's timing round found one violation that
+  the router had not reported; its kind was not kept.

@@ -109,13 +109,13 @@ Open, estimated and weak points:
 ## Toward release 1.1
 
 Release 1.1 recovers the hold buffers of release 1.0 by fixing each clock
-skew where it starts. It is not built yet: no run of it has gone from a
-clean checkout to sign-off, and the sign-off record (`runs/signoff.csv`)
-still holds release 1.0's figures, so any new layout fails the `record`
-check until a `--record` run of the release's own layouts. The work so
-far is in closure runs 2 to 4 (`runs/closure_2.rst`,
-`runs/closure_3.rst`, `runs/closure_4.rst`), in commits 2894f1e to
-the current one:
+skew where it starts. It is not released yet: its layouts of record,
+tile run 10 and top run 8 (closure run 5, `runs/closure_5.rst`), were
+built and signed off with `--record`, which wrote their figures into the
+sign-off record (`runs/signoff.csv`), but no run of it has yet gone
+from a clean checkout with an empty `build/` to sign-off (the release
+run). The work is in closure runs 2 to 5 (`runs/closure_2.rst` to
+`runs/closure_5.rst`), in commits 2894f1e to the current one:
 
 * hold is repaired to 3 ps over sign-off's at every stage and in the ECO
   at both levels (was 15 ps, and 25 ps in the top's ECO), and the
@@ -182,12 +182,40 @@ fell back to routing every wire, tile run 8 stopped at the end of
 detailed routing on 23 nets that its ECO rounds had left without a wire
 (the ECO now routes those too, commit a8d13ab), and tile run 9 (commit
 535e15c, closure run 4) was stopped in the full reroute that its ECO's
-timing round fell back to after eight passes. Its checks found 27, 11,
-11, 7, 7 and 6 violations in turn, almost all corner spacing between a
-rerouted net and a held one, which the router in its own session does
-not see. Up to that point it holds about 88 hold cells (70 after the
-tree, 12 at global route, 6 in the ECO) against 2,368 in tile run 5.
-Tile run 6 stays the tile of record for this work.
+timing round fell back to after eight passes, because the router in its
+own session did not hold its new wires to corner spacing against the
+special wires that stood in for the held nets. Held wires near the
+changed nets now stand in as obstructions, which the router keeps every
+rule against, and the check with every wire in place judges every pass
+(commit d72cb2c, `runs/closure_5.rst`): in a trial of 60 nets the check
+found 3 new violations with special wires and none with obstructions.
+
+Tile run 10 (closure run 5, the tile of record for release 1.1) is the
+first tile of this work at GDS: the build's detailed routing with the
+ECO rounds of commit d72cb2c, on the global route of tile run 9a, whose
+inputs are those of this commit. Its ECO's timing round routed 171 nets
+in four passes and about 48 minutes, with every other wire kept, and
+ended at +43.6 ps setup and +3.0 ps hold. It holds 88 hold cells of
+64,966 instances (2,368 in tile run 5; the aim is 300), and its sign-off
+with `--record` passed (SIGNOFF PASS, 27 checks): setup +43.6 ps, hold
++3.0 ps, cell area 3,936.8 um2 (4,103.8 in release run 1), power 8.14 mW
+at TT. The same ECO code on top run 7's routed base (trial 10) routed
+375 nets and passed sign-off's routing and slack checks, where it had
+left 33 corner-spacing violations before.
+
+Top run 8 (closure run 5, the top of record for release 1.1) was built
+from synthesis on tile run 10's views. Its first ECO left one clock net
+wired to a buffer that the ECO had taken out, which sign-off's routing
+check found (commit 9206cac routes such nets again); its ECO was then run
+again from the routed top. It holds 609 hold cells of 93,103 instances
+(7,124 in top run 4; the aim is at most 700), its ECO routed 263 nets in
+one timing pass with every other wire kept, and it ended at +46.0 ps
+setup and +3.0 ps hold, with no clock net over 40 ps. The whole macro
+thus holds 1,313 hold cells (609 and 88 in each tile) against 26,068 in
+release 1.0. Its sign-off with `--record` passed
+(SIGNOFF PASS, 29 checks): setup +46.0 ps (+214.0 ps in release 1.0; the
+paths that moved were not read in this run), hold +3.0 ps, cell area
+1,685 um2 (2,107), and 99.91 mW at TT for the whole macro (101.15 mW).
 
 The top's hold aim is now derived from its budgets, group by group, at
 most 700 hold cells (specification, section "Clock trees"): input ports
@@ -196,28 +224,32 @@ outputs timed through their views, paths between the clocks with 28 ps
 of hold uncertainty, and register-to-register paths whose branches part
 high in the tree. Top run 7's 659 are within it.
 
-Open toward release 1.1: the ECO's routing on the tile, which does not
-yet converge without a full reroute, because the router does not hold
-its new wires to corner spacing against the held wires' stand-ins (the next step is
-to find why the stand-ins do not carry the rule, since each check costs
-5 to 8 minutes); a tile and a top built on one commit; the register
-tree's spread after the repairs that follow its levelling; the top's
-global route, whose stock repair still inserts BUFx2; the sign-off
-record written again by a `--record` run; and the clean `make signoff`
-of release 1.1, which needs two full builds, one to record and one
-clean.
+Open toward release 1.1: the release run itself (`make signoff` or
+`scripts/release_run.sh` from a clean checkout of the release commit,
+with an empty `build/`, then `make handoff`), which has not started, and
+with it the clock report, power by group, targets (SLVT share) and scan
+shift simulation on the layouts of record; why the top's setup slack fell
+to +46.0 ps; the register tree's spread after the repairs that follow its levelling; the
+top's global route, whose stock repair still inserts BUFx2; and the
+ECO's clock rounds at the top, which still move an SRAM's clock buffer
+when its lead is off by more than 30 ps at SS.
 
-Run time. Detailed routing sets the run time of either level. On eight
-threads here the tile's first routing pass took 52 to 62 minutes in tile
-runs 7 to 9 (84 in tile run 6), and its ECO rounds, routing only the
-changed nets, 13 minutes in tile run 8 (55 in tile run 6, which routed
-the whole tile in each) and about 75 minutes in tile run 9 before it fell back
-to a full reroute, most of them in the checks. The top took 83 minutes from its clock tree to
-GDS in top run 7 (the clock tree step at four threads, the rest at eight): 29 minutes of detailed
-routing and 24 of ECO. A release run should therefore take about four
-hours here, three of them in the two levels' flows; that figure is an
-estimate until a release run gives it. A release run (`make signoff` or
-`scripts/release_run.sh`) records each flow stage's wall time.
+Run time. Detailed routing and the ECO set the run time of either
+level. On eight threads here, tile run 10 took 143 minutes from
+synthesis to GDS by its stages' logs (synthesis to global route 26
+minutes, in the build of tile run 9a; detailed routing 67 minutes, with a
+top trial beside it; its ECO rounds about 48 minutes; finish 6 minutes)
+and its views 8 minutes more. Each ECO pass takes 4 to 10 minutes on
+the tile however few nets it routes, because the router gives access
+points to every pin of the held nets near them. Top run 8 took 102
+minutes from synthesis to GDS: 22 minutes of clock tree, 27 of detailed
+routing and about 34 of ECO. Sign-off takes about 12 minutes for the
+tile and 15 for the top on this machine. A release run, which builds the
+tile and then the top and signs off each, should therefore take about
+four hours and three quarters here, most of it in the two levels' flows;
+that figure is an estimate until the release run gives it. A release
+run (`make signoff` or `scripts/release_run.sh`) records each flow
+stage's wall time.
 
 ## Release 1.0
 
