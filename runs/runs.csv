@@ -65,3 +65,5 @@ top_eco_trial_10,d72cb2c,mlse_top,6 ECO on top run 7's routed base with held wir
 tile_route_10,0508aad/d72cb2c,mlse_tile,6 GDS and sign-off --record from tile run 9a's global route (PASS; 88 hold cells; ECO timing round 171 nets in four passes),43.6,0,3.0,0,0,3937
 top_route_8a,d72cb2c,mlse_top,6 GDS with ECO on tile run 10's views and sign-off (routing FAIL: a net kept its wire to a buffer the ECO took out; the 24 other checks that had run passed; stopped before DRC and mutants; 609 hold cells),46.0,,3.0,0,2,
 top_route_8,9206cac,mlse_top,6 ECO again on top run 8's routed top and sign-off --record (PASS; 609 hold cells; 99.91 mW macro),46.0,,3.0,0,0,1685
+tile_route_11,c4a362e,mlse_tile,6 GDS in release run 2 (clean clone of c4a362e with an empty build/; same final netlist and views as tile run 10; 88 hold cells),43.6,0,3.0,0,0,3937
+top_route_9,c4a362e,mlse_top,6 GDS with ECO in release run 2 (clean clone of c4a362e with an empty build/; same final netlist as top run 8; 609 hold cells),46.0,,3.0,0,0,1685
