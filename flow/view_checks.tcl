@@ -22,7 +22,11 @@ proc clock_port_names {} {
   return $names
 }
 
-# {port clock_port timing_type rise|fall} to the margin in ps
+# {port clock_port timing_type rise|fall} to the margin in ps. Inputs
+# whose paths a set_max_delay bounds (the asynchronous resets into their
+# synchronizers) are listed in ::path_delay_ports instead: the tool writes
+# their bound as a setup arc against the capture clock's latency, which is
+# not a check that the derates change, so their arcs stay as written.
 proc check_margins {} {
   set clock_ports [clock_port_names]
   set margins {}
@@ -35,7 +39,11 @@ proc check_margins {} {
       set ends [find_timing_paths -${transition}_from $port -path_delay min_max \
         -group_path_count 1000000 -endpoint_path_count 2]
       foreach end $ends {
-        if {[$end is_output_delay] || [$end is_unconstrained] || [$end is_path_delay]} {
+        if {[$end is_path_delay]} {
+          dict set ::path_delay_ports $port_name 1
+          continue
+        }
+        if {[$end is_output_delay] || [$end is_unconstrained]} {
           continue
         }
         set start [[lindex [get_property $end points] 0] arrival]
@@ -73,6 +81,7 @@ proc set_boundary_slews {clock_slew data_slew} {
 }
 
 # Margins at every pair of boundary slews
+set ::path_delay_ports {}
 set tables {}
 foreach clock_slew $clock_slews {
   foreach data_slew $data_slews {
@@ -100,6 +109,7 @@ set clock_index [join [lmap slew $clock_slews { format %.5f $slew }] ", "]
 set data_index [join [lmap slew $data_slews { format %.5f $slew }] ", "]
 set template 0
 set written {}
+set kept {}
 set pin ""
 set related ""
 set type ""
@@ -135,6 +145,12 @@ for {set index 0} {$index < $count} {incr index} {
       || ![regexp {^\s*\}} [lindex $lines $index+2]]} {
     error "$liberty: cannot read the $type $transition constraint of $pin"
   }
+  if {![dict exists $plain $key] && [dict exists $::path_delay_ports $pin] && [string match setup_* $type]} {
+    lappend output $line [lindex $lines $index+1] [lindex $lines $index+2]
+    lappend kept $key
+    incr index 2
+    continue
+  }
   if {![dict exists $plain $key] || abs([dict get $plain $key] - $value) > 0.01} {
     error "$liberty: $key is $value ps, against [expr {[dict exists $plain $key] ? [format %.5f [dict get $plain $key]] : "none"}] ps timed again"
   }
@@ -165,4 +181,5 @@ puts -nonewline $stream [join $output \n]
 close $stream
 file rename -force $liberty.tmp $liberty
 puts "check arcs: [dict size $written] constraints with derates over [llength $clock_slews] clock and\
-[llength $data_slews] data slews"
+[llength $data_slews] data slews; [llength $kept] of set_max_delay paths kept as written\
+([join [lsort -unique [lmap key $kept { lindex $key 0 }]] {, }])"
