@@ -402,7 +402,21 @@ What the views rest on
   input's slew. ``make handoff`` compares each tile input's setup and hold
   in the views with flat timing of both netlists and fails where a view is
   more than 2 ps kinder (``flow/handoff/view_timing.sh``). The top's own
-  views go through the same step, which has not yet run on a top layout.
+  views go through the same step. There, the arcs of ``rst_n`` and
+  ``axi_rst_n``, whose only paths a ``set_max_delay`` bounds into the reset
+  synchronizers, stay as ``write_timing_model`` wrote them (a setup arc
+  against the capture clock), since they hold no check that the derates
+  change.
+- The tile's Liberty views give its inputs no transition limit, and the
+  tile was signed off with a BUFx4_ASAP7_75t_L driving every input. A
+  parent that drives a tile input over a long wire therefore gets no
+  warning from the views, though the cell behind the pin keeps the kit's
+  320 ps limit. In release 1.1 the top does so: on the layouts of tile run
+  10 and top run 8, whose final netlists release run 2 repeats, flat timing
+  finds 50 pins inside five tiles over 320 ps at SS, the worst 1,459.9 ps,
+  each the input of a hold cell right behind a tile input. Slack through
+  them is positive in flat timing as in sign-off. This is an open point
+  of the release (README).
 - The SRAMs have a typical Liberty view only, which every corner uses with
   a 10% derate. Slack on paths through an SRAM, and the power, are
   estimates for that reason. Every port meets a register before any SRAM,

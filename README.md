@@ -9,9 +9,10 @@ each decoding one window of 112 symbols at one symbol per cycle, under a top
 (`mlse_top`) that schedules the windows through four feeder SRAMs and puts the
 decisions back in order through two reorder SRAMs.
 
-![Routed top](runs/top_route_4.png)
+![Routed top](runs/top_route_8.png)
 
-The routed top of release run 1: the top's own cells by unit and its clock
+The routed top of release run 2 (top run 9, whose picture is top run 8's
+byte for byte): the top's own cells by unit and its clock
 wiring, beside the tiles and SRAMs drawn as outlines.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -21,83 +22,120 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The latest release is 1.0 (commit db011cd), and the table below gives its
-figures. This branch holds work toward release 1.1, which recovers the
-area and power that the hold buffers of release 1.0 take by fixing each
-clock skew where it starts. That work is not released and is not signed
-off as a whole; its state is under "Toward release 1.1" below.
+The latest release is 1.0 (commit db011cd, section "Release 1.0" below).
+Release 1.1, which recovers the area and power that release 1.0's hold
+cells take by fixing each clock skew where it starts, was built in
+release run 2 (`runs/release_2.rst`) from a clean clone of commit c4a362e
+with an empty `build/`, by the steps of `make signoff`
+(`scripts/release_run.sh`): tile run 11 and top run 9, each to GDS, the
+top's ECO, `signoff run` at each level, the project's own checks, and
+`signoff run --release` at each level. It is **not released**: both
+levels pass sign-off, but the project's flat timing check fails at FF by
+4.5 ps of hold on paths from the tiles' outputs into the top (first open
+point below). The table gives release run 2's figures; release 1.0's are
+in `runs/release_1.rst`. The RTL is that of release 1.0, frozen from
+commit a0f6011.
 
-**Release 1.0.** Release run 1 (`runs/release_1.rst`) rebuilt both levels
-from a clean checkout of commit 2cbf2ed with an empty `build/`, by the
-steps of `make signoff` (`scripts/release_run.sh`): tile run 5 and top run
-4, each to GDS, the top's ECO, `signoff run` at each level, the project's
-own checks, and `signoff run --release` at each level. Every figure below
-comes from that run unless its row says otherwise. The RTL is frozen from
-commit a0f6011; since then only assertions and the arming of a simulation
-check have changed (commits c597f0f, a2e43ef, 669f59e), and synthesis
-removes both.
-
-* `mlse_tile`: **signed off**, SIGNOFF PASS (28 checks) and the release
-  bars passed, on tile run 5.
-* `mlse_top`: **signed off**, SIGNOFF PASS (30 checks) and the release
-  bars passed, on top run 4.
-* Own checks on the same layouts: clock report, flat timing, scan shift
-  simulation, four-state run and targets all PASS.
-* Hand-off views of both levels from these layouts (`make handoff`):
-  plain SDC read back within 1 ps of sign-off, view checks and manifest
-  passed.
+* `mlse_tile`: SIGNOFF PASS (27 checks) and the release bars passed, on
+  tile run 11; its lock check, which the clone's folder hid from the
+  release steps, passed in a run of its own on the same clone
+  (`runs/release_2.rst`).
+* `mlse_top`: SIGNOFF PASS (30 checks, the lock among them) and the
+  release bars passed, on top run 9.
+* Own checks on the same layouts: clock report, power by group, scan
+  shift simulation, four-state run and targets PASS; flat timing **FAIL**
+  (hold -4.5 ps at FF).
+* Hand-off views (`make handoff`, from a checkout of commit 214f473 on a
+  copy of the run's `build/`): the plain SDC's read-back and the view
+  checks passed at both levels; the views' timing against flat timing
+  (`flow/handoff/view_timing.sh`) and the manifest had not ended when this
+  was written (`runs/release_2.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +24.5 ps; top +214.0 ps | sign-off, release run 1 |
-| Hold at SS, TT and FF | slack at least 0 | tile +6.3 ps (FF); top +18.5 ps (FF) | sign-off, release run 1 |
-| Port skew | within 5% of the period of the mean (58.8 ps) | tile 37.9 ps; top 40.8 ps | sign-off, release run 1 |
-| Clock-path transition | at most 40 ps at every clock pin, every corner | none over at either level: tile worst 35.5 ps, top worst 38.7 ps, both at SS; tiles' `clk` pins 10.3 to 11.1 ps | `scripts/clock_tree.sh`, release run 1 |
-| `axi_clk` against `clk` | mean register arrivals within 15 ps (aim) | 6.5 ps later at SS, 5.3 ps earlier at FF | `scripts/clock_tree.sh`, release run 1 |
-| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both levels' SDC, judged by sign-off (sdc) | `constraints/` |
-| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, release run 1 |
-| Flat timing, both levels' netlists | slack at least 0 | setup +24.5 ps (SS), hold +7.6 ps (FF); across tile boundaries +18.7 ps hold | `scripts/flat_timing.sh`, release run 1 |
+| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +43.6 ps; top +46.0 ps | sign-off, release run 2 |
+| Hold at SS, TT and FF | slack at least 0 | tile +3.0 ps (FF); top +3.0 ps (FF) | sign-off, release run 2 |
+| Port skew | within 5% of the period of the mean (58.8 ps) | tile 39.8 ps; top 37.9 ps | sign-off, release run 2 |
+| Clock-path transition | at most 40 ps at every clock pin, every corner | none over at either level: tile worst 33.3 ps, top worst 36.5 ps, both at SS | `scripts/clock_tree.sh`, release run 2 |
+| `axi_clk` against `clk` | mean register arrivals within 15 ps (aim) | 3.5 ps later at SS, 1.4 ps earlier at FF | `scripts/clock_tree.sh`, release run 2 |
+| Tiles against the top | mean register arrivals within 20 ps at SS and FF | tiles 8.9 ps later at SS and 1.1 ps earlier at FF (release 1.0: 175.5 and 94.2 ps later) | `scripts/clock_tree.sh`, release run 2 |
+| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both levels' SDC, judged by sign-off (sdc); no flow-only margin | `constraints/` |
+| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, release run 2 |
+| Flat timing, both levels' netlists | slack at least 0 | **FAIL**: setup +43.6 ps (SS); hold -4.5 ps at FF on three paths from tile outputs into the top (first open point) | `scripts/flat_timing.sh`, release run 2 |
 | Throughput | 4 decisions per cycle | 4.00 | bench `test=workload` |
 | Latency, port to port | one value, at most 256 cycles | 110 cycles, spread 0 | bench `test=workload` |
 | Survivor depth | 40 to 64, nearest 27,000 cells per tile | S = 40, 28,868 cells | `runs/sizing.rst` |
 | Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_4.rst` |
-| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.46% (VSS) | sign-off, release run 1 |
-| Power, workload at TT | reported | tile 8.28 mW; whole macro 101.15 mW with 2 mW per SRAM | sign-off, release run 1 |
-| Hold buffers at the top | a few hundred (aim) | 7,124 (4,063 from the base flow) | `scripts/hold_buffers.tcl`, release run 1 |
-| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh`, release run 1 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, release run 1 |
-| Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, release run 1 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, release run 1 |
-| SLVT share | at most 28% of cells | not recorded by release run 1; tile run 6 21.3%, top run 7 22.8%, macro 21.3% (work toward release 1.1) | `scripts/targets.sh` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS, and `--release` at both | `runs/release_1.rst` |
+| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.45% | sign-off, release run 2 |
+| Power, workload at TT | reported | tile 8.14 mW; whole macro 99.91 mW with 2 mW per SRAM; the top's own cells 4.14 mW clock, 0.04 mW hold cells, 4.07 mW logic | sign-off and `scripts/power_groups.py`, release run 2 |
+| Hold cells | a few hundred at the top (aim at most 700) and a few hundred a tile (aim at most 300), specification, section "Clock trees" | top 609; tile 88 each; macro 1,313 (release 1.0: 7,124, 2,368 and 26,068) | `scripts/hold_buffers.tcl`, release run 2 |
+| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh`, release run 2 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, release run 2 |
+| Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, release run 2 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, release run 2 |
+| SLVT share | at most 28% of cells | tile 21.3% (6,111 of 28,639), top 22.5% (2,398 of 10,639), macro 21.4% (51,286 of 239,751) | `scripts/targets.sh`, release run 2 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS, and `--release` at both | `runs/release_2.rst` |
 
 Closed: specification, interface and design review (read against the
 frozen RTL and the release layouts); reference model and vectors; RTL of
-both levels, frozen; the top-level bench; constraints by level and mode
-with no flow-only branch; scan chains and their shift simulation; the
-four-state run after reset; the clock repaired on routed wires at both
-levels, with no clock pin over 40 ps; the project's own checks seen to
-fail on bad inputs (`runs/check_faults_1.rst`, and the clock report in
-`runs/top_route_2.rst`); the hand-off views, their checks and the
-integration notes; the release run.
+both levels, frozen; the top-level bench, locked for release 1.1;
+constraints by level and mode with no flow-only branch; scan chains,
+ordered by clock branch after the tree at both levels, and their shift
+simulation; the four-state run after reset; the clock repaired on routed
+wires at both levels, with no clock pin over 40 ps; the tiles' registers
+within 20 ps of the top's at SS and FF; the hold cells at the
+specification's aims at both levels; the ECO routing only the nets it
+changes; the project's own checks seen to fail on bad inputs
+(`runs/check_faults_1.rst`, and the clock report in
+`runs/top_route_2.rst`); the integration notes.
 
 Open, estimated and weak points:
 
-* The top's hold buffers: 7,124 against the specification's aim of a few
-  hundred. By the pins they guard (`scripts/hold_buffers.tcl`), 3,410 sit
-  on scan paths between the top's own flops, which are stitched by
-  placement before the tree, and the ECO repairs hold to a 25 ps margin
-  because each full reroute moves the arrivals by some ps. The tiles'
-  registers also arrive 94 ps (FF) to 176 ps (SS) after the top's, so
-  paths into the tiles carry buffers too (737 before the tiles'
-  `scan_in`). The specification's section "Clock trees" names the next
-  steps.
-* SRAM clock leads at SS: 58.9 to 83.8 ps against the planned 80 ps,
-  except reorder 1 at 35.6 ps, whose hold the flow's buffers cover.
-* In release 1.0 the flow repairs hold into the tiles with 12 ps over
-  sign-off's 8 ps, because the tile's Liberty view read one scan input's
-  hold about 10 ps more kindly than flat timing did in closure run 1 (the
-  cause is fixed toward release 1.1).
+* Flat timing misses hold at FF on three paths from the tiles' outputs
+  into the top (release run 2): `u_tile_7` `dec_data[0]` into
+  `u_collector_7` by -4.5 ps, `dec_data[11]` by -3.4 ps, and `u_tile_6`
+  `dec_data[0]` into `u_collector_6` by -0.6 ps. The top's sign-off times
+  the same paths through the tile's view and finds +3.4 ps on the worst:
+  the view's clock-to-output arc for `dec_data[0]` reads 237.3 ps at FF
+  from the tile's `clk` pin, against about 226.5 ps for the same path in
+  flat timing, so the view is about 11 ps kinder on an output. The hold
+  repair now leaves 3 ps over sign-off's at both levels, which no longer
+  covers that. `make handoff` holds only the tiles' inputs in the views
+  against flat timing (`flow/handoff/view_timing.sh`), not their outputs.
+  Release 1.1 is held back until the outputs' arcs agree with flat timing
+  or are pessimistic and the top is repaired on them.
+* Long unbuffered nets into the tiles. The top drives some tile inputs
+  from the readers and the configuration bus at the west end over up to
+  about 300 um of unbuffered wire, because the tile's Liberty view gives
+  its inputs no transition limit, so the top's repair never sees one.
+  Flat timing of both netlists of tile run 10 and top run 8, which
+  release run 2 repeats byte for byte (an OpenSTA session of the flat
+  timing script's set-up, SS, functional mode), finds 50 pins inside
+  tiles 1, 3, 5, 6 and 7 over the kit's 320 ps transition limit, each the
+  input of a hold cell right behind a tile input, the worst 1,459.9 ps.
+  Neither sign-off sees them, and the flat timing check reads slack only.
+  The same nets break the specification's tile budget (200 ps for the
+  top's part of an input path; the worst takes about 574 ps), and they set
+  the top's worst setup path (+46.0 ps, through a view table extrapolated
+  from 640 ps to 1.42 ns of transition; flat timing finds +46.3 ps on the
+  same path). In a trial with a 280 ps limit on the view's inputs the
+  top's ECO ended at +293 ps setup with no tile pin over the limit, but
+  with 758 hold cells against the aim of 700 (`runs/release_2.rst`, "Why
+  the top's setup slack fell").
+* The tile's port skew is 39.8 ps against 37.9 ps in release 1.0 (limit
+  58.8 ps); why was not read.
+* SRAM clock leads at SS: +54.5 ps (feeder 3) to +77.2 ps (reorder 0),
+  reorder 1 +75.4 ps (was 35.6 ps), by the ECO's final lines, against the
+  planned 80 ps. The ECO's clock rounds still move the clock buffers of feeders 0 to 2, whose
+  lead was off by 30.6 to 37.6 ps after the tree: the taps planned when
+  the tree is built are not yet close enough.
+* The top's register tree spreads 119.9 ps at SS and 77.3 ps at FF over
+  its 2,215 `clk` registers (clock report, release run 2) after the
+  repairs that follow its levelling, and its global route's stock repair
+  still inserts BUFx2.
+* Each ECO pass on the tile takes 3 to 10 minutes however few nets it
+  routes, because the router gives access points to every pin of the held
+  nets near them.
 * SRAM timing rests on a typical-only Liberty with a 10% derate, so every
   figure through an SRAM is an estimate, and the SRAMs have no layout.
 * The DRC deck runs on its default sample of windows.
@@ -108,14 +146,15 @@ Open, estimated and weak points:
 
 ## Toward release 1.1
 
-Release 1.1 recovers the hold buffers of release 1.0 by fixing each clock
-skew where it starts. It is not released yet: its layouts of record,
-tile run 10 and top run 8 (closure run 5, `runs/closure_5.rst`), were
-built and signed off with `--record`, which wrote their figures into the
-sign-off record (`runs/signoff.csv`), but no run of it has yet gone
-from a clean checkout with an empty `build/` to sign-off (the release
-run). The work is in closure runs 2 to 5 (`runs/closure_2.rst` to
-`runs/closure_5.rst`), in commits 2894f1e to the current one:
+Release 1.1 recovers the hold cells of release 1.0 by fixing each clock
+skew where it starts. It is not released (see "Status"). Its candidate is
+commit c4a362e, which release run 2 built and signed off at both levels
+(`runs/release_2.rst`); its layouts are tile run 11 and top run 9, which repeat tile run 10 and top run 8 of closure
+run 5 (`runs/closure_5.rst`), whose `signoff run --record` wrote the
+sign-off record that the release compares with. The work is in closure
+runs 2 to 5 (`runs/closure_2.rst` to `runs/closure_5.rst`), and the
+specification's section "Clock trees" gives the targets and their
+derivations:
 
 * hold is repaired to 3 ps over sign-off's at every stage and in the ECO
   at both levels (was 15 ps, and 25 ps in the top's ECO), and the
@@ -126,130 +165,47 @@ run). The work is in closure runs 2 to 5 (`runs/closure_2.rst` to
   branch order (`flow/scan_order.tcl`), and clock branches that launch
   short paths into later ones get delay buffers (`flow/balance_tree.tcl`);
 * the top's register tree is levelled bottom up after the tree
-  (`flow/level_tree.tcl`), which took its spread at SS from 167 and
-  223 ps to 29 and 30 ps in two top trials; a delay chain of mixed kinds ahead of it meets
+  (`flow/level_tree.tcl`); a delay chain of mixed kinds ahead of it meets
   the tiles' mean register arrival at SS and FF, and the `axi_clk`
-  chain's mix is chosen as a whole, which met `clk` within 1.2 ps at both
-  corners in the trials (was 18.9 and 22.2 ps);
+  chain's mix is chosen as a whole;
 * each SRAM's clock is tapped by arrival when the tree is built;
-* hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
-  halved the hold cells after the tree at both levels;
+* hold repair may use the kit's delay cells (HB1xp67 to HB4xp67);
 * the ECO rounds route only the nets they changed, with every other wire
-  held (near the changed nets as obstructions, which the router keeps
-  every rule against), keep what routed clean when a pass leaves
-  violations, route every net that lost its wire, check the new wires
-  with every other wire in place after every pass, and widen a pass only
-  by the nets whose wires lie within 0.5 um of a marker
-  (`flow/eco_route.tcl`);
-* the tile's global routing takes fewer tracks on M2 and M3, which cut
-  its detailed routing from nine iterations and 84 minutes to five and 52
-  minutes and left 26 ps more setup slack;
+  held (near the changed nets as obstructions), route every net that lost
+  its wire, check the new wires with every other wire in place after
+  every pass, and widen a pass only by the nets within 0.5 um of a
+  marker (`flow/eco_route.tcl`);
+* the tile's global routing takes fewer tracks on M2 and M3;
 * the clock slew repair mends the top's long clock nets that it used to
   leave over the limit.
 
-Top run 7 (commit 71d2208 to its routed base and a8d13ab for its ECO, on
-tile run 6's views, from the sixth top trial's placement) is the first top
-built to GDS on this flow. It holds 659 hold cells against 7,124 in top
-run 4, with 483 of them from the repair after the tree, and its ECO took
-24 minutes against about 80, with every clock pin at 40 ps or less, the
-SRAM clocks 60.3 to 95.3 ps ahead of their registers at SS (reorder 1
-82.9 ps, was 35.6 ps) and `axi_clk` within 2.8 ps of `clk` at SS and FF.
-Its SLVT share is 22.8%, and 21.3% for the macro with tile run 6. Its
-sign-off fails by 2.4 ps of hold on one input (`scan_in[1]` into
-`u_tile_0` at FF), because the ECO measured hold on the reference
-registers that the SDC had chosen before its clock rounds; the ECO now
-reads the SDC again after each extraction (commit a176ac5). In closure
-run 4 the ECO of that commit, run again on top run 7's routed base,
-passed the sign-off's slack check (36 of 36 items, hold +0.4 ps at the
-ECO's end) and every check before routing.
+Against release 1.0, the whole macro holds 1,313 hold cells instead of
+26,068, the top's cell area is 1,685 um2 instead of 2,107 and the tile's
+3,936.8 instead of 4,103.8, and the macro takes 99.91 mW at TT instead of
+101.15; the top's setup slack fell from +214.0 to +46.0 ps (see the
+second open point). `runs/release_2.rst` has the full before-and-after
+table.
 
-On its sign-off's extraction the tiles' registers arrive 17.0 ps (SS)
-and 5.5 ps (FF) after the top's, within the 20 ps aimed at (were 176 and
-94 ps), and the scan shift simulation passed on it. Its sign-off also
-fails on 31 corner-spacing violations, each between a net that the ECO
-rerouted and a held one. With the checker's second opinion on (commit
-7c3e5ab) the same ECO still left 33, because the check covered only the
-passes after one that the router had left with violations; the check
-now covers every net of the round (commit 26638f7), and in trials it
-found and sent back 26, 19 and 12 such violations in turn. The DRC deck found the
-same 31, and the record check fails on the figures the work moved (top
-cell area 1,720.9 um2 against 2,107, setup +178.3 ps against +214.0 ps).
-The other 24 checks passed, and the macro's power at TT is 101.17 mW
-(101.15 mW in release run 1).
+Run time. Release run 2 took 5 hours 29 minutes on this machine (15 cores, 48 GB),
+at eight threads for each flow step and eight jobs for each sign-off,
+with the tile's sign-offs beside the top's flow and the own checks beside
+the top's sign-offs (`runs/release_2.rst`), and `make handoff` ran beside the
+top's release sign-off (37 minutes to the end of its view checks). Four steps in a row set
+that time: the tile's flow (144 minutes to GDS and views, of which
+detailed routing took 61 and its ECO rounds 46), the top's flow (106
+minutes: clock tree step 23, detailed routing 28, ECO 29), and the top's
+two sign-offs (41 and 38 minutes, most of each in the DRC
+deck's 198 windows). The ECO rounds route only the nets they change,
+but each pass still costs 3 to 10 minutes on the tile (open points
+above). On a slower machine of the same kind, detailed routing and the
+ECO passes grow first. `make signoff` runs the same steps one after
+another, without the two `--release` runs: the sum of those steps in
+release run 2 is about 5 hours 45 minutes.
 
-Tile runs 7 to 9 did not reach GDS: tile run 7 was stopped when its ECO
-fell back to routing every wire, tile run 8 stopped at the end of
-detailed routing on 23 nets that its ECO rounds had left without a wire
-(the ECO now routes those too, commit a8d13ab), and tile run 9 (commit
-535e15c, closure run 4) was stopped in the full reroute that its ECO's
-timing round fell back to after eight passes, because the router in its
-own session did not hold its new wires to corner spacing against the
-special wires that stood in for the held nets. Held wires near the
-changed nets now stand in as obstructions, which the router keeps every
-rule against, and the check with every wire in place judges every pass
-(commit d72cb2c, `runs/closure_5.rst`): in a trial of 60 nets the check
-found 3 new violations with special wires and none with obstructions.
-
-Tile run 10 (closure run 5, the tile of record for release 1.1) is the
-first tile of this work at GDS: the build's detailed routing with the
-ECO rounds of commit d72cb2c, on the global route of tile run 9a, whose
-inputs are those of this commit. Its ECO's timing round routed 171 nets
-in four passes and about 48 minutes, with every other wire kept, and
-ended at +43.6 ps setup and +3.0 ps hold. It holds 88 hold cells of
-64,966 instances (2,368 in tile run 5; the aim is 300), and its sign-off
-with `--record` passed (SIGNOFF PASS, 27 checks): setup +43.6 ps, hold
-+3.0 ps, cell area 3,936.8 um2 (4,103.8 in release run 1), power 8.14 mW
-at TT. The same ECO code on top run 7's routed base (trial 10) routed
-375 nets and passed sign-off's routing and slack checks, where it had
-left 33 corner-spacing violations before.
-
-Top run 8 (closure run 5, the top of record for release 1.1) was built
-from synthesis on tile run 10's views. Its first ECO left one clock net
-wired to a buffer that the ECO had taken out, which sign-off's routing
-check found (commit 9206cac routes such nets again); its ECO was then run
-again from the routed top. It holds 609 hold cells of 93,103 instances
-(7,124 in top run 4; the aim is at most 700), its ECO routed 263 nets in
-one timing pass with every other wire kept, and it ended at +46.0 ps
-setup and +3.0 ps hold, with no clock net over 40 ps. The whole macro
-thus holds 1,313 hold cells (609 and 88 in each tile) against 26,068 in
-release 1.0. Its sign-off with `--record` passed
-(SIGNOFF PASS, 29 checks): setup +46.0 ps (+214.0 ps in release 1.0; the
-paths that moved were not read in this run), hold +3.0 ps, cell area
-1,685 um2 (2,107), and 99.91 mW at TT for the whole macro (101.15 mW).
-
-The top's hold aim is now derived from its budgets, group by group, at
-most 700 hold cells (specification, section "Clock trees"): input ports
-timed from a reference register with no common clock path, the tiles'
-outputs timed through their views, paths between the clocks with 28 ps
-of hold uncertainty, and register-to-register paths whose branches part
-high in the tree. Top run 7's 659 are within it.
-
-Open toward release 1.1: the release run itself (`make signoff` or
-`scripts/release_run.sh` from a clean checkout of the release commit,
-with an empty `build/`, then `make handoff`), which has not started, and
-with it the clock report, power by group, targets (SLVT share) and scan
-shift simulation on the layouts of record; why the top's setup slack fell
-to +46.0 ps; the register tree's spread after the repairs that follow its levelling; the
-top's global route, whose stock repair still inserts BUFx2; and the
-ECO's clock rounds at the top, which still move an SRAM's clock buffer
-when its lead is off by more than 30 ps at SS.
-
-Run time. Detailed routing and the ECO set the run time of either
-level. On eight threads here, tile run 10 took 143 minutes from
-synthesis to GDS by its stages' logs (synthesis to global route 26
-minutes, in the build of tile run 9a; detailed routing 67 minutes, with a
-top trial beside it; its ECO rounds about 48 minutes; finish 6 minutes)
-and its views 8 minutes more. Each ECO pass takes 4 to 10 minutes on
-the tile however few nets it routes, because the router gives access
-points to every pin of the held nets near them. Top run 8 took 102
-minutes from synthesis to GDS: 22 minutes of clock tree, 27 of detailed
-routing and about 34 of ECO. Sign-off takes about 12 minutes for the
-tile and 15 for the top on this machine. A release run, which builds the
-tile and then the top and signs off each, should therefore take about
-four hours and three quarters here, most of it in the two levels' flows;
-that figure is an estimate until the release run gives it. A release
-run (`make signoff` or `scripts/release_run.sh`) records each flow
-stage's wall time.
+Release run 2's layouts are rebuilt by checking out commit c4a362e with
+an empty `build/` and running `scripts/release_run.sh` (or `make
+signoff`); `make handoff` needs commit 214f473 or later, whose view
+writer keeps the arcs of the top's reset inputs (`runs/release_2.rst`).
 
 ## Release 1.0
 
