@@ -236,8 +236,14 @@ to show that::
                     tree figures as the layout's
 
 The views' timing against flat timing at the tiles' inputs
-(``flow/handoff/view_timing.sh``) and the manifest had not ended when
-this record was written, 37 minutes after the start.
+(``flow/handoff/view_timing.sh``) had finished the functional mode at SS
+and FF and was in shift mode when this record was written, 48 minutes
+after the start; it and the manifest did not end in this run. A first
+reading of its functional-mode tables, matching the views' and flat
+timing's lines of each pin by hand (not the script's own judgement),
+puts the views at most 2.7 ps kinder on setup and 5.4 ps kinder on hold
+at SS (``u_tile_7/rst_n``), and 1.6 and 3.5 ps at FF, which would be over
+the script's 2 ps bar. That reading is not confirmed.
 
 
 Hold cells by what they guard

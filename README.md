@@ -48,8 +48,10 @@ commit a0f6011.
 * Hand-off views (`make handoff`, from a checkout of commit 214f473 on a
   copy of the run's `build/`): the plain SDC's read-back and the view
   checks passed at both levels; the views' timing against flat timing
-  (`flow/handoff/view_timing.sh`) and the manifest had not ended when this
-  was written (`runs/release_2.rst`).
+  (`flow/handoff/view_timing.sh`) and the manifest did not end in this
+  run, and a first reading of the view timing's partial tables suggests
+  views up to 5.4 ps kinder on hold at a tile input than flat timing,
+  not confirmed (`runs/release_2.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -190,7 +192,8 @@ Run time. Release run 2 took 5 hours 29 minutes on this machine (15 cores, 48 GB
 at eight threads for each flow step and eight jobs for each sign-off,
 with the tile's sign-offs beside the top's flow and the own checks beside
 the top's sign-offs (`runs/release_2.rst`), and `make handoff` ran beside the
-top's release sign-off (37 minutes to the end of its view checks). Four steps in a row set
+top's release sign-off (37 minutes to the end of its view checks; its
+view timing did not end). Four steps in a row set
 that time: the tile's flow (144 minutes to GDS and views, of which
 detailed routing took 61 and its ECO rounds 46), the top's flow (106
 minutes: clock tree step 23, detailed routing 28, ECO 29), and the top's
