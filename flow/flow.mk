@@ -101,13 +101,20 @@ $(TILE_RESULTS)/4_cts.odb:
 $(TILE_RESULTS)/3_place.odb:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-place
 
+# The three sessions run side by side, 4 threads each; the fast view is
+# written last of the three files that the rule names, after all have ended.
 $(TILE_VIEWS)/mlse_tile_fast.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
-	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=slow
-	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=fast
-	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
-	  MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=typical
+	rm -f $(TILE_VIEWS)/mlse_tile_*.lib
+	pids=; for corner in slow fast typical; do \
+	  $(TILE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    MLSE_STAGE=$(TILE_VIEW_STAGE) MLSE_VIEWS=$(TILE_VIEWS) CORNERS=$$corner \
+	    > $(TILE_BUILD)/abstract_$$corner.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast typical; do tail -n 4 $(TILE_BUILD)/abstract_$$corner.out; done; \
+	[ $$status -eq 0 ] || { echo "tile views failed, see $(TILE_BUILD)/abstract_*.out"; \
+	  rm -f $(TILE_VIEWS)/mlse_tile_*.lib; exit 1; }
+	touch $(TILE_VIEWS)/mlse_tile_fast.lib
 
 # Top, from the tile's views
 $(TOP_BUILD)/fakeram7_128x64_fast.lib: $(SRAM_LIB)
