@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Flat timing of mlse_top and its eight tiles in OpenSTA, both modes at both corners
+# Flat timing of mlse_top and its eight tiles in OpenSTA, both modes at both corners: setup,
+# hold, and the transition and capacitance limits at every pin
 set -u
 
 cd "$(dirname "$0")/.."
@@ -130,26 +131,30 @@ for mode in $modes; do
     fi
     if [ -n "$result" ]; then
       read -r _ _ _ _ setup _ tns _ hold _ _ _ endpoints _ crossing_setup _ crossing_hold _ <<< "$result"
+      slews=$(sed -n 's/.* slew_violations \([^ ]*\) .*/\1/p' <<< "$result")
+      caps=$(sed -n 's/.* cap_violations \([^ ]*\) .*/\1/p' <<< "$result")
       number='^-?[0-9]+(\.[0-9]+)?$'
-      if [[ $setup =~ $number ]] && [[ $hold =~ $number ]] && [ $status -eq 0 ]; then
-        verdict=$(awk -v setup="$setup" -v hold="$hold" 'BEGIN { print (setup < 0 || hold < 0) ? "FAIL" : "PASS" }')
+      if [[ $setup =~ $number ]] && [[ $hold =~ $number ]] && [[ $slews =~ ^[0-9]+$ ]] && [[ $caps =~ ^[0-9]+$ ]] \
+         && [ $status -eq 0 ]; then
+        verdict=$(awk -v setup="$setup" -v hold="$hold" -v slews="$slews" -v caps="$caps" \
+          'BEGIN { print (setup < 0 || hold < 0 || slews > 0 || caps > 0) ? "FAIL" : "PASS" }')
       else
         verdict=FAIL
       fi
       [ "$verdict" = PASS ] || failed=1
     else
-      read -r setup tns hold endpoints crossing_setup crossing_hold <<< "- - - - - -"
+      read -r setup tns hold endpoints crossing_setup crossing_hold slews caps <<< "- - - - - - - -"
       verdict=FAIL
     fi
-    rows+=("$(printf '%-6s %-5s %10s %12s %10s %9s %10s %10s %6s  %s' "$mode" "$corner" "$setup" "$tns" \
-      "$hold" "$endpoints" "$crossing_setup" "$crossing_hold" "$seconds" "$verdict")")
+    rows+=("$(printf '%-6s %-5s %10s %12s %10s %9s %10s %10s %6s %6s %6s  %s' "$mode" "$corner" "$setup" "$tns" \
+      "$hold" "$endpoints" "$crossing_setup" "$crossing_hold" "${slews:--}" "${caps:--}" "$seconds" "$verdict")")
   done
 done
 
 echo
-printf '%-6s %-5s %10s %12s %10s %9s %10s %10s %6s  %s\n' mode corner "setup WNS" "setup TNS" "hold WNS" \
-  failing "cross set" "cross hold" "time" ""
-printf '%-6s %-5s %10s %12s %10s %9s %10s %10s %6s\n' "" "" ps ps ps endpoints ps ps s
+printf '%-6s %-5s %10s %12s %10s %9s %10s %10s %6s %6s %6s  %s\n' mode corner "setup WNS" "setup TNS" "hold WNS" \
+  failing "cross set" "cross hold" "slew" "cap" "time" ""
+printf '%-6s %-5s %10s %12s %10s %9s %10s %10s %6s %6s %6s\n' "" "" ps ps ps endpoints ps ps pins pins s
 printf '%s\n' "${rows[@]}"
 if [ $failed -ne 0 ]; then
   echo "FLAT TIMING FAIL"

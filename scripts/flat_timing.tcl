@@ -230,9 +230,26 @@ report_checks -through $boundary -path_delay max -format full_clock_expanded -fi
   -digits 1 >> $report
 report_checks -through $boundary -path_delay min -format full_clock_expanded -digits 1 >> $report
 
+# Transition and capacitance limits at every pin, the tiles' own among
+# them. Neither level's sign-off sees the pins just inside a tile, since
+# the top times a tile by its view and the tile was signed off with its
+# inputs driven by a BUFx4 (release run 2 drove some over 300 um of wire).
+set limits_report [file rootname $report].limits.txt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $limits_report
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+if {![string is integer -strict $slew_violations] || ![string is integer -strict $cap_violations]} {
+  fail "violation counts unreadable: '$slew_violations' '$cap_violations'"
+  set slew_violations none
+  set cap_violations none
+} elseif {$slew_violations || $cap_violations} {
+  fail "$slew_violations pins over their transition limit and $cap_violations over their capacitance limit, see $limits_report"
+}
+
 lassign [dict get $figures setup] setup_worst setup_total setup_failing setup_crossing
 lassign [dict get $figures hold] hold_worst hold_total hold_failing hold_crossing
 puts "FLAT $mode $corner setup $setup_worst tns $setup_total hold $hold_worst hold_tns $hold_total\
 failing [expr {$setup_failing + $hold_failing}] crossing_setup $setup_crossing crossing_hold $hold_crossing\
-parasitics [expr {$with_parasitics ? "spef" : "none"}] clocks $::env(FLAT_CLOCKS) errors [llength $failures]"
+parasitics [expr {$with_parasitics ? "spef" : "none"}] clocks $::env(FLAT_CLOCKS) slew_violations $slew_violations\
+cap_violations $cap_violations errors [llength $failures]"
 exit [expr {[llength $failures] ? 1 : 0}]

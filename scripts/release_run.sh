@@ -1,9 +1,11 @@
 #!/bin/bash
 # Release run: the steps of 'make signoff' from a clean checkout with an
 # empty build/, those that do not depend on each other side by side, each
-# with its wall time, then 'signoff run --release' at each level.
+# with its wall time, 'signoff run --release' at each level and 'make
+# handoff'.
 #
-#   scripts/release_run.sh [LOG_FOLDER]      (default build/release)
+#   [HANDOFF_TILE_RUN=NAME HANDOFF_TOP_RUN=NAME] scripts/release_run.sh [LOG_FOLDER]
+#                                              (default build/release)
 #
 # Every step runs; the last line of steps.txt counts the steps that failed,
 # and the script exits 1 when any did. It refuses a checkout with changes
@@ -41,19 +43,29 @@ step tile make --no-print-directory tile-final tile-abstract
 tile_job=$!
 step top make --no-print-directory top-eco
 wait $tile_job
-# The top's sign-off beside the own checks that read only the layouts
+# The top's sign-off, its release sign-off (a run of every check of its
+# own, into its own folder), the hand-off views and their checks, and the
+# own checks that read only the layouts, side by side
 ( step scan-shift make --no-print-directory scan-shift
   step four-state make --no-print-directory four-state
   step targets make --no-print-directory targets ) &
 checks_job=$!
+release top &
+release_job=$!
+( step handoff-views make --no-print-directory handoff-views ) &
+views_job=$!
 step signoff-top signoff run signoff/mlse_top.toml -j 8
-# The own checks that read the sign-off folders, beside the top's release sign-off
+# The own checks that read the sign-off folders, and the hand-off's
+# read-back against sign-off and its manifest (the layouts' run records
+# from HANDOFF_TILE_RUN and HANDOFF_TOP_RUN, where given)
 ( step flat-timing make --no-print-directory flat-timing
   step clock-report make --no-print-directory clock-report
   step power-groups make --no-print-directory power-groups ) &
 late_job=$!
-release top
-wait $checks_job $late_job
+wait $views_job
+step handoff make --no-print-directory handoff HANDOFF_TILE_RUN="${HANDOFF_TILE_RUN:-}" \
+  HANDOFF_TOP_RUN="${HANDOFF_TOP_RUN:-}"
+wait $checks_job $late_job $release_job
 # Wall time of every flow stage, from the flow's own logs
 for logs in build/flow/tile/logs/asap7/mlse_tile/base build/flow/top/logs/asap7/mlse_top/base \
             build/flow/top/logs/asap7/mlse_top/eco; do

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Setup and hold at the tiles' inputs, the top timed with the tiles' Liberty views against flat timing
+# Setup and hold at the tiles' inputs and outputs, the top timed with the tiles' Liberty views against flat timing
 set -u
 
 cd "$(dirname "$0")/../.."
@@ -9,6 +9,12 @@ out=
 modes="func shift"
 corners="SS FF"
 limit=2.0
+# An output whose flat slack is at least a tenth of the 1176 ps period is
+# listed but not judged: a view's tables hold a lumped load, and behind a
+# long wire at the top they read up to 4.5 ps kind on setup at FF, where
+# such paths had over 900 ps to spare (tile run 10, top run 8). No error
+# of that size hides a miss there. Every input is judged.
+wide=117.6
 
 usage() {
   echo "usage: $0 [--views DIR] [--out DIR] [--mode func|shift] [--corner SS|FF]" >&2
@@ -59,27 +65,43 @@ if [ $failed -ne 0 ]; then
   exit 1
 fi
 
-# One session per mode, corner and kind of timing
-for mode in $modes; do
-  sdc=constraints/mlse_top.$mode.sdc
-  for corner in $corners; do
-    tile_liberty=$tile/mlse_tile_${view_corner[$corner]}.lib
-    if ! liberty="$(flow/handoff/cell_liberty.sh tile $corner "$out/liberty") $(flow/handoff/cell_liberty.sh top $corner "$out/liberty")"; then
-      fail "$mode $corner: no standard-cell Liberty"
-      continue
-    fi
-    liberty=$(echo $liberty | tr ' ' '\n' | awk 'NF && !seen[$0]++' | tr '\n' ' ')
+# One session per mode, corner and kind of timing, the four of a corner
+# side by side (2 threads each). The standard-cell lists are made first,
+# since cell_liberty.sh writes its copies into one folder.
+declare -A corner_liberty
+for corner in $corners; do
+  if liberty="$(flow/handoff/cell_liberty.sh tile $corner "$out/liberty") $(flow/handoff/cell_liberty.sh top $corner "$out/liberty")"; then
+    corner_liberty[$corner]=$(echo $liberty | tr ' ' '\n' | awk 'NF && !seen[$0]++' | tr '\n' ' ')
+  else
+    fail "$corner: no standard-cell Liberty"
+  fi
+done
+session() {
+  local mode=$1 corner=$2 kind=$3
+  local log=$out/$mode.$corner.$kind.log
+  rm -f "$out/$mode.$corner.$kind.txt"
+  VIEW_KIND=$kind VIEW_FIGURES=$out/$mode.$corner.$kind.txt VIEW_SDC=constraints/mlse_top.$mode.sdc \
+  VIEW_LIBERTY="${corner_liberty[$corner]} $sram_liberty" VIEW_TILE_LIBERTY=$tile/mlse_tile_${view_corner[$corner]}.lib \
+  VIEW_TILE_NETLIST=$tile/mlse_tile.v VIEW_TILE_SPEF=$tile/mlse_tile.spef \
+  VIEW_TOP_NETLIST=$top/mlse_top.v VIEW_TOP_SPEF=$top/mlse_top.spef \
+    timeout 3600 sta -threads 2 -no_splash -exit flow/handoff/view_timing.tcl > "$log" 2>&1
+  echo $? > "$log.status"
+}
+for corner in $corners; do
+  [ -n "${corner_liberty[$corner]:-}" ] || continue
+  for mode in $modes; do
+    for kind in views flat; do
+      rm -f "$out/$mode.$corner.$kind.log.status"
+      session $mode $corner $kind &
+    done
+  done
+  wait
+  for mode in $modes; do
     for kind in views flat; do
       log=$out/$mode.$corner.$kind.log
-      rm -f "$out/$mode.$corner.$kind.txt"
-      VIEW_KIND=$kind VIEW_FIGURES=$out/$mode.$corner.$kind.txt VIEW_SDC=$sdc \
-      VIEW_LIBERTY="$liberty $sram_liberty" VIEW_TILE_LIBERTY=$tile_liberty \
-      VIEW_TILE_NETLIST=$tile/mlse_tile.v VIEW_TILE_SPEF=$tile/mlse_tile.spef \
-      VIEW_TOP_NETLIST=$top/mlse_top.v VIEW_TOP_SPEF=$top/mlse_top.spef \
-        timeout 3600 sta -threads 4 -no_splash -exit flow/handoff/view_timing.tcl > "$log" 2>&1
-      status=$?
+      status=$(cat "$log.status" 2> /dev/null || echo none)
       grep '^FAIL' "$log"
-      if [ $status -ne 0 ] || grep -q '^Error' "$log"; then
+      if [ "$status" != 0 ] || grep -q '^Error' "$log"; then
         fail "$mode $corner $kind: sta exit $status, see $log"
       fi
     done
@@ -97,19 +119,19 @@ for mode in $modes; do
     flat_file=$out/$mode.$corner.flat.txt
     if [ ! -s "$views_file" ] || [ ! -s "$flat_file" ]; then
       fail "$mode $corner: no figures"
-      rows+=("$(printf '%-6s %-6s %-6s %5s %8s %10s %10s %10s  %-28s %s' $mode $corner "-" "-" "-" "-" "-" "-" "-" FAIL)")
+      rows+=("$(printf '%-6s %-6s %-6s %5s %8s %10s %10s %10s  %-28s %-14s %s' $mode $corner "-" "-" "-" "-" "-" "-" "-" "-" FAIL)")
       continue
     fi
-    result=$(awk -F '\t' -v limit="$limit" -v mode=$mode -v corner=$corner -v table="$out/$mode.$corner.compare.txt" '
+    result=$(awk -F '\t' -v limit="$limit" -v wide="$wide" -v mode=$mode -v corner=$corner -v table="$out/$mode.$corner.compare.txt" '
       function number(text) { return text ~ /^-?[0-9]+(\.[0-9]+)?$/ }
       function problem(text) { problems++; if (problems <= 20) print "FAIL " mode " " corner ": " text }
       FNR == 1 { file++ }
       $1 == "end" { ended[file] = $2; next }
-      $1 != "pin" || NF != 7 { problem("cannot read \"" $0 "\" in " FILENAME); next }
+      $1 != "pin" || NF != 8 || $8 !~ /^(in|out)$/ { problem("cannot read \"" $0 "\" in " FILENAME); next }
       {
         key = $2 "/" $3
-        if (file == 1) { view_setup[key] = $4; view_hold[key] = $5; view_value[key] = $6; order[++pins] = key }
-        else { flat_setup[key] = $4; flat_hold[key] = $5; flat_value[key] = $6; flat_seen[key] = 1 }
+        if (file == 1) { view_setup[key] = $4; view_hold[key] = $5; view_value[key] = $6; kind[key] = $8; order[++pins] = key }
+        else { flat_setup[key] = $4; flat_hold[key] = $5; flat_value[key] = $6; flat_kind[key] = $8; flat_seen[key] = 1 }
         rows[file]++
       }
       END {
@@ -123,12 +145,16 @@ for mode in $modes; do
           key = order[index_]
           if (!(key in flat_seen)) { problem(key " has no flat figures"); continue }
           delete flat_seen[key]
+          if (flat_kind[key] != kind[key]) { problem(key " is an " kind[key] "put with the views and an " flat_kind[key] "put flat"); continue }
           for (check = 1; check <= 2; check++) {
             name = check == 1 ? "setup" : "hold"
             view = check == 1 ? view_setup[key] : view_hold[key]
             flat = check == 1 ? flat_setup[key] : flat_hold[key]
             if (view == "-" && flat == "-") {
-              if (view_value[key] ~ /^[01]$/ && flat_value[key] == view_value[key]) {
+              if (view_value[key] == "unloaded" && flat_value[key] == "unloaded") {
+                unloaded[name]++
+                printf "%-24s %-5s %9s %9s %9s  unloaded\n", key, name, "-", "-", "-" > table
+              } else if (view_value[key] ~ /^[01]$/ && flat_value[key] == view_value[key]) {
                 constant[name]++
                 printf "%-24s %-5s %9s %9s %9s  constant %s\n", key, name, "-", "-", "-", view_value[key] > table
               } else {
@@ -142,7 +168,14 @@ for mode in $modes; do
             }
             excess = view - flat
             compared[name]++
-            printf "%-24s %-5s %9.2f %9.2f %9.2f\n", key, name, flat, view, excess > table
+            # Every input is judged; an output where flat timing leaves at
+            # least the wide slack is listed, not judged
+            judged = kind[key] == "in" || flat < wide
+            printf "%-24s %-5s %9.2f %9.2f %9.2f%s\n", key, name, flat, view, excess, judged ? "" : "  output, wide slack" > table
+            if (!judged) {
+              if (excess > limit) { wide_count[name]++; if (!(name in wide_worst) || excess > wide_worst[name]) wide_worst[name] = excess }
+              continue
+            }
             if (!(name in worst) || excess > worst[name]) { worst[name] = excess; worst_pin[name] = key; worst_flat[name] = flat; worst_view[name] = view }
             if (excess > limit) {
               missed[name]++
@@ -154,10 +187,11 @@ for mode in $modes; do
         for (check = 1; check <= 2; check++) {
           name = check == 1 ? "setup" : "hold"
           verdict = (problems || missed[name] || !compared[name]) ? "FAIL" : "PASS"
+          wide_text = (name in wide_count) ? sprintf("%d, to %.2f", wide_count[name], wide_worst[name]) : "0"
           if (name in worst) {
-            printf "ROW %-6s %-6s %-6s %5d %8d %10.2f %10.2f %10.2f  %-28s %s\n", mode, corner, name, compared[name], constant[name], worst_flat[name], worst_view[name], worst[name], worst_pin[name], verdict
+            printf "ROW %-6s %-6s %-6s %5d %8d %10.2f %10.2f %10.2f  %-28s %-14s %s\n", mode, corner, name, compared[name], constant[name], worst_flat[name], worst_view[name], worst[name], worst_pin[name], wide_text, verdict
           } else {
-            printf "ROW %-6s %-6s %-6s %5d %8d %10s %10s %10s  %-28s %s\n", mode, corner, name, compared[name], constant[name], "-", "-", "-", "-", verdict
+            printf "ROW %-6s %-6s %-6s %5d %8d %10s %10s %10s  %-28s %-14s %s\n", mode, corner, name, compared[name], constant[name], "-", "-", "-", "-", wide_text, verdict
           }
         }
         if (problems > 20) print "FAIL " mode " " corner ": " problems - 20 " more, see " table
@@ -176,13 +210,17 @@ for mode in $modes; do
 done
 
 echo
-echo "Slack at the tiles' inputs: the worst over every path through each pin of each tile,"
-echo "flat (both netlists and parasitics) and with the tiles' Liberty views; excess = views - flat"
-printf '%-6s %-6s %-6s %5s %8s %10s %10s %10s  %-28s %s\n' mode corner check pins constant "flat" "views" "excess" "at the worst excess" ""
-printf '%-6s %-6s %-6s %5s %8s %10s %10s %10s\n' "" "" "" "" "" ps ps ps
+echo "Slack at the tiles' inputs and outputs: the worst over every path through each pin of each"
+echo "tile, flat (both netlists and parasitics) and with the tiles' Liberty views; excess = views - flat."
+echo "An output's slack is read at the top's loads of its net; 'constant' counts pins held by case"
+echo "analysis in the mode, and outputs without loads are listed as unloaded in the table. The worst"
+echo "excess is over the judged pins; 'wide' counts the outputs with at least $wide ps of flat slack"
+echo "that the views read over $limit ps kinder, which are listed but not judged."
+printf '%-6s %-6s %-6s %5s %8s %10s %10s %10s  %-28s %-14s %s\n' mode corner check pins constant "flat" "views" "excess" "at the worst excess" "wide" ""
+printf '%-6s %-6s %-6s %5s %8s %10s %10s %10s  %-28s %-14s\n' "" "" "" "" "" ps ps ps "" "pins, ps"
 printf '%s\n' "${rows[@]}"
 if [ $failed -ne 0 ]; then
   echo "VIEW TIMING FAIL"
   exit 1
 fi
-echo "VIEW TIMING PASS: every tile input within $limit ps of flat timing or more pessimistic"
+echo "VIEW TIMING PASS: every tile input, and every output with under $wide ps of flat slack, within $limit ps of flat timing or more pessimistic"

@@ -1,4 +1,4 @@
-# Setup and hold slack at every tile input of mlse_top, flat or with the tiles' Liberty views, one mode and corner
+# Setup and hold slack at every tile input and output of mlse_top, flat or with the tiles' Liberty views, one mode and corner
 
 set kind $::env(VIEW_KIND)
 set figures $::env(VIEW_FIGURES)
@@ -144,6 +144,9 @@ if {[llength $missing]} {
 # Slack at each tile input, the worst of every path through it. Flat, that
 # is the worst slack at the pin's loads inside the tile. With the views it
 # is the slack at the pin itself, where the view's setup and hold arcs end.
+# At each tile output it is the worst slack at the top's loads of the
+# output's net (cells and ports), which are the same cells either way and
+# lie only on paths from that output.
 proc picoseconds {value} {
   if {$value eq "INF" || abs($value) > 1e20} {
     return -
@@ -151,8 +154,26 @@ proc picoseconds {value} {
   return [format %.2f $value]
 }
 
+proc worst_slacks {loads} {
+  set setup INF
+  set hold INF
+  set values {}
+  foreach load $loads {
+    set setup [expr {min($setup, [get_property $load slack_max])}]
+    set hold [expr {min($hold, [get_property $load slack_min])}]
+    lappend values [sta::pin_sim_logic_value $load]
+  }
+  if {![llength $loads]} {
+    set value unloaded
+  } else {
+    set value [expr {[llength [lsort -unique $values]] == 1 ? [lindex $values 0] : "-"}]
+  }
+  return [list [picoseconds $setup] [picoseconds $hold] $value]
+}
+
 set out [open $figures w]
 set count 0
+set outputs 0
 foreach tile $tiles {
   set tile_name [get_full_name $tile]
   foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
@@ -172,19 +193,35 @@ foreach tile $tiles {
     } else {
       set loads [list $pin]
     }
-    set setup INF
-    set hold INF
-    set values {}
-    foreach load $loads {
-      set setup [expr {min($setup, [get_property $load slack_max])}]
-      set hold [expr {min($hold, [get_property $load slack_min])}]
-      lappend values [sta::pin_sim_logic_value $load]
-    }
-    set value [expr {[llength [lsort -unique $values]] == 1 ? [lindex $values 0] : "-"}]
-    puts $out "pin\t$tile_name\t$port\t[picoseconds $setup]\t[picoseconds $hold]\t$value\t[llength $loads]"
+    lassign [worst_slacks $loads] setup hold value
+    puts $out "pin\t$tile_name\t$port\t$setup\t$hold\t$value\t[llength $loads]\tin"
     incr count
   }
+  foreach pin [get_pins -of_objects $tile -filter "direction == output"] {
+    set port [get_property $pin lib_pin_name]
+    set loads {}
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {[get_property $load direction] eq "input" && ![get_property $load is_hierarchical]
+            && ![string match $tile_name/* [get_full_name $load]]} {
+          lappend loads $load
+        }
+      }
+      foreach load [get_ports -quiet -of_objects $net] {
+        if {[get_property $load direction] eq "output"} {
+          lappend loads $load
+        }
+      }
+    }
+    lassign [worst_slacks $loads] setup hold value
+    puts $out "pin\t$tile_name\t$port\t$setup\t$hold\t$value\t[llength $loads]\tout"
+    incr count
+    incr outputs
+  }
+}
+if {$outputs == 0} {
+  fail "no tile outputs found"
 }
 puts $out "end\t$count"
 close $out
-puts "$kind: $count tile inputs"
+puts "$kind: $count tile pins, $outputs of them outputs"
