@@ -324,6 +324,36 @@ dict for {port unused} $output_ports {
   }
 }
 
+# Load limit of each output: the load at which the port's latest arrival
+# (at the least clock slew) has grown by 40 ps over its arrival at the
+# least load, the figure that the specification's tile budget gives the
+# wire and buffer beyond a tile port, and no more than the tables' last
+# load. The tables hold a lumped load. Behind a long wire at the top they
+# read the tile's outputs up to 4.5 ps kind on setup (FF) and 2.8 ps on
+# hold (SS) against flat timing (tile run 10 under top run 8, with nets of
+# up to 37 fF), so the limit also keeps the top's wire beyond a tile
+# output short enough for them.
+set output_budget 40
+set output_limits {}
+dict for {port unused} $output_ports {
+  set limit [lindex $delay_loads end]
+  foreach transition {rise fall} {
+    set late [lrange [dict get $output_tables [list $port $transition max]] 0 [llength $delay_loads]-1]
+    set base [lindex $late 0 0]
+    for {set point 1} {$point < [llength $delay_loads]} {incr point} {
+      set low [expr {[lindex $late $point-1 0] - $base}]
+      set high [expr {[lindex $late $point 0] - $base}]
+      if {$high >= $output_budget} {
+        set from [lindex $delay_loads $point-1]
+        set to [lindex $delay_loads $point]
+        set limit [expr {min($limit, $from + ($output_budget - $low) * ($to - $from) / ($high - $low))}]
+        break
+      }
+    }
+  }
+  dict set output_limits $port $limit
+}
+
 # The tool's scalar checks and output arcs replaced by the tables, and the
 # inputs' transition limits added
 set stream [open $liberty]
@@ -343,6 +373,7 @@ set written {}
 set kept {}
 set arcs_written {}
 set limits_written {}
+set load_limits_written {}
 set zeroed {}
 set ranged {}
 set pin ""
@@ -380,6 +411,10 @@ for {set index 0} {$index < $count} {incr index} {
     if {$direction eq "input" && [dict exists $input_limits $pin]} {
       lappend output "${indent}max_transition : [format %.5f [dict get $input_limits $pin]];"
       dict set limits_written $pin 1
+    }
+    if {$direction eq "output" && [dict exists $output_limits $pin]} {
+      lappend output "${indent}max_capacitance : [format %.5f [dict get $output_limits $pin]];"
+      dict set load_limits_written $pin 1
     }
     continue
   }
@@ -490,6 +525,9 @@ and [dict size $zeroed] with their capacitance set to 0"
 if {[dict size $ranged] != [dict size $input_caps]} {
   error "$liberty: [dict size $input_caps] input capacitances measured, [dict size $ranged] written"
 }
+if {[dict size $load_limits_written] != [dict size $output_limits]} {
+  error "$liberty: [dict size $output_limits] output load limits, [dict size $load_limits_written] written"
+}
 if {[dict size $limits_written] != [dict size $input_limits]} {
   error "$liberty: [dict size $input_limits] input transition limits, [dict size $limits_written] written"
 }
@@ -501,7 +539,9 @@ puts "check arcs: [dict size $written] constraints with derates over [llength $c
 [llength $data_slews] data slews; [llength $kept] of set_max_delay paths kept as written\
 ([join [lsort -unique [lmap key $kept { lindex $key 0 }]] {, }])"
 set limits [dict values $input_limits]
-puts "output arcs: [dict size $arcs_written] outputs with their latest and earliest arrivals over\
-[llength $clock_slews] clock slews and [llength $delay_loads] loads"
+set loads [dict values $output_limits]
+puts [format "output arcs: %d outputs with their latest and earliest arrivals over %d clock slews and\
+ %d loads; load limits %.1f to %.1f fF" [dict size $arcs_written] [llength $clock_slews] [llength $delay_loads] \
+  [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
 puts [format "input limits: %d inputs, %.1f to %.1f ps; capacitance ranges on %d inputs" [llength $limits] \
   [tcl::mathfunc::min {*}$limits] [tcl::mathfunc::max {*}$limits] [dict size $ranged]]
