@@ -418,7 +418,10 @@ for {set index 0} {$index < $count} {incr index} {
     }
     continue
   }
-  if {$pin ne "" && $direction eq "output" && [regexp {^(\s*)capacitance\s*:} $line -> indent]} {
+  # An output without a timed path (tied or unconnected at the top) keeps
+  # the tool's capacitance, and has no arc to rewrite
+  if {$pin ne "" && $direction eq "output" && [dict exists $output_ports $pin]
+      && [regexp {^(\s*)capacitance\s*:} $line -> indent]} {
     lappend output "${indent}capacitance : 0.0000;"
     dict set zeroed $pin 1
     continue
