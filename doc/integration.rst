@@ -379,7 +379,12 @@ Views
      - every file with its size, SHA-256, the run and the commit that made
        it, and whether it is an estimate
 
-The target reads each plain SDC back in OpenSTA with the level's netlist,
+The target comes in two parts. ``make handoff-views`` writes the views and
+the plain SDC and runs the checks that read only them and the layouts
+(the view checks and the view timing below); ``make handoff`` runs it if
+needed, then reads the plain SDC back against sign-off and writes the
+manifest, so a release run starts the first part beside the top's
+sign-off. The target reads each plain SDC back in OpenSTA with the level's netlist,
 parasitics and Liberty, one corner a session. It fails when the worst setup
 or hold slack differs by more than 1 ps from sign-off's own run, or when
 that or the slack at any port differs by more than 1 ps from the committed
@@ -393,30 +398,48 @@ What the views rest on
 ^^^^^^^^^^^^^^^^^^^^^^
 
 - The Liberty views come from ``write_timing_model`` on the routed and
-  extracted layout, one corner a session and without port drivers. The
+  extracted layout, one corner a session and without port drivers, and
+  are then rewritten in the same session (``flow/view_checks.tcl``). The
   top's views time the tiles by the tiles' own Liberty views, and their
-  arcs include each level's clock tree. ``write_timing_model`` leaves the
-  5% derates out of the setup and hold arcs, which a parent does not add
-  back, so from release 1.1 every setup and hold arc is timed again with
-  the derates in and written as a table over the clock pin's and the
-  input's slew. ``make handoff`` compares each tile input's setup and hold
-  in the views with flat timing of both netlists and fails where a view is
-  more than 2 ps kinder (``flow/handoff/view_timing.sh``). The top's own
-  views go through the same step. There, the arcs of ``rst_n`` and
-  ``axi_rst_n``, whose only paths a ``set_max_delay`` bounds into the reset
-  synchronizers, stay as ``write_timing_model`` wrote them (a setup arc
-  against the capture clock), since they hold no check that the derates
-  change.
-- The tile's Liberty views give its inputs no transition limit, and the
-  tile was signed off with a BUFx4_ASAP7_75t_L driving every input. A
-  parent that drives a tile input over a long wire therefore gets no
-  warning from the views, though the cell behind the pin keeps the kit's
-  320 ps limit. In release 1.1 the top does so: on the layouts of tile run
-  10 and top run 8, whose final netlists release run 2 repeats, flat timing
-  finds 50 pins inside five tiles over 320 ps at SS, the worst 1,459.9 ps,
-  each the input of a hold cell right behind a tile input. Slack through
-  them is positive in flat timing as in sign-off. This is an open point
-  of the release (README).
+  arcs include each level's clock tree.
+- Setup and hold arcs. ``write_timing_model`` leaves the 5% derates out
+  of them, which a parent does not add back, so every setup and hold arc
+  is timed again with the derates in and written as a table over the
+  clock pin's and the input's slew. The top's own views go through the
+  same step. There, the arcs of ``rst_n`` and ``axi_rst_n``, whose only
+  paths a ``set_max_delay`` bounds into the reset synchronizers, stay as
+  ``write_timing_model`` wrote them (a setup arc against the capture
+  clock), since they hold no check that the derates change.
+- Clock-to-output arcs. ``write_timing_model`` writes one arc an output,
+  the latest arrival at the port's driver at the high end of each pin's
+  capacitance range, without the level's wire to the port and at zero
+  clock slew, and a parent times hold on it. Each output is timed again
+  at the port over clock slews of 5, 20 and 40 ps and loads of 1.44 to
+  92.16 fF, and written as two arcs, the latest arrivals and the earliest;
+  the second carries ``sdf_cond : "early_arrival"``, since OpenSTA
+  otherwise keeps only the first timing group between two pins. An
+  output's capacitance is 0, since its tables hold the level's own wire.
+  A reader that takes the first arc alone gets the latest arrivals.
+- Limits at the boundary. Each input has a capacitance range, from its
+  load pins' least capacitance to its net's most, and a transition limit:
+  the port slew at which the cells it drives inside the level reach the
+  kit's 320 ps (308 to 320 ps on the tile). The tile was signed off with
+  a BUFx4_ASAP7_75t_L driving every input. Each output has a load limit:
+  the load at which its latest arrival has grown by the 40 ps that the
+  specification's tile budget gives the wire and buffer beyond a tile
+  port (15.1 to 16.5 fF at SS, 28.8 to 34.2 fF at FF on the tile). The
+  views' tables hold a lumped load, and behind a longer wire at the top
+  they read up to 4.5 ps kind against flat timing.
+- ``make handoff`` compares each tile input's and output's setup and hold
+  in the views with flat timing of both netlists at SS and FF in both
+  modes (``flow/handoff/view_timing.sh``). It fails where a view is more
+  than 2 ps kinder at an input, or at an output whose flat slack is under
+  a tenth of the period; outputs with more slack are listed. On release
+  run 2's layouts (tile run 10 under top run 8), its own views read up to
+  5.4 ps kind at an input and 18.6 ps at an output; the views of this
+  writer, on the same layouts, at most 0.8 ps at an input and 2.8 ps at
+  two outputs into long top nets, which the load limit now bars
+  (``runs/closure_6.rst``).
 - The SRAMs have a typical Liberty view only, which every corner uses with
   a 10% derate. Slack on paths through an SRAM, and the power, are
   estimates for that reason. Every port meets a register before any SRAM,

@@ -781,9 +781,44 @@ paths lost their 5%: 6.4 to 12.7 ps of hold at FF and 9.0 to 22.3 ps at
 SS on tile run 5's routed layout. ``flow/abstract.tcl`` now times every
 setup and hold arc of the view again with the derates in and writes it as
 a table over the clock pin's and the input's slew, so the flow-only
-margin is gone. ``make handoff`` compares every tile input of every tile
-instance, views against flat timing, at SS and FF in both modes, and fails
-where a view is more than 2 ps kinder (``flow/handoff/view_timing.sh``).
+margin is gone. ``make handoff`` compares every tile input and output of
+every tile instance, views against flat timing, at SS and FF in both
+modes, and fails where a view is more than 2 ps kinder
+(``flow/handoff/view_timing.sh``).
+
+Hold out of the tiles. Release run 2's flat timing missed hold by 4.5 ps
+at FF from ``u_tile_7``'s ``dec_data[0]`` into ``u_collector_7``, where the
+top's sign-off found +3.4 ps through the tile's view. ``write_timing_model``
+writes one clock-to-output arc an output: the latest arrival at the port's
+driver, with each pin at the high end of its capacitance range, without the
+tile's wire from that driver to the port, and at zero clock slew. The
+kit's pins take less capacitance on early paths (0.48 against 0.60 fF at
+BUFx2's input, 0.43 against 0.71 at HB4xp67's), so the early
+arrival through the tile's own tree and output is 10 ps (FF) to 21 ps (SS)
+earlier than the arc, and the top timed hold on the arc. The view writer
+now times each output again at the port, over three clock slews and seven
+loads, and writes the latest and the earliest arrivals as two arcs (the
+second with an ``sdf_cond`` of its own, since OpenSTA otherwise keeps only
+the first timing group between two pins). On the same layouts with those
+views, the view's hold at ``dec_data[0]`` is -4.6 ps against flat timing's
+-4.5 ps. For the same reason each input's capacitance is now a range, from
+its load pins' least to its net's most, and each input has a transition
+limit (below). Each output has a load limit: the load at which its latest
+arrival has grown by the 40 ps that the tile budget above gives the wire
+and buffer beyond a tile port. It keeps the top's wire beyond a tile
+output as short as the budget plans, which the views' lumped-load tables
+also need: behind a 37 fF net they read up to 4.5 ps kind on setup against
+flat timing.
+
+Transition into the tiles. The tile is signed off with a BUFx4 driving
+each input, and the first views gave the inputs no transition limit, so
+the top drove some over about 300 um of unbuffered wire: in release run 2
+flat timing found 50 pins just inside five tiles over the kit's 320 ps at
+SS, the worst 1,459.9 ps, none of which either level's sign-off sees. Each
+input's limit is now the port slew at which the cells behind it reach
+320 ps, from the same tile session that times the check arcs (308 to
+320 ps on tile run 10), and ``scripts/flat_timing.sh`` fails on any pin
+over its transition or capacitance limit in the flat netlist.
 
 Hold buffers at the top. Top run 4 holds 7,124 hold buffers, 4,063 from
 the base flow and 3,061 from the ECO's timing passes, which repair hold to

@@ -9,11 +9,10 @@ each decoding one window of 112 symbols at one symbol per cycle, under a top
 (`mlse_top`) that schedules the windows through four feeder SRAMs and puts the
 decisions back in order through two reorder SRAMs.
 
-![Routed top](runs/top_route_8.png)
+![Routed top](runs/top_route_10.png)
 
-The routed top of release run 2 (top run 9, whose picture is top run 8's
-byte for byte): the top's own cells by unit and its clock
-wiring, beside the tiles and SRAMs drawn as outlines.
+The routed top of top run 10 (closure run 6): the top's own cells by unit
+and its clock wiring, beside the tiles and SRAMs drawn as outlines.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -24,59 +23,62 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 The latest release is 1.0 (commit db011cd, section "Release 1.0" below).
 Release 1.1, which recovers the area and power that release 1.0's hold
-cells take by fixing each clock skew where it starts, was built in
-release run 2 (`runs/release_2.rst`) from a clean clone of commit c4a362e
-with an empty `build/`, by the steps of `make signoff`
-(`scripts/release_run.sh`): tile run 11 and top run 9, each to GDS, the
-top's ECO, `signoff run` at each level, the project's own checks, and
-`signoff run --release` at each level. It is **not released**: both
-levels pass sign-off, but the project's flat timing check fails at FF by
-4.5 ps of hold on paths from the tiles' outputs into the top (first open
-point below). The table gives release run 2's figures; release 1.0's are
-in `runs/release_1.rst`. The RTL is that of release 1.0, frozen from
-commit a0f6011.
+cells take by fixing each clock skew where it starts, is **not released**.
+Release run 2 (`runs/release_2.rst`, a clean clone of commit c4a362e)
+signed off both levels, but the project's flat timing check missed hold
+by 4.5 ps at FF on paths out of the tiles. Closure run 6
+(`runs/closure_6.rst`) found the cause in the tiles' Liberty views, whose
+one clock-to-output arc an output was the latest arrival and served the
+top's hold checks too, and rewrote the views: the latest and earliest
+arrivals at each output as two arcs, a capacitance range at each input,
+and a transition limit at each input and a load limit at each output,
+which the views lacked. Top run 10 was built again from synthesis on the
+new views of tile run 10 (commit ed7a493) and signed off with `signoff run
+--record`. The release run of release 1.1 from a clean clone (release run
+3) has not been made: it is the next step, and the figures below come
+from tile run 10 (closure run 5, which release run 2 repeated byte for
+byte) and top run 10 (closure run 6), not from a release run. The RTL is
+that of release 1.0, frozen from commit a0f6011.
 
-* `mlse_tile`: SIGNOFF PASS (27 checks) and the release bars passed, on
-  tile run 11; its lock check, which the clone's folder hid from the
-  release steps, passed in a run of its own on the same clone
-  (`runs/release_2.rst`).
-* `mlse_top`: SIGNOFF PASS (30 checks, the lock among them) and the
-  release bars passed, on top run 9.
-* Own checks on the same layouts: clock report, power by group, scan
-  shift simulation, four-state run and targets PASS; flat timing **FAIL**
-  (hold -4.5 ps at FF).
-* Hand-off views (`make handoff`, from a checkout of commit 214f473 on a
-  copy of the run's `build/`): the plain SDC's read-back and the view
-  checks passed at both levels; the views' timing against flat timing
-  (`flow/handoff/view_timing.sh`) and the manifest did not end in this
-  run, and a first reading of the view timing's partial tables suggests
-  views up to 5.4 ps kinder on hold at a tile input than flat timing,
-  not confirmed (`runs/release_2.rst`).
+* `mlse_tile`: SIGNOFF PASS (27 checks) and the release bars passed on
+  tile run 11 in release run 2, the same layout as tile run 10; its
+  views are now those of commit ed7a493.
+* `mlse_top`: SIGNOFF PASS on top run 10 (29 checks; `--record` wrote
+  the record that a release compares with, so the record check itself is
+  N/A in that run); its `--release` run has not been made.
+* Own checks on top run 10 with tile run 10: flat timing PASS (no pin
+  over its transition or capacitance limit), clock report, power by
+  group, scan shift simulation, four-state run and targets PASS.
+* Hand-off (`make handoff` on the same layouts): view checks, view
+  timing and the plain SDC's read-back PASS at both levels, the views at
+  most 0.83 ps kinder than flat timing at any tile input or output, and
+  the manifest written (26 files).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +43.6 ps; top +46.0 ps | sign-off, release run 2 |
-| Hold at SS, TT and FF | slack at least 0 | tile +3.0 ps (FF); top +3.0 ps (FF) | sign-off, release run 2 |
-| Port skew | within 5% of the period of the mean (58.8 ps) | tile 39.8 ps; top 37.9 ps | sign-off, release run 2 |
-| Clock-path transition | at most 40 ps at every clock pin, every corner | none over at either level: tile worst 33.3 ps, top worst 36.5 ps, both at SS | `scripts/clock_tree.sh`, release run 2 |
-| `axi_clk` against `clk` | mean register arrivals within 15 ps (aim) | 3.5 ps later at SS, 1.4 ps earlier at FF | `scripts/clock_tree.sh`, release run 2 |
-| Tiles against the top | mean register arrivals within 20 ps at SS and FF | tiles 8.9 ps later at SS and 1.1 ps earlier at FF (release 1.0: 175.5 and 94.2 ps later) | `scripts/clock_tree.sh`, release run 2 |
+| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +43.6 ps; top +180.7 ps | sign-off: tile run 11 (release run 2), top run 10 |
+| Hold at SS, TT and FF | slack at least 0 | tile +3.0 ps (FF); top +2.5 ps (FF) | sign-off, same runs |
+| Port skew | within 5% of the period of the mean (58.8 ps) | tile 39.8 ps; top 31.7 ps | sign-off, same runs |
+| Clock-path transition | at most 40 ps at every clock pin, every corner | none over at either level: tile worst 33.3 ps, top worst 36.5 ps, both at SS | `scripts/clock_tree.sh`, top run 10 with tile run 10 |
+| `axi_clk` against `clk` | mean register arrivals within 15 ps (aim) | 2.5 ps later at SS, 4.6 ps earlier at FF | `scripts/clock_tree.sh`, same layouts |
+| Tiles against the top | mean register arrivals within 20 ps at SS and FF | tiles 16.5 ps later at SS and 2.9 ps later at FF (release 1.0: 175.5 and 94.2 ps later) | `scripts/clock_tree.sh`, same layouts |
 | Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both levels' SDC, judged by sign-off (sdc); no flow-only margin | `constraints/` |
-| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, release run 2 |
-| Flat timing, both levels' netlists | slack at least 0 | **FAIL**: setup +43.6 ps (SS); hold -4.5 ps at FF on three paths from tile outputs into the top (first open point) | `scripts/flat_timing.sh`, release run 2 |
+| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, top run 10 |
+| Flat timing, both levels' netlists | slack at least 0, every pin within its limits | setup +43.6 ps (SS, inside a tile), hold +2.5 ps (FF); no pin over its transition or capacitance limit | `scripts/flat_timing.sh`, top run 10 with tile run 10 |
+| Tiles' views against flat timing | within 2 ps or pessimistic | at most 0.83 ps kinder (SS setup, `u_tile_6/smp_data[1]`) over every tile input and output | `flow/handoff/view_timing.sh`, same layouts |
 | Throughput | 4 decisions per cycle | 4.00 | bench `test=workload` |
 | Latency, port to port | one value, at most 256 cycles | 110 cycles, spread 0 | bench `test=workload` |
 | Survivor depth | 40 to 64, nearest 27,000 cells per tile | S = 40, 28,868 cells | `runs/sizing.rst` |
 | Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_4.rst` |
-| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.45% | sign-off, release run 2 |
-| Power, workload at TT | reported | tile 8.14 mW; whole macro 99.91 mW with 2 mW per SRAM; the top's own cells 4.14 mW clock, 0.04 mW hold cells, 4.07 mW logic | sign-off and `scripts/power_groups.py`, release run 2 |
-| Hold cells | a few hundred at the top (aim at most 700) and a few hundred a tile (aim at most 300), specification, section "Clock trees" | top 609; tile 88 each; macro 1,313 (release 1.0: 7,124, 2,368 and 26,068) | `scripts/hold_buffers.tcl`, release run 2 |
-| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh`, release run 2 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, release run 2 |
-| Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, release run 2 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, release run 2 |
-| SLVT share | at most 28% of cells | tile 21.3% (6,111 of 28,639), top 22.5% (2,398 of 10,639), macro 21.4% (51,286 of 239,751) | `scripts/targets.sh`, release run 2 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS, and `--release` at both | `runs/release_2.rst` |
+| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.45% | sign-off, tile run 11 and top run 10 |
+| Power, workload at TT | reported | tile 8.14 mW; whole macro 99.99 mW with 2 mW per SRAM; the top's own cells 4.16 mW clock, 0.05 mW hold cells, 4.13 mW logic | sign-off and `scripts/power_groups.py`, same runs |
+| Hold cells | a few hundred at the top (aim at most 700) and a few hundred a tile (aim at most 300), specification, section "Clock trees" | top 671; tile 88 each; macro 1,375 (release 1.0: 7,124, 2,368 and 26,068) | `scripts/hold_buffers.tcl`, top run 10 and tile run 10 |
+| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh`, top run 10 with tile run 10 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, same runs |
+| Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, same runs |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, same runs |
+| SLVT share | at most 28% of cells | tile 21.3% (6,111 of 28,639), top 22.0% (2,389 of 10,849), macro 21.4% (51,277 of 239,961) | `scripts/targets.sh`, same layouts |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS and `--release` PASS (release run 2); top PASS (top run 10, `--record`); release run of 1.1 not yet made | `runs/release_2.rst`, `runs/closure_6.rst` |
 
 Closed: specification, interface and design review (read against the
 frozen RTL and the release layouts); reference model and vectors; RTL of
@@ -87,54 +89,42 @@ simulation; the four-state run after reset; the clock repaired on routed
 wires at both levels, with no clock pin over 40 ps; the tiles' registers
 within 20 ps of the top's at SS and FF; the hold cells at the
 specification's aims at both levels; the ECO routing only the nets it
-changes; the project's own checks seen to fail on bad inputs
-(`runs/check_faults_1.rst`, and the clock report in
-`runs/top_route_2.rst`); the integration notes.
+changes; the tiles' views against flat timing at every tile input and
+output, with the inputs' transition limits and capacitance ranges and the
+outputs' load limits; the project's own checks seen to fail on bad inputs
+(`runs/check_faults_1.rst`, the clock report in `runs/top_route_2.rst`,
+and flat timing's limit check and the outputs of view timing on release
+run 2's layouts in `runs/closure_6.rst`); the integration notes.
 
 Open, estimated and weak points:
 
-* Flat timing misses hold at FF on three paths from the tiles' outputs
-  into the top (release run 2): `u_tile_7` `dec_data[0]` into
-  `u_collector_7` by -4.5 ps, `dec_data[11]` by -3.4 ps, and `u_tile_6`
-  `dec_data[0]` into `u_collector_6` by -0.6 ps. The top's sign-off times
-  the same paths through the tile's view and finds +3.4 ps on the worst:
-  the view's clock-to-output arc for `dec_data[0]` reads 237.3 ps at FF
-  from the tile's `clk` pin, against about 226.5 ps for the same path in
-  flat timing, so the view is about 11 ps kinder on an output. The hold
-  repair now leaves 3 ps over sign-off's at both levels, which no longer
-  covers that. `make handoff` holds only the tiles' inputs in the views
-  against flat timing (`flow/handoff/view_timing.sh`), not their outputs.
-  Release 1.1 is held back until the outputs' arcs agree with flat timing
-  or are pessimistic and the top is repaired on them.
-* Long unbuffered nets into the tiles. The top drives some tile inputs
-  from the readers and the configuration bus at the west end over up to
-  about 300 um of unbuffered wire, because the tile's Liberty view gives
-  its inputs no transition limit, so the top's repair never sees one.
-  Flat timing of both netlists of tile run 10 and top run 8, which
-  release run 2 repeats byte for byte (an OpenSTA session of the flat
-  timing script's set-up, SS, functional mode), finds 50 pins inside
-  tiles 1, 3, 5, 6 and 7 over the kit's 320 ps transition limit, each the
-  input of a hold cell right behind a tile input, the worst 1,459.9 ps.
-  Neither sign-off sees them, and the flat timing check reads slack only.
-  The same nets break the specification's tile budget (200 ps for the
-  top's part of an input path; the worst takes about 574 ps), and they set
-  the top's worst setup path (+46.0 ps, through a view table extrapolated
-  from 640 ps to 1.42 ns of transition; flat timing finds +46.3 ps on the
-  same path). In a trial with a 280 ps limit on the view's inputs the
-  top's ECO ended at +293 ps setup with no tile pin over the limit, but
-  with 758 hold cells against the aim of 700 (`runs/release_2.rst`, "Why
-  the top's setup slack fell").
+* Release 1.1's release run from a clean clone (`scripts/release_run.sh`
+  at this README's commit, with an empty `build/`) has not been made, so
+  release 1.1 is not released. Its layouts should repeat tile run 10 and
+  top run 10, whose figures the table gives.
+* The views' tables hold a lumped load. Behind a long net at the top
+  they read a tile's outputs kind against flat timing (up to 4.5 ps on
+  setup at FF, 2.8 ps on hold at SS, on release run 2's layouts with
+  nets of up to 37 fF); the outputs' load limits now keep such nets
+  short, and in top run 10 no output is over 2 ps. `view_timing.sh`
+  lists, and does not judge, outputs whose flat slack is at least a
+  tenth of the period.
+* The top's own views give some of its inputs a transition limit as low
+  as 150 ps (the port slew at which a cell behind reaches 320 ps), which
+  a parent must meet; the tile's lie between 308 and 320 ps.
 * The tile's port skew is 39.8 ps against 37.9 ps in release 1.0 (limit
-  58.8 ps); why was not read.
-* SRAM clock leads at SS: +54.5 ps (feeder 3) to +77.2 ps (reorder 0),
-  reorder 1 +75.4 ps (was 35.6 ps), by the ECO's final lines, against the
-  planned 80 ps. The ECO's clock rounds still move the clock buffers of feeders 0 to 2, whose
-  lead was off by 30.6 to 37.6 ps after the tree: the taps planned when
-  the tree is built are not yet close enough.
-* The top's register tree spreads 119.9 ps at SS and 77.3 ps at FF over
-  its 2,215 `clk` registers (clock report, release run 2) after the
-  repairs that follow its levelling, and its global route's stock repair
-  still inserts BUFx2.
+  58.8 ps). Its latest port register is
+  `u_config/g_level[49].entry[6]`, behind its level's clock gate
+  (`g_level[49].entry_clk`), at 325.8 ps at SS against the mean of 286.0 ps (tile sign-off); why
+  the rebuilt tree moved it was not read further.
+* SRAM clock leads at SS: +53.1 ps (feeder 1) to +93.4 ps (reorder 0),
+  reorder 1 +78.5 ps (was 35.6 ps in release 1.0), by the top ECO's
+  final lines in top run 10, against the planned 80 ps; the taps planned
+  when the tree is built still leave the ECO's clock rounds to move
+  them.
+* The top's register tree spreads 66.3 ps at SS and 46.5 ps at FF over
+  its 2,215 `clk` registers (clock report, top run 10), and its global
+  route's stock repair still inserts BUFx2.
 * Each ECO pass on the tile takes 3 to 10 minutes however few nets it
   routes, because the router gives access points to every pin of the held
   nets near them.
@@ -149,13 +139,13 @@ Open, estimated and weak points:
 ## Toward release 1.1
 
 Release 1.1 recovers the hold cells of release 1.0 by fixing each clock
-skew where it starts. It is not released (see "Status"). Its candidate is
-commit c4a362e, which release run 2 built and signed off at both levels
-(`runs/release_2.rst`); its layouts are tile run 11 and top run 9, which repeat tile run 10 and top run 8 of closure
-run 5 (`runs/closure_5.rst`), whose `signoff run --record` wrote the
-sign-off record that the release compares with. The work is in closure
-runs 2 to 5 (`runs/closure_2.rst` to `runs/closure_5.rst`), and the
-specification's section "Clock trees" gives the targets and their
+skew where it starts. It is not released (see "Status"). Its layouts of
+record are tile run 10 (closure run 5, `runs/closure_5.rst`) and top run
+10 (closure run 6, `runs/closure_6.rst`), whose `signoff run --record`
+wrote the sign-off record that the release compares with; release run 2
+(`runs/release_2.rst`) built the tile and an earlier top from a clean
+clone. The work is in closure runs 2 to 6, and the specification's
+sections "Clock trees" and "Tile budgets" give the targets and their
 derivations:
 
 * hold is repaired to 3 ps over sign-off's at every stage and in the ECO
@@ -179,36 +169,41 @@ derivations:
   marker (`flow/eco_route.tcl`);
 * the tile's global routing takes fewer tracks on M2 and M3;
 * the clock slew repair mends the top's long clock nets that it used to
-  leave over the limit.
+  leave over the limit;
+* the tiles' views carry each output's latest and earliest arrivals at
+  the port, each input's capacitance range and transition limit, and
+  each output's load limit, so the top's sign-off times hold out of the
+  tiles as flat timing does and keeps the wires at the tiles' ports
+  short (`flow/view_checks.tcl`, checked by `flow/handoff/view_timing.sh`
+  at every tile input and output, and by `scripts/flat_timing.sh`, which
+  now also fails on any pin over its limits).
 
-Against release 1.0, the whole macro holds 1,313 hold cells instead of
-26,068, the top's cell area is 1,685 um2 instead of 2,107 and the tile's
-3,936.8 instead of 4,103.8, and the macro takes 99.91 mW at TT instead of
-101.15; the top's setup slack fell from +214.0 to +46.0 ps (see the
-second open point). `runs/release_2.rst` has the full before-and-after
-table.
+Against release 1.0, the whole macro holds 1,375 hold cells instead of
+26,068, the top's cell area is 1,705.3 um2 instead of 2,107.0 and the
+tile's 3,936.8 instead of 4,103.8, and the macro takes 99.99 mW at TT
+instead of 101.15; the top's setup slack is +180.7 ps against +214.0 ps
+(top run 10 against top run 4). `runs/release_2.rst` has the full
+before-and-after table for release run 2, and `runs/closure_6.rst` the
+top's figures of top run 10 against it.
 
-Run time. Release run 2 took 5 hours 29 minutes on this machine (15 cores, 48 GB),
-at eight threads for each flow step and eight jobs for each sign-off,
-with the tile's sign-offs beside the top's flow and the own checks beside
-the top's sign-offs (`runs/release_2.rst`), and `make handoff` ran beside the
-top's release sign-off (37 minutes to the end of its view checks; its
-view timing did not end). Four steps in a row set
-that time: the tile's flow (144 minutes to GDS and views, of which
-detailed routing took 61 and its ECO rounds 46), the top's flow (106
-minutes: clock tree step 23, detailed routing 28, ECO 29), and the top's
-two sign-offs (41 and 38 minutes, most of each in the DRC
-deck's 198 windows). The ECO rounds route only the nets they change,
-but each pass still costs 3 to 10 minutes on the tile (open points
-above). On a slower machine of the same kind, detailed routing and the
-ECO passes grow first. `make signoff` runs the same steps one after
-another, without the two `--release` runs: the sum of those steps in
-release run 2 is about 5 hours 45 minutes.
-
-Release run 2's layouts are rebuilt by checking out commit c4a362e with
-an empty `build/` and running `scripts/release_run.sh` (or `make
-signoff`); `make handoff` needs commit 214f473 or later, whose view
-writer keeps the arcs of the top's reset inputs (`runs/release_2.rst`).
+Run time. Release run 2 took 5 hours 29 minutes on this machine (15
+cores, 48 GB), at eight threads for each flow step and eight jobs for
+each sign-off, with the tile's sign-offs beside the top's flow and the
+own checks beside the top's sign-offs (`runs/release_2.rst`). Four steps
+in a row set that time: the tile's flow (144 minutes to GDS and views, of
+which detailed routing took 61 and its ECO rounds 46), the top's flow
+(106 minutes), and the top's two sign-offs (41 and 38 minutes, most of
+each in the DRC deck's 198 windows). Since then the three view sessions
+of each level run side by side (the tile's 7 minutes instead of 14), the
+top's release sign-off and the hand-off's views and checks run beside its
+sign-off, and `make handoff` is part of the release run; top run 10 took
+88 minutes to its ECO's GDS, and its sign-off 37 minutes. A release run
+is therefore expected to take about 4 hours 45 minutes to 5 hours here,
+with the two top sign-offs sharing the cores: the tile's
+flow, the top's flow, the top's sign-off, then flat timing and the
+hand-off's read-back. On a slower machine of the same kind, detailed
+routing and the ECO passes grow first. `make signoff` runs its steps one
+after another, without the `--release` runs and the hand-off.
 
 ## Release 1.0
 
@@ -246,15 +241,16 @@ Python 3 with `venv` (the Makefile installs pytest and numpy from PyPI into
 | `make tile-final`, `make top-final` | a level through the flow to GDS (ORFS, eight threads); the top first writes the tile's views from its routed layout |
 | `make tile-check`, `make top-check` | placement gates and floorplan checks |
 | `make top-eco` | the scripted ECO on the routed top, whose result sign-off reads |
-| `make handoff` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and a plain SDC per mode and corner of both levels in `build/flow/handoff/`, the SDC read back against sign-off's figures, the views checked against the layout and the documents, and a manifest |
+| `make handoff-views` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and a plain SDC per mode and corner of both levels in `build/flow/handoff/`, the views checked against the layout and the documents and timed against flat timing |
+| `make handoff` | `make handoff-views` where needed, then the plain SDC read back against sign-off's figures and the manifest |
 | `make tile-final-image`, `make top-final-image` | pictures of the routed levels, the top's with its clock wiring |
 | `make top-bumps` | writes the bump feed points of the top's grid into `signoff/mlse_top.power.toml` |
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the clock report, the scan shift simulation, the four-state run and the targets script |
-| `scripts/flat_timing.sh`, `scripts/clock_tree.sh`, `scripts/scan_shift.sh`, `scripts/four_state.sh`, `scripts/targets.sh` | the project's own checks of what the sign-off command does not measure; the clock report fails on any clock pin over the SDC's transition limit |
-| `scripts/release_run.sh` | the release run: the steps of `make signoff` from a clean checkout with an empty `build/`, independent ones side by side, each timed, then `signoff run --release` at both levels |
+| `scripts/flat_timing.sh`, `scripts/clock_tree.sh`, `scripts/scan_shift.sh`, `scripts/four_state.sh`, `scripts/targets.sh` | the project's own checks of what the sign-off command does not measure; flat timing fails on negative slack and on any pin over its transition or capacitance limit, the clock report on any clock pin over the SDC's transition limit |
+| `scripts/release_run.sh` | the release run: the steps of `make signoff` from a clean checkout with an empty `build/`, independent ones side by side, each timed, `signoff run --release` at both levels and `make handoff` |
 | `scripts/hold_buffers.tcl` | counts a routed level's hold buffers by the pins they guard, by unit and by what drives each chain (`MLSE_DB=... openroad -exit scripts/hold_buffers.tcl`); run through the flow with `MLSE_PATHS`, `MLSE_SDC`, `MLSE_SPEF` and one corner, it also times the paths behind them with their launch and capture clock branches |
 | `scripts/power_groups.py` | power at TT of each level by group of cells (clock network, hold cells, hard macros, the rest) from its sign-off folder (`make power-groups`) |
-| `flow/handoff/view_timing.sh` | part of `make handoff`: every tile input's setup and hold with the tiles' views against flat timing of both netlists, at SS and FF in both modes; fails where a view is more than 2 ps kinder |
+| `flow/handoff/view_timing.sh` | part of `make handoff-views`: every tile input's and output's setup and hold with the tiles' views against flat timing of both netlists, at SS and FF in both modes; fails where a view is more than 2 ps kinder at an input, or at an output with under a tenth of the period of flat slack |
 | `scripts/check_faults.sh` | plants the bad inputs of `tests/faults/` in a scratch copy and requires each own check to fail on them |
 
 CI took 13 minutes from a clean clone of commit 6b6e688 with an empty
