@@ -109,9 +109,10 @@ Open, estimated and weak points:
   short, and in top run 10 no output is over 2 ps. `view_timing.sh`
   lists, and does not judge, outputs whose flat slack is at least a
   tenth of the period.
-* The top's own views give some of its inputs a transition limit as low
-  as 150 ps (the port slew at which a cell behind reaches 320 ps), which
-  a parent must meet; the tile's lie between 308 and 320 ps.
+* The top's own views give `scan_in[8]` to `scan_in[15]` transition
+  limits of 150.7 to 284.4 ps at SS (the port slew at which a cell behind
+  reaches 320 ps; the other inputs 288.7 to 320 ps), which a parent must
+  meet; the tile's lie between 308 and 320 ps.
 * The tile's port skew is 39.8 ps against 37.9 ps in release 1.0 (limit
   58.8 ps). Its latest port register is
   `u_config/g_level[49].entry[6]`, behind its level's clock gate
@@ -204,6 +205,13 @@ flow, the top's flow, the top's sign-off, then flat timing and the
 hand-off's read-back. On a slower machine of the same kind, detailed
 routing and the ECO passes grow first. `make signoff` runs its steps one
 after another, without the `--release` runs and the hand-off.
+
+Where the figures come from: the tile's from tile run 11 of release run 2
+(a clean clone of commit c4a362e, the same layout as tile run 10), the
+top's from top run 10 (commit ed7a493, closure run 6), the own checks and
+the hand-off from commit ea9a067 on those layouts. Release run 2's
+layouts are rebuilt by checking out commit c4a362e with an empty
+`build/` and running `scripts/release_run.sh` of that commit.
 
 ## Release 1.0
 
