@@ -261,7 +261,7 @@ Python 3 with `venv` (the Makefile installs pytest and numpy from PyPI into
 | `flow/handoff/view_timing.sh` | part of `make handoff-views`: every tile input's and output's setup and hold with the tiles' views against flat timing of both netlists, at SS and FF in both modes; fails where a view is more than 2 ps kinder at an input, or at an output with under a tenth of the period of flat slack |
 | `scripts/check_faults.sh` | plants the bad inputs of `tests/faults/` in a scratch copy and requires each own check to fail on them |
 
-CI took 13 minutes from a clean clone of commit 6b6e688 with an empty
+CI took 27 minutes from a clean clone of commit 4380bdc with an empty
 HOME on this machine.
 
 `build/` holds every result and is not committed; it may be a link to a
