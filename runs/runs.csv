@@ -69,3 +69,5 @@ tile_route_11,c4a362e,mlse_tile,6 GDS in release run 2 (clean clone of c4a362e w
 top_route_9,c4a362e,mlse_top,6 GDS with ECO in release run 2 (clean clone of c4a362e with an empty build/; same final netlist as top run 8; 609 hold cells),46.0,,3.0,0,0,1685
 top_trial_11,c4a362e+scratch views,mlse_top,6 ECO from synthesis on copies of tile run 10's views with a 280 ps transition limit on every input but clk (four threads; no sign-off; 758 hold cells; flat timing: no tile pin over 320 ps),293.3,,2.2,0,,
 top_route_10,ed7a493,mlse_top,6 GDS with ECO from synthesis on tile run 10's views of commit ed7a493 (both output arcs; input transition limits and capacitance ranges; output load limits) and sign-off --record (PASS; 671 hold cells; 99.99 mW macro; flat timing PASS),180.7,,2.5,0,0,1705
+tile_route_12,3dbc8c1,mlse_tile,6 GDS in release run 3 (clean clone of 3dbc8c1 with an empty build/; sign-off figures and picture those of tile run 10; 88 hold cells; SIGNOFF PASS and --release),43.6,0,3.0,0,0,3937
+top_route_11,3dbc8c1,mlse_top,6 GDS with ECO in release run 3 (clean clone of 3dbc8c1 with an empty build/; sign-off figures and picture those of top run 10; 671 hold cells; SIGNOFF PASS and --release),180.7,,2.5,0,0,1705
