@@ -21,64 +21,63 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The latest release is 1.0 (commit db011cd, section "Release 1.0" below).
-Release 1.1, which recovers the area and power that release 1.0's hold
-cells take by fixing each clock skew where it starts, is **not released**.
-Release run 2 (`runs/release_2.rst`, a clean clone of commit c4a362e)
-signed off both levels, but the project's flat timing check missed hold
-by 4.5 ps at FF on paths out of the tiles. Closure run 6
-(`runs/closure_6.rst`) found the cause in the tiles' Liberty views, whose
-one clock-to-output arc an output was the latest arrival and served the
-top's hold checks too, and rewrote the views: the latest and earliest
-arrivals at each output as two arcs, a capacitance range at each input,
-and a transition limit at each input and a load limit at each output,
-which the views lacked. Top run 10 was built again from synthesis on the
-new views of tile run 10 (commit ed7a493) and signed off with `signoff run
---record`. The release run of release 1.1 from a clean clone (release run
-3) has not been made: it is the next step, and the figures below come
-from tile run 10 (closure run 5, which release run 2 repeated byte for
-byte) and top run 10 (closure run 6), not from a release run. The RTL is
-that of release 1.0, frozen from commit a0f6011.
+The latest release is **1.1** (section "Release 1.1" below), which
+recovers the area and power that release 1.0's hold cells took by fixing
+each clock skew where it starts. Release run 3 (`runs/release_3.rst`), a
+clean clone of commit 3dbc8c1 with an empty `build/`, built both levels
+in one go and gave SIGNOFF PASS and the `--release` bars at both levels,
+every own check passing, and `make handoff`'s view checks, view timing
+and read-back passing; its manifest stopped on run names that the built
+commit could not yet hold and was written by a second `make handoff` from
+commit c7c082d on the same `build/`. Its tile (tile run 12) and top (top
+run 11) repeat tile run 10 and top run 10, whose `signoff run --record`
+wrote the record that the release compares with. Release 1.0 (commit
+db011cd) stays buildable from its commit. The RTL is that of release 1.0,
+frozen from commit a0f6011; the top-level bench is the one locked for
+release 1.1.
 
-* `mlse_tile`: SIGNOFF PASS (27 checks) and the release bars passed on
-  tile run 11 in release run 2, the same layout as tile run 10; its
-  views are now those of commit ed7a493.
-* `mlse_top`: SIGNOFF PASS on top run 10 (29 checks; `--record` wrote
-  the record that a release compares with, so the record check itself is
-  N/A in that run); its `--release` run has not been made.
-* Own checks on top run 10 with tile run 10: flat timing PASS (no pin
-  over its transition or capacitance limit), clock report, power by
-  group, scan shift simulation, four-state run and targets PASS.
-* Hand-off (`make handoff` on the same layouts): view checks, view
-  timing and the plain SDC's read-back PASS at both levels, the views at
-  most 0.83 ps kinder than flat timing at any tile input or output, and
-  the manifest written (26 files).
+* `mlse_tile`: SIGNOFF PASS (28 checks, the lock check included) and
+  `--release` PASS in release run 3.
+* `mlse_top`: SIGNOFF PASS (30 checks, the lock check included) and `--release` PASS in release
+  run 3, the record check passing every item.
+* Own checks on release run 3's layouts: flat timing PASS (no pin over
+  its transition or capacitance limit), clock report, power by group,
+  scan shift simulation, four-state run and targets PASS.
+* Hand-off (`make handoff` in release run 3): view checks, view timing
+  and the plain SDC's read-back PASS at both levels, the views at most
+  0.83 ps kinder than flat timing at any tile input or output, and the
+  manifest written (26 files) on a second `make handoff` from
+  commit c7c082d, which adds the run rows that the run named
+  (`runs/release_3.rst`, section "The manifest").
+
+Figures below come from release run 3 (commit 3dbc8c1) unless the row
+names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +43.6 ps; top +180.7 ps | sign-off: tile run 11 (release run 2), top run 10 |
+| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +43.6 ps; top +180.7 ps | sign-off, release run 3 (tile run 12, top run 11) |
 | Hold at SS, TT and FF | slack at least 0 | tile +3.0 ps (FF); top +2.5 ps (FF) | sign-off, same runs |
 | Port skew | within 5% of the period of the mean (58.8 ps) | tile 39.8 ps; top 31.7 ps | sign-off, same runs |
-| Clock-path transition | at most 40 ps at every clock pin, every corner | none over at either level: tile worst 33.3 ps, top worst 36.5 ps, both at SS | `scripts/clock_tree.sh`, top run 10 with tile run 10 |
+| Clock-path transition | at most 40 ps at every clock pin, every corner | none over at either level: tile worst 33.3 ps, top worst 36.5 ps, both at SS | `scripts/clock_tree.sh`, release run 3 |
 | `axi_clk` against `clk` | mean register arrivals within 15 ps (aim) | 2.5 ps later at SS, 4.6 ps earlier at FF | `scripts/clock_tree.sh`, same layouts |
 | Tiles against the top | mean register arrivals within 20 ps at SS and FF | tiles 16.5 ps later at SS and 2.9 ps later at FF (release 1.0: 175.5 and 94.2 ps later) | `scripts/clock_tree.sh`, same layouts |
 | Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both levels' SDC, judged by sign-off (sdc); no flow-only margin | `constraints/` |
-| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, top run 10 |
-| Flat timing, both levels' netlists | slack at least 0, every pin within its limits | setup +43.6 ps (SS, inside a tile), hold +2.5 ps (FF); no pin over its transition or capacitance limit | `scripts/flat_timing.sh`, top run 10 with tile run 10 |
+| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, release run 3 |
+| Flat timing, both levels' netlists | slack at least 0, every pin within its limits | setup +43.6 ps (SS, inside a tile), hold +2.5 ps (FF); no pin over its transition or capacitance limit | `scripts/flat_timing.sh`, release run 3 |
 | Tiles' views against flat timing | within 2 ps or pessimistic | at most 0.83 ps kinder (SS setup, `u_tile_6/smp_data[1]`) over every tile input and output | `flow/handoff/view_timing.sh`, same layouts |
 | Throughput | 4 decisions per cycle | 4.00 | bench `test=workload` |
 | Latency, port to port | one value, at most 256 cycles | 110 cycles, spread 0 | bench `test=workload` |
 | Survivor depth | 40 to 64, nearest 27,000 cells per tile | S = 40, 28,868 cells | `runs/sizing.rst` |
 | Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_4.rst` |
-| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.45% | sign-off, tile run 11 and top run 10 |
+| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.45% | sign-off, release run 3 |
 | Power, workload at TT | reported | tile 8.14 mW; whole macro 99.99 mW with 2 mW per SRAM; the top's own cells 4.16 mW clock, 0.05 mW hold cells, 4.13 mW logic | sign-off and `scripts/power_groups.py`, same runs |
-| Hold cells | a few hundred at the top (aim at most 700) and a few hundred a tile (aim at most 300), specification, section "Clock trees" | top 671; tile 88 each; macro 1,375 (release 1.0: 7,124, 2,368 and 26,068) | `scripts/hold_buffers.tcl`, top run 10 and tile run 10 |
-| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh`, top run 10 with tile run 10 |
+| Hold cells | a few hundred at the top (aim at most 700) and a few hundred a tile (aim at most 300), specification, section "Clock trees" | top 671; tile 88 each; macro 1,375 (release 1.0: 7,124, 2,368 and 26,068) | `scripts/hold_buffers.tcl`, release run 3 |
+| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh`, release run 3 |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, same runs |
 | Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, same runs |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, same runs |
 | SLVT share | at most 28% of cells | tile 21.3% (6,111 of 28,639), top 22.0% (2,389 of 10,849), macro 21.4% (51,277 of 239,961) | `scripts/targets.sh`, same layouts |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS and `--release` PASS (release run 2); top PASS (top run 10, `--record`); release run of 1.1 not yet made | `runs/release_2.rst`, `runs/closure_6.rst` |
+| Sign-off | SIGNOFF PASS at both levels | PASS and `--release` PASS at both levels | `runs/release_3.rst` |
 
 Closed: specification, interface and design review (read against the
 frozen RTL and the release layouts); reference model and vectors; RTL of
@@ -98,10 +97,12 @@ run 2's layouts in `runs/closure_6.rst`); the integration notes.
 
 Open, estimated and weak points:
 
-* Release 1.1's release run from a clean clone (`scripts/release_run.sh`
-  at this README's commit, with an empty `build/`) has not been made, so
-  release 1.1 is not released. Its layouts should repeat tile run 10 and
-  top run 10, whose figures the table gives.
+* Release run 3 took 6 hours 3 minutes, which ends inside an eight-hour
+  session but not well inside it on a machine of this kind that runs 12
+  to 17% slower than the one of release run 2. The top's sign-off and
+  release sign-off, side by side, each spent about 61 minutes in the DRC
+  deck; running the release sign-off after the read-back instead, or
+  sharing one DRC run between the two, was not tried.
 * The views' tables hold a lumped load. Behind a long net at the top
   they read a tile's outputs kind against flat timing (up to 4.5 ps on
   setup at FF, 2.8 ps on hold at SS, on release run 2's layouts with
@@ -114,10 +115,20 @@ Open, estimated and weak points:
   reaches 320 ps; the other inputs 288.7 to 320 ps), which a parent must
   meet; the tile's lie between 308 and 320 ps.
 * The tile's port skew is 39.8 ps against 37.9 ps in release 1.0 (limit
-  58.8 ps). Its latest port register is
-  `u_config/g_level[49].entry[6]`, behind its level's clock gate
-  (`g_level[49].entry_clk`), at 325.8 ps at SS against the mean of 286.0 ps (tile sign-off); why
-  the rebuilt tree moved it was not read further.
+  58.8 ps), the one figure that release 1.1 was to keep and does not. Its
+  latest port register is `u_config/g_level[49].entry[6]`, behind its
+  level's clock gate, at 325.8 ps at SS against the mean of 286.0 ps
+  (tile sign-off). An OpenSTA session on the tile's sign-off netlist and
+  SS extraction (functional SDC, late arrivals with its derates) puts the
+  64 configuration levels' gates at 211.6 to 277.0 ps and their
+  registers at 283.7 to 350.4 ps. The five latest levels (18, 22, 49, 50
+  and 60) hang from leaves 11 and 13, which sit behind
+  `clock_slew_split_91407`: the clock slew repair after the tree
+  (`flow/clock_slew.tcl`, a 34 ps target on placement estimates) put that
+  buffer between `delaybuf_16_clk` and the far half of its loads, about
+  31 ps later than leaf 9 on the same driver (gates at 276.8 against
+  252.6 ps), and nothing balances the half that a split delays. Release
+  1.0's tile layout is not kept, so the two trees were not compared.
 * SRAM clock leads at SS: +53.1 ps (feeder 1) to +93.4 ps (reorder 0),
   reorder 1 +78.5 ps (was 35.6 ps in release 1.0), by the top ECO's
   final lines in top run 10, against the planned 80 ps; the taps planned
@@ -126,7 +137,7 @@ Open, estimated and weak points:
 * The top's register tree spreads 66.3 ps at SS and 46.5 ps at FF over
   its 2,215 `clk` registers (clock report, top run 10), and its global
   route's stock repair still inserts BUFx2.
-* Each ECO pass on the tile takes 3 to 10 minutes however few nets it
+* Each ECO pass on the tile takes 3 to 11 minutes however few nets it
   routes, because the router gives access points to every pin of the held
   nets near them.
 * SRAM timing rests on a typical-only Liberty with a 10% derate, so every
@@ -137,17 +148,19 @@ Open, estimated and weak points:
   assertions added for 104, 107 and 96 catch them in RTL simulation, but
   the sign-off's mutant check reads the RTL without assertions.
 
-## Toward release 1.1
+## Release 1.1
 
 Release 1.1 recovers the hold cells of release 1.0 by fixing each clock
-skew where it starts. It is not released (see "Status"). Its layouts of
-record are tile run 10 (closure run 5, `runs/closure_5.rst`) and top run
-10 (closure run 6, `runs/closure_6.rst`), whose `signoff run --record`
-wrote the sign-off record that the release compares with; release run 2
-(`runs/release_2.rst`) built the tile and an earlier top from a clean
-clone. The work is in closure runs 2 to 6, and the specification's
-sections "Clock trees" and "Tile budgets" give the targets and their
-derivations:
+skew where it starts. It rests on commit 3dbc8c1, on which release run 3
+(`runs/release_3.rst`) passed from a clean clone with an empty `build/`;
+the commits after it add records, documents and pictures only. Its
+layouts are tile run 12 and top run 11 of that run, which repeat tile run
+10 (closure run 5, `runs/closure_5.rst`) and top run 10 (closure run 6,
+`runs/closure_6.rst`), whose `signoff run --record` wrote the sign-off
+record that the release compares with. Its records are
+`runs/release_3.rst`, `runs/runs.csv` and `runs/signoff.csv`. The work is
+in closure runs 2 to 6, and the specification's sections "Clock trees"
+and "Tile budgets" give the targets and their derivations:
 
 * hold is repaired to 3 ps over sign-off's at every stage and in the ECO
   at both levels (was 15 ps, and 25 ps in the top's ECO), and the
@@ -182,36 +195,33 @@ derivations:
 Against release 1.0, the whole macro holds 1,375 hold cells instead of
 26,068, the top's cell area is 1,705.3 um2 instead of 2,107.0 and the
 tile's 3,936.8 instead of 4,103.8, and the macro takes 99.99 mW at TT
-instead of 101.15; the top's setup slack is +180.7 ps against +214.0 ps
-(top run 10 against top run 4). `runs/release_2.rst` has the full
-before-and-after table for release run 2, and `runs/closure_6.rst` the
-top's figures of top run 10 against it.
+instead of 101.15; the top's setup slack is +180.7 ps against +214.0 ps.
+`runs/release_3.rst` has the full before-and-after table against release
+run 1.
 
-Run time. Release run 2 took 5 hours 29 minutes on this machine (15
-cores, 48 GB), at eight threads for each flow step and eight jobs for
-each sign-off, with the tile's sign-offs beside the top's flow and the
-own checks beside the top's sign-offs (`runs/release_2.rst`). Four steps
-in a row set that time: the tile's flow (144 minutes to GDS and views, of
-which detailed routing took 61 and its ECO rounds 46), the top's flow
-(106 minutes), and the top's two sign-offs (41 and 38 minutes, most of
-each in the DRC deck's 198 windows). Since then the three view sessions
-of each level run side by side (the tile's 7 minutes instead of 14), the
-top's release sign-off and the hand-off's views and checks run beside its
-sign-off, and `make handoff` is part of the release run; top run 10 took
-88 minutes to its ECO's GDS, and its sign-off 37 minutes. A release run
-is therefore expected to take about 4 hours 45 minutes to 5 hours here,
-with the two top sign-offs sharing the cores: the tile's
-flow, the top's flow, the top's sign-off, then flat timing and the
-hand-off's read-back. On a slower machine of the same kind, detailed
-routing and the ECO passes grow first. `make signoff` runs its steps one
-after another, without the `--release` runs and the hand-off.
+Run time. Release run 3 took 6 hours 3 minutes (21,780 s) on this machine (15 cores,
+48 GB), at eight threads for each flow step and eight jobs for each
+sign-off, with the tile's sign-offs beside the top's flow and the own
+checks, the hand-off's views and the top's release sign-off beside the
+top's sign-off (`runs/release_3.rst`). Four steps in a row set that time:
+the tile's flow (161 minutes to GDS and views, of which detailed routing
+took 69 and its ECO rounds about 48, in passes of 4 to 11 minutes), the
+top's flow (115 minutes, of which its ECO took 40), the top's sign-off
+(61 minutes, nearly all of it the DRC deck's windows, run beside the
+release sign-off's own deck), then flat timing and the hand-off's
+read-back (25 minutes). The same work ran 12 to 17% faster on the
+machine of release run 2. On a slower machine of the same kind, detailed
+routing, the ECO passes and the DRC deck grow first. `make signoff` runs
+its steps one after another, without the `--release` runs and the
+hand-off.
 
-Where the figures come from: the tile's from tile run 11 of release run 2
-(a clean clone of commit c4a362e, the same layout as tile run 10), the
-top's from top run 10 (commit ed7a493, closure run 6), the own checks and
-the hand-off from commit ea9a067 on those layouts. Release run 2's
-layouts are rebuilt by checking out commit c4a362e with an empty
-`build/` and running `scripts/release_run.sh` of that commit.
+Where the figures come from: release run 3, a clean clone of commit
+3dbc8c1 with an empty `build/` (tile run 12, top run 11), whose sign-off
+figures are those of tile run 10 and top run 10 that the record holds.
+Release 1.1 is rebuilt by checking out commit 3dbc8c1 with an empty
+`build/` and running `scripts/release_run.sh` (or `make signoff`, which
+runs the same steps one after another); `make handoff` then writes the
+hand-off views with their manifest.
 
 ## Release 1.0
 
