@@ -326,14 +326,95 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Chains: at most 800 flops each, own chains only at the top
-set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
-if {$level eq "mlse_top"} {
-  set chains [expr {$chains - 8 * [llength [lsearch -all -glob [lmap bterm [[[lindex $tiles 0] getMaster] getMTerms] {$bterm getName}] scan_in*]]}]
+# Chains: each of the level's own chains traced from its scan_in port, QN
+# to SI through buffers and inverters, to its scan_out port. A chain that
+# reaches a macro is a tile's and not the level's own. Every chain is held to
+# 800 flops on its own, because a mean over the chains hides a long one.
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      lappend loads macro [$inst getName]
+    } elseif {[string match SDF* [$master getName]] && $pin eq "SI"} {
+      lappend loads flop $inst
+    } elseif {[regexp {^(BUF|HB|INV)} [$master getName]] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output != "NULL"} {
+        lappend loads {*}[chain_loads $output]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "OUTPUT"} {
+      lappend loads port [$bterm getName]
+    }
+  }
+  return $loads
 }
-puts "$scan_flops scan flops on $chains chains of the level's own"
-if {$chains < 1 || $scan_flops > 800 * $chains} {
-  fail "$scan_flops scan flops do not fit $chains chains of 800"
+
+set chains 0
+set chained 0
+foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  if {![string match scan_in* $bterm]} {
+    continue
+  }
+  set net [[$block findBTerm $bterm] getNet]
+  set length 0
+  set end ""
+  set seen [dict create]
+  while {$net != "NULL"} {
+    set loads [chain_loads $net]
+    set flops {}
+    foreach {kind item} $loads {
+      if {$kind eq "flop"} {
+        lappend flops $item
+      }
+    }
+    if {[llength $flops] > 1} {
+      set end "a branch to [llength $flops] flops"
+      break
+    }
+    if {[llength $flops] == 0} {
+      foreach {kind item} $loads {
+        if {$kind in {port macro}} {
+          set end "$kind $item"
+        }
+      }
+      break
+    }
+    set flop [lindex $flops 0]
+    if {[dict exists $seen [$flop getName]]} {
+      set end "a loop at [$flop getName]"
+      break
+    }
+    dict set seen [$flop getName] 1
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[string match macro* $end] && $length == 0} {
+    continue
+  }
+  incr chains
+  incr chained $length
+  puts "chain $bterm: $length flops to [expr {$end eq "" ? "nothing" : $end}]"
+  if {![string match port* $end]} {
+    fail "chain from $bterm ends at [expr {$end eq "" ? "an open net" : $end}] after $length flops"
+  } elseif {$length > 800} {
+    fail "chain from $bterm holds $length flops, at most 800"
+  }
+}
+puts "$scan_flops scan flops, $chained of them on $chains chains of the level's own"
+if {$chains < 1} {
+  fail "no scan chain of the level's own"
+}
+if {$chained != $scan_flops} {
+  fail "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain of the level's own"
 }
 
 # Vt mix
