@@ -57,7 +57,7 @@
       "+test=reset_swap",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=reset_transfer",
+      "+test=reset_transfer +then=reset_offer",
       "+test=random",
       "+test=best_state"
     ]

@@ -32,6 +32,8 @@ STALLS = 0x0B
 CHECK_ACCEPT_AFTER = 0x0C
 ASSERT_RESET = 0x0D
 RELEASE_RESET = 0x0E
+RESET_BUS = 0x0F
+DROP_OFFER = 0x10
 
 MINIMUM = 0xFFFFFFFF
 NOW = 0xFFFFFFFF
@@ -40,6 +42,7 @@ POST = 1
 RESET_TOLERANCE = 4
 RANDOM_BREADY = 1
 RANDOM_RREADY = 2
+LATER = 1
 
 LEVEL_BASE = 0x000
 PRIOR_BASE = 0x100
@@ -353,6 +356,17 @@ class Run:
                 self.model.stream(*vector)
                 length = len(vector[0])
         self.op(RELEASE_RESET, core, axi, length)
+
+    def drop_offer(self, address, value, later, bus=None):
+        """Offer a write with ready low, cut it with an AXI reset and drop it.
+
+        The bus is the address, data and strobes that the master drives while
+        in reset, or None when it holds the offer's. The model never sees the
+        write.
+        """
+        if bus is not None:
+            self.op(RESET_BUS, *bus)
+        self.op(DROP_OFFER, address, value & 0xFFFFFFFF, 0xF, LATER if later else 0)
 
     # register accesses
 
@@ -865,6 +879,57 @@ def build_reset_transfer():
     return run
 
 
+# Offers dropped at an AXI reset, as (later, bus entry). Later asserts the
+# reset one clk cycle after the edge that registers the valids. The bus entry
+# is what the master addresses in reset (None holds the offer, and "swap"
+# drives another swap request).
+WRITE_OFFERS = [(False, 51), (True, 64 + 3), (False, None), (True, None)]
+SWAP_OFFERS = [(False, "swap"), (True, 12), (False, None), (True, None)]
+
+
+def build_reset_offer():
+    run = Run("reset_offer", "writes and swaps offered with ready low and dropped at an AXI reset", 13)
+    first, second = table_a(), table_b()
+    run.start(first)
+    swap_windows = [56 + 8 * index for index in range(len(SWAP_OFFERS))]
+    run.reset(vector=run.channel_vector(16 * (swap_windows[-1] + 8), first))
+    run.read_entry(0)
+    run.op(WAIT_STREAM, 16 * 9)
+
+    # Table writes
+    offered = 50
+    for later, bus_entry in WRITE_OFFERS:
+        run.write_entry(offered, 0xA4, post=False)
+        bus = None
+        if bus_entry is not None:
+            bus = (entry_address(bus_entry), moved_entry(run.model.shadow, bus_entry, 3), 0x1)
+        run.drop_offer(entry_address(offered), 0x39, later, bus)
+        run.read_entry(offered)
+        if bus_entry is not None:
+            run.read_entry(bus_entry)
+
+    # Swaps with half of table B in the shadows
+    half = run.random.sample(range(model.TABLE_ENTRIES), model.TABLE_ENTRIES // 2)
+    run.load(second, half)
+    shadow = list(run.model.shadow)
+    for window, (later, bus_entry) in zip(swap_windows, SWAP_OFFERS):
+        run.op(WAIT_STREAM, 16 * window + 8)
+        bus = None
+        if bus_entry == "swap":
+            bus = (SWAP_REGISTER, 3, 0x1)
+        elif bus_entry is not None:
+            bus = (entry_address(bus_entry), moved_entry(shadow, bus_entry, 5), 0x3)
+        run.drop_offer(SWAP_REGISTER, 1, later, bus)
+        run.read(SWAP_REGISTER, 0, 0x1)
+        if bus_entry not in (None, "swap"):
+            run.read_entry(bus_entry)
+        for following in range(window + 2, window + 5):
+            run.require_difference(following, shadow)
+
+    run.readback_all_tiles([offered, 51, 64 + 3, 12])
+    return run
+
+
 def build_random():
     run = Run("random", "random tables, the last with repeated levels and equal priors", 11)
     tables = [random_tables(run.random), random_tables(run.random),
@@ -902,7 +967,7 @@ def build_best_state():
 
 BUILDERS = [build_workload, build_gaps, build_swap, build_config, build_extremes,
             build_reset_core, build_reset_swap, build_reset_axi, build_reset_both,
-            build_reset_transfer, build_random, build_best_state]
+            build_reset_transfer, build_reset_offer, build_random, build_best_state]
 
 
 def generate(folder):

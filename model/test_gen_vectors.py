@@ -1,3 +1,4 @@
+import json
 import re
 from pathlib import Path
 
@@ -9,6 +10,7 @@ import gen_vectors
 import mlse_model as model
 
 BENCH = Path(__file__).resolve().parent.parent / "tb" / "mlse_tb.sv"
+DESIGNS = Path(__file__).resolve().parent.parent / "designs"
 
 
 def bench_constant(name):
@@ -35,7 +37,6 @@ def test_committed_vectors_are_current(generated):
 
 def test_runs_fit_the_bench(generated):
     folder, names = generated
-    assert len(names) <= 12
     total = sum(path.stat().st_size for path in folder.iterdir())
     assert total < 700_000
     for name in names:
@@ -50,6 +51,15 @@ def test_runs_fit_the_bench(generated):
         assert lengths == len(stream) or (lengths == 0 and len(stream) == 1)
         assert all(len(line) == 34 + 4 for line in ops)
         assert all(len(line) == 9 for line in stream)
+
+
+def test_sign_off_runs_every_vector_set(generated):
+    _, names = generated
+    for design in sorted(DESIGNS.glob("*.json")):
+        plusargs = json.loads(design.read_text())["bench"]["plusargs"]
+        assert len(plusargs) <= 12
+        named = re.findall(r"\+(?:test|then)=(\w+)", " ".join(plusargs))
+        assert sorted(named) == sorted(names), design.name
 
 
 def epoch_lengths(ops):

@@ -21,6 +21,8 @@ module mlse_tb;
   localparam int OP_CHECK_ACCEPT_AFTER = 'h0c;
   localparam int OP_ASSERT_RESET = 'h0d;
   localparam int OP_RELEASE_RESET = 'h0e;
+  localparam int OP_RESET_BUS = 'h0f;
+  localparam int OP_DROP_OFFER = 'h10;
 
   localparam logic [31:0] ALL_ONES = 32'hffff_ffff;
   localparam logic [11:0] SWAP_ADDRESS = 12'h180;
@@ -102,6 +104,7 @@ module mlse_tb;
 
   // Run selection and vectors
   string test_name;
+  string next_test;
   real period_ns;
   logic [135:0] ops [0:OPS_DEPTH-1];
   logic [32:0] stream_vector [0:VECTOR_DEPTH-1];
@@ -163,6 +166,21 @@ module mlse_tb;
   int axi_reset_cycles;
   int core_assert_cycle;
   int axi_assert_cycle;
+
+  // Writes offered and dropped at an AXI reset
+  bit drop_on_reset;
+  int offer_edge;
+  bit reset_bus;
+  logic [11:0] reset_address;
+  logic [31:0] reset_data;
+  logic [3:0] reset_strobe;
+  bit responses_quiet;
+  bit offer_dropped;
+  int dropped_reset_cycle;
+  logic [11:0] dropped_address;
+  logic [11:0] dropped_bus_address;
+  bit dropped_bus_driven;
+  int dropped_swap_edge;
 
   // Failure
   bit failed;
@@ -230,6 +248,22 @@ module mlse_tb;
     return "";
   endfunction
 
+  function automatic string dropped_swap_note();
+    if (dropped_swap_edge >= epoch_start)
+      return $sformatf(", after the swap offered at edge %0d was dropped at an AXI reset", dropped_swap_edge);
+    return "";
+  endfunction
+
+  function automatic string dropped_write_note(input logic [11:0] address);
+    if (!offer_dropped)
+      return "";
+    if (address[11:2] == dropped_address[11:2])
+      return ", the address of the write dropped at the last AXI reset";
+    if (dropped_bus_driven && address[11:2] == dropped_bus_address[11:2])
+      return ", the address on the bus during the last AXI reset";
+    return "";
+  endfunction
+
   task automatic step();
     @(posedge clk);
     #(period_ns / 4.0);
@@ -265,9 +299,9 @@ module mlse_tb;
       if (ring_check[slot]) begin
         compared_cycles = compared_cycles + 1;
         if (dec_data !== ring_data[slot])
-          fail($sformatf("dec_data is %h at edge %0d, expected %h for stream cycle %0d of epoch %0d%s",
+          fail($sformatf("dec_data is %h at edge %0d, expected %h for stream cycle %0d of epoch %0d%s%s",
                          dec_data, launch, ring_data[slot], ring_stream_cycle[slot], epoch_count,
-                         late_swap_note()));
+                         late_swap_note(), dropped_swap_note()));
       end
       if (dec_valid === 1'b1) begin
         if (valid_head == valid_tail)
@@ -336,6 +370,14 @@ module mlse_tb;
           && (s_axil_awready || s_axil_wready || s_axil_arready))
         fail("an AXI4-Lite channel is ready during a reset");
 
+      // No response may follow a dropped write until the master offers again
+      if (responses_quiet && s_axil_bvalid !== 1'b0)
+        fail($sformatf("write response (BVALID %b) %0d cycles after the AXI reset that dropped the write to 0x%03h",
+                       s_axil_bvalid, cycle - dropped_reset_cycle, dropped_address));
+      if (responses_quiet && s_axil_rvalid !== 1'b0)
+        fail($sformatf("read response (RVALID %b) %0d cycles after the AXI reset that dropped the write to 0x%03h",
+                       s_axil_rvalid, cycle - dropped_reset_cycle, dropped_address));
+
       // A response that was not taken stays as it was
       if (axi_rst_n && read_stalled && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== stalled_rdata))
         fail($sformatf("read response changed to %b/%h before rready", s_axil_rvalid, s_axil_rdata));
@@ -352,6 +394,15 @@ module mlse_tb;
         data_done = 1'b0;
         writes_responded = writes_accepted;
         read_address_done = 1'b0;
+        if (reset_bus) begin
+          s_axil_awaddr = reset_address;
+          s_axil_wdata = reset_data;
+          s_axil_wstrb = reset_strobe;
+        end
+        if (drop_on_reset) begin
+          writes_pushed = writes_accepted;
+          drop_on_reset = 1'b0;
+        end
       end
       else begin
         // Present the head write and the pending read
@@ -364,6 +415,10 @@ module mlse_tb;
         s_axil_araddr = read_address;
         s_axil_bready = random_bready ? 1'($urandom) : 1'b1;
         s_axil_rready = random_rready ? 1'($urandom) : 1'b1;
+        if (drop_on_reset && offer_edge < 0 && s_axil_awvalid && s_axil_wvalid)
+          offer_edge = accept_edge;
+        if (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid)
+          responses_quiet = 1'b0;
 
         // Handshakes at the coming edge
         if (s_axil_awvalid && s_axil_awready)
@@ -482,6 +537,16 @@ module mlse_tb;
     end
   endtask
 
+  task automatic load_vectors();
+    for (int index = 0; index < OPS_DEPTH; index++)
+      ops[index] = '0;
+    $readmemh({"tests/cases/", test_name, ".ops.hex"}, ops);
+    $readmemh({"tests/cases/", test_name, ".stream.hex"}, stream_vector);
+    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expect_vector);
+    if (ops[0][135:128] != OP_RESET[7:0])
+      fail({"tests/cases/", test_name, ".ops.hex does not start with a reset"});
+  endtask
+
   function automatic int length_of(input logic [31:0] field, input int minimum);
     return field == ALL_ONES ? minimum : int'(field);
   endfunction
@@ -551,6 +616,19 @@ module mlse_tb;
     axi_reset_cycles = 0;
     core_assert_cycle = 0;
     axi_assert_cycle = 0;
+    drop_on_reset = 1'b0;
+    offer_edge = -1;
+    reset_bus = 1'b0;
+    reset_address = '0;
+    reset_data = '0;
+    reset_strobe = '0;
+    responses_quiet = 1'b0;
+    offer_dropped = 1'b0;
+    dropped_reset_cycle = 0;
+    dropped_address = '1;
+    dropped_bus_address = '1;
+    dropped_bus_driven = 1'b0;
+    dropped_swap_edge = -1;
     for (int index = 0; index < RING; index++) begin
       ring_mode[index] = DONT_CARE;
       ring_valid[index] = 1'b0;
@@ -558,18 +636,14 @@ module mlse_tb;
       ring_data[index] = '0;
       ring_stream_cycle[index] = 0;
     end
-    for (int index = 0; index < OPS_DEPTH; index++)
-      ops[index] = '0;
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
+    if (!$value$plusargs("then=%s", next_test))
+      next_test = "";
     if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
       fail("no +period_ns given");
-    $readmemh({"tests/cases/", test_name, ".ops.hex"}, ops);
-    $readmemh({"tests/cases/", test_name, ".stream.hex"}, stream_vector);
-    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expect_vector);
-    if (ops[0][135:128] != OP_RESET[7:0])
-      fail({"tests/cases/", test_name, ".ops.hex does not start with a reset"});
+    load_vectors();
 
     step();
     forever begin
@@ -595,11 +669,24 @@ module mlse_tb;
             $display("FIGURE latency_cycles %0d", latency_max);
             $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
           end
-          $display("FIGURE cycles %0d", cycle);
           $display("%s: %0d cycles of decisions compared, %0d writes", test_name, compared_cycles,
                    writes_accepted);
-          $display("BENCH PASS");
-          $finish;
+
+          // Sign-off takes twelve runs at most, so one of them carries a
+          // second vector set, which starts from its own reset.
+          if (next_test != "") begin
+            test_name = next_test;
+            next_test = "";
+            next_base = 0;
+            compared_cycles = 0;
+            load_vectors();
+            op_index = -1;
+          end
+          else begin
+            $display("FIGURE cycles %0d", cycle);
+            $display("BENCH PASS");
+            $finish;
+          end
         end
         OP_RESET: begin
           assert_reset(a != 0, b != 0, d == ALL_ONES ? -1 : int'(d));
@@ -617,7 +704,8 @@ module mlse_tb;
         OP_READ: begin
           read_register(a[11:0], value);
           if ((value & c) !== (b & c))
-            fail($sformatf("read of 0x%03h returned %h, expected %h under mask %h", a[11:0], value, b, c));
+            fail($sformatf("read of 0x%03h returned %h, expected %h under mask %h%s", a[11:0], value, b, c,
+                           dropped_write_note(a[11:0])));
         end
         OP_WAIT_WRITES:
           wait_writes(a[0]);
@@ -660,6 +748,46 @@ module mlse_tb;
             fail($sformatf("write accepted at edge %0d, too late for a reset %0d cycles after it",
                            last_accept_edge, a));
           wait_until(last_accept_edge + int'(a));
+        end
+        OP_RESET_BUS: begin
+          reset_bus = 1'b1;
+          reset_address = a[11:0];
+          reset_data = b;
+          reset_strobe = c[3:0];
+        end
+        OP_DROP_OFFER: begin
+          wait_writes(1'b1);
+          offer_edge = -1;
+          drop_on_reset = 1'b1;
+          offer_dropped = 1'b1;
+          dropped_address = a[11:0];
+          dropped_bus_address = reset_address;
+          dropped_bus_driven = reset_bus;
+          push_write(a[11:0], b, c[3:0], -1);
+          while (offer_edge < 0 || cycle < offer_edge)
+            step();
+          if (writes_accepted == writes_pushed)
+            fail($sformatf("the write to 0x%03h was accepted at edge %0d, before the AXI reset", a[11:0], offer_edge));
+
+          // The slave has registered both valids at offer_edge. The reset
+          // goes in just after that edge or one clk cycle later, which are
+          // the two phases of axi_clk.
+          if (d[0])
+            step();
+          assert_reset(1'b0, 1'b1, -1);
+          responses_quiet = 1'b1;
+          dropped_reset_cycle = cycle;
+
+          // Ready must still rise, or the reset met no transfer at all
+          wait_until(offer_edge + 2);
+          if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1)
+            fail($sformatf("ready did not rise after the offer at edge %0d, so the AXI reset cut no transfer",
+                           offer_edge));
+
+          release_reset(0, MIN_AXI_RESET_CYCLES, 0);
+          reset_bus = 1'b0;
+          if (a[11:0] == SWAP_ADDRESS)
+            dropped_swap_edge = offer_edge;
         end
         OP_STALLS: begin
           random_bready = a[0];
