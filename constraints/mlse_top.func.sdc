@@ -43,7 +43,8 @@ set_input_delay {*}$core -min 0 [get_ports {smp_valid smp_data[*]}]
 set_output_delay {*}$core -max 530 [get_ports {dec_valid dec_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {dec_valid dec_data[*]}]
 
-# AXI4-Lite, every port straight to or from an axi_clk flop
+# AXI4-Lite, every port to or from an axi_clk flop, the handshake inputs
+# through a few gates
 set axi [at_mean_arrival axi_clk]
 set axi_inputs [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*]
                            s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]

@@ -224,3 +224,19 @@ layouts, and open when nothing covers it.
        assertion in the traceback, tile unit tests at S = 40, 48, 52 and 64,
        every bench run
      - closed
+   * - DR-22
+     - A write of 0x39 to ``LEVEL[50]`` is offered with ready low, and
+       ``axi_rst_n`` is asserted just after the edge that registers both
+       valids. The master drops its valids in reset, but the slave, whose
+       reset is still in the synchronizer, raises ready, then answers and
+       carries out the write with whatever address and data the bus held.
+       A ``SWAP`` cut the same way rolls out a half-loaded shadow.
+     - serious
+     - The slave carries a write or read out only at an edge where its
+       valid and ready are both high, and otherwise returns to idle with no
+       response and no request.
+     - bench run ``test=reset_offer`` (table writes and swaps with a
+       half-loaded shadow, dropped in both ``axi_clk`` phases, with the bus
+       held and changed in reset), which sign-off runs after
+       ``test=reset_transfer``
+     - closed

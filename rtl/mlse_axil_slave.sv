@@ -1,10 +1,11 @@
-// AXI4-Lite slave on axi_clk. Every input is registered before use, and a
-// channel is made ready for one cycle only after its valid has been seen,
-// so each handshake is certain when ready is raised. A table or swap write
-// becomes a level request held for one cycle, which the core detects on its
-// rising edge. The slave serves one transfer at a time, writes first, so two
-// writes are always more than two cycles apart. Table reads go through the
-// configuration bus and return after a fixed wait.
+// AXI4-Lite slave on axi_clk. A channel is made ready for one cycle once
+// its valid has been registered, and the transfer is carried out only if
+// the valid is still high at the edge where ready is, because a master in
+// reset drops its valids while our reset is still in the synchronizer. A
+// table or swap write becomes a level request held for one cycle, which the
+// core detects on its rising edge. The slave serves one transfer at a time,
+// writes first, so two writes are always more than two cycles apart. Table
+// reads go through the configuration bus and return after a fixed wait.
 module mlse_axil_slave
   import mlse_pkg::*;
 (
@@ -161,23 +162,29 @@ module mlse_axil_slave
           end
         end
 
+        // The valids are taken straight from the ports here, so that a
+        // write the master dropped in its reset is never carried out.
         WRITE_READY: begin
-          state <= WRITE_RESPONSE;
           s_axil_awready <= 1'b0;
           s_axil_wready <= 1'b0;
-          s_axil_bvalid <= 1'b1;
-          request_table <= write_table;
-          request_swap <= write_swap;
-          request_entry <= write_word[6:0];
-          request_data <= wdata_q;
-          if (wstrb_q && (write_table || write_swap)) begin
-            request_level <= 1'b1;
-          end
-          if (wstrb_q && write_swap) begin
-            swap_state <= SWAP_WAIT_RISE;
-          end
-          if (wstrb_q && write_word == TILE_SEL_WORD) begin
-            tile_select <= wdata_q[2:0];
+          if (s_axil_awvalid && s_axil_wvalid) begin
+            state <= WRITE_RESPONSE;
+            s_axil_bvalid <= 1'b1;
+            request_table <= write_table;
+            request_swap <= write_swap;
+            request_entry <= write_word[6:0];
+            request_data <= wdata_q;
+            if (wstrb_q && (write_table || write_swap)) begin
+              request_level <= 1'b1;
+            end
+            if (wstrb_q && write_swap) begin
+              swap_state <= SWAP_WAIT_RISE;
+            end
+            if (wstrb_q && write_word == TILE_SEL_WORD) begin
+              tile_select <= wdata_q[2:0];
+            end
+          end else begin
+            state <= IDLE;
           end
         end
 
@@ -191,11 +198,15 @@ module mlse_axil_slave
         end
 
         READ_READY: begin
-          state <= READ_WAIT;
           s_axil_arready <= 1'b0;
-          read_entry <= read_word[6:0];
-          read_word_held <= read_word;
-          wait_count <= WAIT_BITS'(READ_WAIT_CYCLES - 1);
+          if (s_axil_arvalid) begin
+            state <= READ_WAIT;
+            read_entry <= read_word[6:0];
+            read_word_held <= read_word;
+            wait_count <= WAIT_BITS'(READ_WAIT_CYCLES - 1);
+          end else begin
+            state <= IDLE;
+          end
         end
 
         READ_WAIT: begin
