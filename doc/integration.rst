@@ -179,8 +179,9 @@ power-up both resets must be asserted together.
      - While asserted
    * - ``rst_n``
      - 15 ``clk`` cycles
-     - samples are ignored, ``dec_valid`` is low, the AXI4-Lite channels
-       are not ready
+     - the AXI4-Lite channels are not ready, and from the eleventh ``clk``
+       edge after the assertion samples are ignored and ``dec_valid`` is
+       low
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - the AXI4-Lite channels are not ready, and the stream runs on
@@ -212,8 +213,11 @@ decisions leave 110 cycles later with ``dec_valid`` low.
 For example, with ``rst_n`` released just after edge ``e`` and
 ``smp_valid`` high from then on, the first samples are captured at edge
 ``e + 15`` and their decisions, with the first high ``dec_valid``, leave at
-edge ``e + 125``. ``dec_valid`` is low from the assertion of ``rst_n``
-until then.
+edge ``e + 125``. The reset before it reaches the pipeline through the
+synchronizer and the core reset delay. If it fell just after edge ``x``,
+``dec_valid`` and ``dec_data`` still carried correct decisions through edge
+``x + 10``, and ``dec_valid`` is low from edge ``x + 11`` until edge
+``e + 125``.
 
 Port budgets
 ------------

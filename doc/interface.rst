@@ -189,7 +189,8 @@ Addresses are byte offsets on the 12-bit AXI4-Lite address. Every register is
 write changes a register only when ``s_axil_wstrb[0]`` is set, because every
 field lies in byte 0. Every write and read gets an OKAY response. A write to an
 unmapped or read-only address is ignored, and a read of an unmapped address
-returns zero.
+returns zero. Bits outside a field read as zero, except that a ``LEVEL`` read
+is sign-extended.
 
 .. list-table::
    :header-rows: 1
@@ -215,13 +216,14 @@ returns zero.
    * - 0x180
      - ``SWAP``
      - read, write
-     - 0
+     - bit 0 is 1 after every core reset until window 7 has loaded, the
+       other bits 0
      - write bit 0 = 1 to request a swap (0 is ignored); reads bit 0 as the
        write hold-off
    * - 0x184
      - ``STATUS``
      - read
-     - 0
+     - as ``SWAP``
      - bit 0: write hold-off (swap roll-out or reload after a core reset);
        bit 1: core reset asserted or pending when the read completed (no read
        is accepted while it is set, so only a read already in flight when
@@ -233,7 +235,8 @@ returns zero.
      - bits 2:0, the tile whose shadow tables a read returns
 
 Table writes go to the shadow copies of all eight tiles. The active copies
-change only at a swap.
+change only at a swap. Bit 0 of ``SWAP`` and ``STATUS`` reads 1 in every read
+accepted after the response to a ``SWAP`` write, until the hold-off ends.
 
 Where requests meet
 -------------------
@@ -252,12 +255,27 @@ Where requests meet
      - held off like any write, then accepted as a second roll-out
    * - a write and a read valid in the same cycle
      - outside the hold-off the write is accepted first and the read after
-       it, so a read of the same address returns the new value. During the
-       hold-off the read is served first and returns the old value.
+       it, so a read of the same address returns the new value. Writes
+       always go first there, so a read waits until no write is offered.
+       During the hold-off the read is served first and returns the old
+       value.
+   * - a read accepted after a write
+     - returns the written value, because the slave serves one transfer at
+       a time
    * - back-to-back writes
      - at most one write is accepted every second ``axi_clk`` cycle
    * - a write or read once the slave has seen either reset
      - not accepted (all ready outputs low) until that reset ends
+   * - a write or read that the master offers and then drops in its own
+       reset, before a handshake
+     - never carried out and never answered, even where the slave has
+       raised ready before its synchronized reset arrives, because a
+       transfer is carried out only at an edge where its valid and ready
+       are both high
+   * - the slave's outputs in an AXI reset
+     - every valid and ready output is low from the fourth ``axi_clk`` edge
+       that sees ``axi_rst_n`` low, which lies inside the minimum reset
+       length, so none is high once the reset ends
    * - a write just after ``rst_n`` is asserted
      - accepted only if the slave raised ready no later than the
        ``axi_clk`` edge that registers the synchronized ``rst_n`` (the first
@@ -265,10 +283,13 @@ Where requests meet
        write is carried out, and no ready rises after that edge.
    * - a write accepted in the last ready cycle before a core reset
      - reaches every tile's shadow before the core reset takes effect
-   * - first cycle after the AXI reset ends
-     - reads and writes are accepted (writes subject to the hold-off)
-   * - first cycle after the core reset ends
-     - reads are accepted; writes are held off until window 7 has started
+   * - a transfer offered from the release of ``axi_rst_n``
+     - accepted at the sixth ``axi_clk`` edge after the release, a write
+       still subject to the hold-off
+   * - a read offered from the release of ``rst_n`` (just after ``clk``
+       edge ``e``)
+     - accepted at the first ``axi_clk`` edge from ``e + 15``. Writes are
+       held off until window 7 has started.
    * - core reset during a swap roll-out
      - windows 0 to 7 after the reset load the shadow tables, so every tile
        ends on the new tables

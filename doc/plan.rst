@@ -337,7 +337,12 @@ path and needs no synchronizer. A transfer is a level request held for one
 reset of either side cannot create a request. The slave accepts at most one
 write every second ``axi_clk`` cycle, so two requests never merge. Every
 AXI4-Lite output except the constant response codes comes straight from an
-``axi_clk`` flop, and every input goes to one.
+``axi_clk`` flop, and every input goes to one. The slave raises ready one
+edge after it has registered a channel's valid, and carries the transfer
+out only if the valid is still high at the next edge. A master drops its
+valids as soon as it is reset, two or three edges before the synchronized
+``axi_rst_n`` reaches the slave, so a write or read that it drops before
+the handshake is never carried out.
 
 Table writes are broadcast to the shadow copies of all eight tiles through
 ``CFG_PIPE`` register stages, and the tiles' reset goes through the same number
@@ -391,8 +396,12 @@ functional clocks, so ``func`` covers it.
 through a two-flop synchronizer in its own domain and then resets its domain
 synchronously, so every flop is an ordinary scan flop. While either domain is
 in reset the AXI4-Lite channels are not ready. Only the core reset stops the
-stream: while it is asserted samples are ignored and ``dec_valid`` is low. An
-AXI reset alone leaves the stream running.
+stream, and it reaches the pipeline through the synchronizer and
+``CORE_RESET_DELAY``. If ``rst_n`` falls just after ``clk`` edge ``x``,
+``dec_valid`` and ``dec_data`` still carry correct decisions through edge
+``x + 10``. From edge ``x + 11`` samples are ignored and ``dec_valid`` is
+low until the first decisions after the release. An AXI reset alone leaves
+the stream running.
 
 When ``rst_n`` is asserted the AXI4-Lite channels drop ready first, and the
 internal core reset follows ``CORE_RESET_DELAY`` cycles later, long enough for
