@@ -235,8 +235,8 @@ layouts, and open when nothing covers it.
      - The slave carries a write or read out only at an edge where its
        valid and ready are both high, and otherwise returns to idle with no
        response and no request.
-     - bench run ``test=reset_offer`` (table writes and swaps with a
-       half-loaded shadow, dropped in both ``axi_clk`` phases, with the bus
-       held and changed in reset), which sign-off runs after
-       ``test=reset_transfer``
+     - bench run ``test=reset_offer`` (table writes, reads of a table
+       entry and of ``STATUS``, and swaps with a half-loaded shadow, dropped
+       in both ``axi_clk`` phases, with the bus held and changed in reset),
+       which sign-off runs after ``test=reset_transfer``
      - closed

@@ -43,6 +43,7 @@ RESET_TOLERANCE = 4
 RANDOM_BREADY = 1
 RANDOM_RREADY = 2
 LATER = 1
+READ_OFFER = 2
 
 LEVEL_BASE = 0x000
 PRIOR_BASE = 0x100
@@ -58,6 +59,10 @@ TRANSFER_OFFSETS = range(-6, 10)
 
 def entry_address(entry):
     return LEVEL_BASE + 4 * entry if entry < 64 else PRIOR_BASE + 4 * (entry - 64)
+
+
+def address_entry(address):
+    return address // 4 if address < PRIOR_BASE else 64 + (address - PRIOR_BASE) // 4
 
 
 def readback(entry, value):
@@ -357,16 +362,18 @@ class Run:
                 length = len(vector[0])
         self.op(RELEASE_RESET, core, axi, length)
 
-    def drop_offer(self, address, value, later, bus=None):
-        """Offer a write with ready low, cut it with an AXI reset and drop it.
+    def drop_offer(self, address, value, later, bus=None, window=None, read=False):
+        """Offer a write or read with ready low, cut it with an AXI reset and drop it.
 
         The bus is the address, data and strobes that the master drives while
-        in reset, or None when it holds the offer's. The model never sees the
-        write.
+        in reset, or None when it holds the offer's. A window places the
+        offer where a swap for that window would be. The model never sees
+        the write.
         """
         if bus is not None:
             self.op(RESET_BUS, *bus)
-        self.op(DROP_OFFER, address, value & 0xFFFFFFFF, 0xF, LATER if later else 0)
+        flags = (LATER if later else 0) | (READ_OFFER if read else 0)
+        self.op(DROP_OFFER, address, value & 0xFFFFFFFF, NONE if window is None else window, flags)
 
     # register accesses
 
@@ -882,17 +889,20 @@ def build_reset_transfer():
 # Offers dropped at an AXI reset, as (later, bus entry). Later asserts the
 # reset one clk cycle after the edge that registers the valids. The bus entry
 # is what the master addresses in reset (None holds the offer, and "swap"
-# drives another swap request).
+# drives another swap request). Reads are listed as (address, later, bus
+# address).
 WRITE_OFFERS = [(False, 51), (True, 64 + 3), (False, None), (True, None)]
+READ_OFFERS = [(entry_address(50), False, entry_address(64 + 3)), (entry_address(50), True, entry_address(51)),
+               (STATUS_REGISTER, False, None), (STATUS_REGISTER, True, TILE_SELECT)]
 SWAP_OFFERS = [(False, "swap"), (True, 12), (False, None), (True, None)]
 
 
 def build_reset_offer():
-    run = Run("reset_offer", "writes and swaps offered with ready low and dropped at an AXI reset", 13)
+    run = Run("reset_offer", "writes, reads and swaps offered with ready low and dropped at an AXI reset", 13)
     first, second = table_a(), table_b()
     run.start(first)
-    swap_windows = [56 + 8 * index for index in range(len(SWAP_OFFERS))]
-    run.reset(vector=run.channel_vector(16 * (swap_windows[-1] + 8), first))
+    swap_windows = [58 + 8 * index for index in range(len(SWAP_OFFERS))]
+    run.reset(vector=run.channel_vector(16 * (swap_windows[-1] + 6), first))
     run.read_entry(0)
     run.op(WAIT_STREAM, 16 * 9)
 
@@ -908,22 +918,32 @@ def build_reset_offer():
         if bus_entry is not None:
             run.read_entry(bus_entry)
 
+    # Reads of a table entry and of STATUS
+    for address, later, bus_address in READ_OFFERS:
+        run.drop_offer(address, 0, later, None if bus_address is None else (bus_address, 0, 0), read=True)
+        for following in (address, bus_address):
+            if following == STATUS_REGISTER:
+                run.read(STATUS_REGISTER, 0, 0x3)
+            elif following == TILE_SELECT:
+                run.read(TILE_SELECT, 0)
+            elif following is not None:
+                run.read_entry(address_entry(following))
+
     # Swaps with half of table B in the shadows
     half = run.random.sample(range(model.TABLE_ENTRIES), model.TABLE_ENTRIES // 2)
     run.load(second, half)
     shadow = list(run.model.shadow)
     for window, (later, bus_entry) in zip(swap_windows, SWAP_OFFERS):
-        run.op(WAIT_STREAM, 16 * window + 8)
         bus = None
         if bus_entry == "swap":
             bus = (SWAP_REGISTER, 3, 0x1)
         elif bus_entry is not None:
             bus = (entry_address(bus_entry), moved_entry(shadow, bus_entry, 5), 0x3)
-        run.drop_offer(SWAP_REGISTER, 1, later, bus)
+        run.drop_offer(SWAP_REGISTER, 1, later, bus, window=window)
         run.read(SWAP_REGISTER, 0, 0x1)
         if bus_entry not in (None, "swap"):
             run.read_entry(bus_entry)
-        for following in range(window + 2, window + 5):
+        for following in range(window, window + 3):
             run.require_difference(following, shadow)
 
     run.readback_all_tiles([offered, 51, 64 + 3, 12])

@@ -167,7 +167,7 @@ module mlse_tb;
   int core_assert_cycle;
   int axi_assert_cycle;
 
-  // Writes offered and dropped at an AXI reset
+  // Offers dropped at an AXI reset
   bit drop_on_reset;
   int offer_edge;
   bit reset_bus;
@@ -175,6 +175,7 @@ module mlse_tb;
   logic [31:0] reset_data;
   logic [3:0] reset_strobe;
   bit responses_quiet;
+  string dropped_offer;
   bit offer_dropped;
   int dropped_reset_cycle;
   logic [11:0] dropped_address;
@@ -246,6 +247,10 @@ module mlse_tb;
         return $sformatf(", and the swap for window %0d planned at edge %0d is still waiting",
                          ops[index][127:96], swap_point(int'(ops[index][127:96])));
     return "";
+  endfunction
+
+  function automatic string offer_name(input bit read, input logic [11:0] address);
+    return read ? $sformatf("read of 0x%03h", address) : $sformatf("write to 0x%03h", address);
   endfunction
 
   function automatic string dropped_swap_note();
@@ -370,13 +375,13 @@ module mlse_tb;
           && (s_axil_awready || s_axil_wready || s_axil_arready))
         fail("an AXI4-Lite channel is ready during a reset");
 
-      // No response may follow a dropped write until the master offers again
+      // No response may follow a dropped offer until the master offers again
       if (responses_quiet && s_axil_bvalid !== 1'b0)
-        fail($sformatf("write response (BVALID %b) %0d cycles after the AXI reset that dropped the write to 0x%03h",
-                       s_axil_bvalid, cycle - dropped_reset_cycle, dropped_address));
+        fail($sformatf("write response (BVALID %b) %0d cycles after the AXI reset that dropped the %s",
+                       s_axil_bvalid, cycle - dropped_reset_cycle, dropped_offer));
       if (responses_quiet && s_axil_rvalid !== 1'b0)
-        fail($sformatf("read response (RVALID %b) %0d cycles after the AXI reset that dropped the write to 0x%03h",
-                       s_axil_rvalid, cycle - dropped_reset_cycle, dropped_address));
+        fail($sformatf("read response (RVALID %b, data %h) %0d cycles after the AXI reset that dropped the %s",
+                       s_axil_rvalid, s_axil_rdata, cycle - dropped_reset_cycle, dropped_offer));
 
       // A response that was not taken stays as it was
       if (axi_rst_n && read_stalled && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== stalled_rdata))
@@ -396,11 +401,13 @@ module mlse_tb;
         read_address_done = 1'b0;
         if (reset_bus) begin
           s_axil_awaddr = reset_address;
+          s_axil_araddr = reset_address;
           s_axil_wdata = reset_data;
           s_axil_wstrb = reset_strobe;
         end
         if (drop_on_reset) begin
           writes_pushed = writes_accepted;
+          read_pending = 1'b0;
           drop_on_reset = 1'b0;
         end
       end
@@ -415,7 +422,7 @@ module mlse_tb;
         s_axil_araddr = read_address;
         s_axil_bready = random_bready ? 1'($urandom) : 1'b1;
         s_axil_rready = random_rready ? 1'($urandom) : 1'b1;
-        if (drop_on_reset && offer_edge < 0 && s_axil_awvalid && s_axil_wvalid)
+        if (drop_on_reset && offer_edge < 0 && ((s_axil_awvalid && s_axil_wvalid) || s_axil_arvalid))
           offer_edge = accept_edge;
         if (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid)
           responses_quiet = 1'b0;
@@ -562,6 +569,7 @@ module mlse_tb;
     logic [31:0] value;
     bit seen;
     int polls;
+    int planned_edge;
 
     failed = 1'b0;
     period_ns = 0.0;
@@ -623,6 +631,7 @@ module mlse_tb;
     reset_data = '0;
     reset_strobe = '0;
     responses_quiet = 1'b0;
+    dropped_offer = "";
     offer_dropped = 1'b0;
     dropped_reset_cycle = 0;
     dropped_address = '1;
@@ -757,19 +766,52 @@ module mlse_tb;
         end
         OP_DROP_OFFER: begin
           wait_writes(1'b1);
+
+          // With a window in c the offer is placed as a swap request is, so
+          // that a swap carried out by mistake would roll out from that
+          // window. A late offer fails, because it would silently move the
+          // roll-out past the windows that the run checks.
+          planned_edge = -1;
+          if (c != ALL_ONES) begin
+            planned_edge = swap_point(int'(c));
+            if (cycle > planned_edge - 2)
+              fail($sformatf("%s for window %0d comes too late, edge %0d has passed", offer_name(d[1], a[11:0]),
+                             c, planned_edge - 2));
+            else
+              $display("%s for window %0d at edge %0d, %0d cycles to spare", offer_name(d[1], a[11:0]), c,
+                       planned_edge, planned_edge - 2 - cycle);
+            wait_until(planned_edge - 2);
+          end
+
           offer_edge = -1;
           drop_on_reset = 1'b1;
-          offer_dropped = 1'b1;
-          dropped_address = a[11:0];
+          dropped_offer = offer_name(d[1], a[11:0]);
           dropped_bus_address = reset_address;
           dropped_bus_driven = reset_bus;
-          push_write(a[11:0], b, c[3:0], -1);
+          if (d[1]) begin
+            read_address = a[11:0];
+            read_pending = 1'b1;
+          end
+          else begin
+            offer_dropped = 1'b1;
+            dropped_address = a[11:0];
+            push_write(a[11:0], b, 4'hf, -1);
+          end
           while (offer_edge < 0 || cycle < offer_edge)
             step();
-          if (writes_accepted == writes_pushed)
+          if (!d[1] && writes_accepted == writes_pushed)
             fail($sformatf("the write to 0x%03h was accepted at edge %0d, before the AXI reset", a[11:0], offer_edge));
+          if (d[1] && read_address_done)
+            fail($sformatf("the read of 0x%03h was accepted at edge %0d, before the AXI reset", a[11:0], offer_edge));
 
-          // The slave has registered both valids at offer_edge. The reset
+          // Ready rises one axi_clk cycle after the offer is registered, and
+          // the handshake would follow one cycle later.
+          if (planned_edge >= 0 && (offer_edge + 2 * CLK_PER_AXI < planned_edge - SWAP_TOLERANCE
+                                    || offer_edge + 2 * CLK_PER_AXI > planned_edge + SWAP_TOLERANCE))
+            fail($sformatf("%s offered at edge %0d would be accepted at %0d, planned for %0d", dropped_offer,
+                           offer_edge, offer_edge + 2 * CLK_PER_AXI, planned_edge));
+
+          // The slave has registered the valids at offer_edge. The reset
           // goes in just after that edge or one clk cycle later, which are
           // the two phases of axi_clk.
           if (d[0])
@@ -780,13 +822,13 @@ module mlse_tb;
 
           // Ready must still rise, or the reset met no transfer at all
           wait_until(offer_edge + 2);
-          if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1)
-            fail($sformatf("ready did not rise after the offer at edge %0d, so the AXI reset cut no transfer",
-                           offer_edge));
+          if (d[1] ? s_axil_arready !== 1'b1 : (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1))
+            fail($sformatf("ready did not rise after the %s offered at edge %0d, so the AXI reset cut no transfer",
+                           dropped_offer, offer_edge));
 
           release_reset(0, MIN_AXI_RESET_CYCLES, 0);
           reset_bus = 1'b0;
-          if (a[11:0] == SWAP_ADDRESS)
+          if (!d[1] && a[11:0] == SWAP_ADDRESS)
             dropped_swap_edge = offer_edge;
         end
         OP_STALLS: begin
