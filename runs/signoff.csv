@@ -19,16 +19,16 @@ mlse_top,bench_cycles,2995
 mlse_top,bench_decisions_per_cycle,4
 mlse_top,bench_latency_cycles,110
 mlse_top,bench_latency_spread_cycles,0
-mlse_top,cell_area_um2,1705.29
+mlse_top,cell_area_um2,1882.37
 mlse_top,core_area_um2,92800.7
 mlse_top,die_area_um2,94243.3
 mlse_top,excepted_endpoints,8
 mlse_top,exceptions,10
-mlse_top,hold_slack_ns,0.002529
+mlse_top,hold_slack_ns,0.002992
 mlse_top,max_delays_ns,3.528
 mlse_top,period_ns,1.176
-mlse_top,power_mw,99.9924
-mlse_top,setup_slack_ns,0.180671
-mlse_top,synth_cells,8939
+mlse_top,power_mw,102.39
+mlse_top,setup_slack_ns,0.059538
+mlse_top,synth_cells,8967
 mlse_top,timed_endpoints,10882
-mlse_top,wire_length_um,145795
+mlse_top,wire_length_um,160707
