@@ -280,8 +280,8 @@ The hand-off's plain SDC gives the same budgets against the clock edge at
 the clock port. It adds the clock arrival at the register nearest the mean,
 late for a maximum and early for a minimum, to an input delay and takes it
 off an output delay, so it holds for one corner only. For example, at SS
-``clk`` reaches that register of the top at 628.7 ps late and 546.5 ps
-early, so ``smp_data`` must arrive between 546.5 and 1098.7 ps after the
+``clk`` reaches that register of the top at 854.8 ps late and 744.9 ps
+early, so ``smp_data`` must arrive between 744.9 and 1324.8 ps after the
 ``clk`` edge at the port.
 
 Scan
@@ -330,7 +330,11 @@ Power and bumps
 
 The figures tables give the power on the workload run and the static IR
 drop, which the specification shares out as 2.5% to the top's grid and 0.5%
-to each tile's, of the 3% allowed per rail. The SRAMs count with 2 mW each.
+to each tile's, of the 3% allowed per rail. Sign-off counts each SRAM at
+its own Liberty power on the workload plus the 2 mW per SRAM that the
+specification sets for the drop, about 4.43 mW each (14.56 mW from Liberty
+for the six at TT), so the power figure and the drop err on the safe side.
+At 2 mW per SRAM the whole macro takes 87.83 mW on the workload.
 
 The drop was computed with the grid fed only at the chip's bump sites over
 the macro. Each rail has a 16 um pad every 50 um in both directions:
@@ -456,7 +460,7 @@ What the views rest on
   that ends at a tile's ``clk`` pin, without that tile's own tree. The
   hand-off writes the top's clock tree figures again over the registers
   of its port paths, with each tile's own tree from the tile's view
-  added at its pin (828.2 ps at SS at ``u_tile_0``, against 502.7 ps from
+  added at its pin (1126.3 ps at SS at ``u_tile_0``, against 804.0 ps from
   ``write_timing_model``), and its check compares them with the layout.
 - No clock pin of either level is over the 40 ps limit at any corner
   (clock report on release run 1: worst 35.5 ps in the tile and 38.7 ps at
@@ -470,12 +474,13 @@ What the views rest on
 Figures
 -------
 
-Each table holds the figures of one level's layout in release run 1
-(``runs/release_1.rst``): tile run 5 and top run 4. The figures come from
-that run's sign-off, from its scan shift simulation, or from ``make
-handoff`` on its layouts (hand-off checks, plain SDC, Liberty views).
-Clock arrivals run from the clock port to the registers' clock pins. The
-mean comes from sign-off, with the 5% derates. The earliest and latest are
+Each table holds the figures of one level's layout in release run 4
+(``runs/release_4.rst``), the layouts that the hand-off carries: tile run
+13 and top run 12. The figures come from that run's sign-off, from its
+scan shift simulation, or from ``make handoff`` on its layouts (hand-off
+checks, plain SDC, Liberty views). Clock arrivals run from the clock port
+to the registers' clock pins. The mean comes from sign-off, over the
+registers at the ports, with the 5% derates. The earliest and latest are
 without derates, as a Liberty view's clock tree paths are.
 
 .. list-table:: ``mlse_top`` figures
@@ -485,42 +490,46 @@ without derates, as a Liberty view's clock tree paths are.
      - Value
      - Source
    * - setup slack at SS, hold slack at FF (worst corner)
-     - +214.0 ps, +18.5 ps
-     - release run 1, top run 4 (sign-off)
+     - +59.5 ps, +3.0 ps
+     - sign-off
    * - ``clk`` mean arrival at the top's registers, SS and FF
-     - 587.5 ps, 383.3 ps
-     - release run 1, top run 4 (sign-off)
+     - 799.9 ps, 509.6 ps
+     - sign-off
    * - ``axi_clk`` mean arrival at the top's registers, SS and FF
-     - 594.0 ps, 377.9 ps
-     - release run 1, top run 4 (sign-off)
+     - 803.1 ps, 506.3 ps
+     - sign-off
    * - ``clk`` earliest and latest register, tiles included, SS
-     - 473.8 to 828.2 ps
-     - release run 1, top run 4 (hand-off checks)
+     - 685.7 to 1126.3 ps
+     - hand-off checks
    * - ``clk`` earliest and latest register, tiles included, FF
-     - 311.1 to 514.9 ps
-     - release run 1, top run 4 (hand-off checks)
+     - 434.9 to 692.2 ps
+     - hand-off checks
    * - ``axi_clk`` earliest and latest register, SS and FF
-     - 582.4 to 597.9 ps, 371.7 to 380.4 ps
-     - release run 1, top run 4 (hand-off checks)
+     - 783.4 to 804.3 ps, 496.1 to 507.2 ps
+     - hand-off checks
    * - ``clk`` at the register nearest the mean, late and early, SS and FF
-     - 628.7 and 546.5 ps, 409.1 and 357.4 ps
-     - release run 1, top run 4 (plain SDC)
+     - 854.8 and 744.9 ps, 544.0 and 475.2 ps
+     - plain SDC
    * - ``axi_clk`` at the register nearest the mean, late and early, SS
        and FF
-     - 630.0 and 558.0 ps, 399.8 and 356.0 ps
-     - release run 1, top run 4 (plain SDC)
+     - 852.8 and 753.3 ps, 536.1 and 476.4 ps
+     - plain SDC
    * - clock pin load at SS, ``clk`` and ``axi_clk``
-     - 2.4 fF, 0.9 fF
-     - release run 1, top run 4 (Liberty view)
-   * - power on the workload at TT, the whole macro
-     - 101.15 mW
-     - release run 1, top run 4 (sign-off)
+     - 2.4 fF, 2.8 fF
+     - Liberty view
+   * - power on the workload at TT, the whole macro, SRAMs at their
+       Liberty power plus 2 mW each
+     - 102.39 mW
+     - sign-off
+   * - the same with 2 mW per SRAM
+     - 87.83 mW
+     - sign-off less the SRAMs' Liberty power (``scripts/power_groups.py``)
    * - static IR drop, VSS and VDD (limit 2.5%)
-     - 2.46%, 1.44%
-     - release run 1, top run 4 (sign-off)
+     - 2.49%, 1.45%
+     - sign-off
    * - scan chains, longest
      - 69 chains, 554 flops
-     - release run 1, top run 4 (scan shift simulation)
+     - scan shift simulation
 
 .. list-table:: ``mlse_tile`` figures
    :header-rows: 1
@@ -529,26 +538,26 @@ without derates, as a Liberty view's clock tree paths are.
      - Value
      - Source
    * - setup slack at SS, hold slack at FF (worst corner)
-     - +24.5 ps, +6.3 ps
-     - release run 1, tile run 5 (sign-off)
+     - +43.6 ps, +3.0 ps
+     - sign-off
    * - ``clk`` mean arrival at the registers, SS and FF
-     - 286.1 ps, 172.2 ps
-     - release run 1, tile run 5 (sign-off)
+     - 286.0 ps, 172.3 ps
+     - sign-off
    * - ``clk`` earliest and latest register, SS and FF
-     - 230.9 to 325.4 ps, 141.3 to 195.2 ps
-     - release run 1, tile run 5 (hand-off checks)
+     - 231.7 to 322.2 ps, 141.5 to 193.0 ps
+     - hand-off checks
    * - ``clk`` at the register nearest the mean, late and early, SS and FF
-     - 307.8 and 264.4 ps, 184.1 and 160.3 ps
-     - release run 1, tile run 5 (plain SDC)
+     - 309.1 and 262.9 ps, 185.2 and 159.4 ps
+     - plain SDC
    * - clock pin load at SS
      - 3.9 fF
-     - release run 1, tile run 5 (Liberty view)
+     - Liberty view
    * - power on the workload at TT
-     - 8.28 mW
-     - release run 1, tile run 5 (sign-off)
+     - 8.14 mW
+     - sign-off
    * - static IR drop, worst rail (limit 0.5%)
      - 0.17%
-     - release run 1, tile run 5 (sign-off)
+     - sign-off
    * - scan chains, longest
      - 8 chains, 409 flops
-     - release run 1, tile run 5 (scan shift simulation)
+     - scan shift simulation

@@ -480,8 +480,10 @@ signals up to M7 and uses M7 straps over the tiles to reach their M6 pins,
 with an M8 and M9 mesh over the block. The top's own cells get the same
 rails and M5 and M6 straps as a tile, and the SRAMs' M4 supply pins meet
 the M5 straps. The static IR-drop limit of 3% is shared, 0.5% inside a tile
-and 2.5% at the top, using 2 mW per SRAM. The worst rail read 0.17% in tile
-run 5 and 2.46% in top run 4 (release run 1).
+and 2.5% at the top, with at least 2 mW per SRAM. Sign-off adds the 2 mW to
+each SRAM's own Liberty power on the workload, about 4.43 mW an SRAM in all,
+so the drop errs on the safe side. The worst rail read 0.17% in tile run 13
+and 2.49% in top run 12 (release run 4).
 
 The top's grid is fed at the chip's bump sites over the macro, one per rail
 every 50 um in both directions, with the VSS bumps 25 um from the VDD bumps
