@@ -463,9 +463,10 @@ What the views rest on
   added at its pin (1126.3 ps at SS at ``u_tile_0``, against 804.0 ps from
   ``write_timing_model``), and its check compares them with the layout.
 - No clock pin of either level is over the 40 ps limit at any corner
-  (clock report on release run 1: worst 35.5 ps in the tile and 38.7 ps at
-  the top, both at SS), and the tiles' ``clk`` pins see 10.3 to 11.1 ps at
-  SS, sharper than the edge the tile was signed off with.
+  (clock report on release run 4: worst 33.3 ps in the tile and 36.7 ps at
+  the top, both at SS). On release run 1's layouts the tiles' ``clk`` pins
+  saw 10.3 to 11.1 ps at SS, sharper than the edge the tile was signed off
+  with; release run 4's were not read.
 - The plain SDC's port delays include the mean clock arrival of one layout
   at one corner, and are written again for every new layout.
 - Sign-off ran the DRC deck on its default sample of windows (36 of the

@@ -21,132 +21,177 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The latest release is **1.1** (section "Release 1.1" below), which
-recovers the area and power that release 1.0's hold cells took by fixing
-each clock skew where it starts. Release run 3 (`runs/release_3.rst`), a
-clean clone of commit 3dbc8c1 with an empty `build/`, built both levels
-in one go and gave SIGNOFF PASS and the `--release` bars at both levels,
-every own check passing, and `make handoff`'s view checks, view timing
-and read-back passing; its manifest stopped on run names that the built
-commit could not yet hold and was written by a second `make handoff` from
-commit c7c082d on the same `build/`. Its tile (tile run 12) and top (top
-run 11) repeat tile run 10 and top run 10, whose `signoff run --record`
-wrote the record that the release compares with. Release 1.0 (commit
-db011cd) stays buildable from its commit. The RTL is that of release 1.0,
-frozen from commit a0f6011; the top-level bench is the one locked for
-release 1.1.
+The latest release is **1.2** (section "Release 1.2" below). Its AXI4-Lite
+slave carries out a write or read only at an edge where the channel's valid
+and ready are both high, so a transfer that the master drops in its own
+reset before a handshake is never carried out (design review DR-22), and
+CI's floorplan check holds every scan chain, not their mean, to 800 flops.
+Release run 4 (`runs/release_4.rst`) rebuilt both levels from clean clones
+with an empty `build/`: the tile (tile run 13) from commit 1272174, whose
+tile inputs are those of the release, and the top (top run 12), both
+sign-offs, the own checks and the hand-off from commit c5b84e5. It gave
+SIGNOFF PASS and the `--release` bars at both levels, every own check
+passing, and `make handoff`'s view checks, view timing, read-back and
+manifest passing. The top's sign-off record was renewed on top run 12
+(commit 9eae2ea, the release commit), because the slave's repair moved
+the top's layout. The
+RTL changed only in the slave; the bench gained run `test=reset_offer`.
+Releases 1.0 (commit db011cd) and 1.1 (commit 3dbc8c1) stay buildable from
+their commits.
 
 * `mlse_tile`: SIGNOFF PASS (28 checks, the lock check included) and
-  `--release` PASS in release run 3.
-* `mlse_top`: SIGNOFF PASS (30 checks, the lock check included) and `--release` PASS in release
-  run 3, the record check passing every item.
-* Own checks on release run 3's layouts: flat timing PASS (no pin over
-  its transition or capacitance limit), clock report, power by group,
-  scan shift simulation, four-state run and targets PASS.
-* Hand-off (`make handoff` in release run 3): view checks, view timing
-  and the plain SDC's read-back PASS at both levels, the views at most
-  0.83 ps kinder than flat timing at any tile input or output, and the
-  manifest written (26 files) on a second `make handoff` from
-  commit c7c082d, which adds the run rows that the run named
-  (`runs/release_3.rst`, section "The manifest").
+  `--release` PASS in release run 4, the record check passing every item.
+* `mlse_top`: SIGNOFF PASS (30 checks, the lock check included) and
+  `--release` PASS in release run 4, the record check passing every item
+  against the renewed record.
+* Own checks on release run 4's layouts: flat timing PASS (no pin over its transition or capacitance limit), clock report
+  PASS (no clock pin over 40 ps), power by group, scan shift simulation, four-state run and
+  targets PASS, and the floorplan check on the placed top (every chain
+  traced, the longest 554 flops).
+* Hand-off (`make handoff` in release run 4): view checks, view timing,
+  the plain SDC's read-back and the manifest PASS, the views at most
+  0.99 ps kinder than flat timing at any tile input or output.
 
-Figures below come from release run 3 (commit 3dbc8c1) unless the row
-names another run.
+Figures below come from release run 4 (tile run 13, top run 12) unless the
+row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +43.6 ps; top +180.7 ps | sign-off, release run 3 (tile run 12, top run 11) |
-| Hold at SS, TT and FF | slack at least 0 | tile +3.0 ps (FF); top +2.5 ps (FF) | sign-off, same runs |
-| Port skew | within 5% of the period of the mean (58.8 ps) | tile 39.8 ps; top 31.7 ps | sign-off, same runs |
-| Clock-path transition | at most 40 ps at every clock pin, every corner | none over at either level: tile worst 33.3 ps, top worst 36.5 ps, both at SS | `scripts/clock_tree.sh`, release run 3 |
-| `axi_clk` against `clk` | mean register arrivals within 15 ps (aim) | 2.5 ps later at SS, 4.6 ps earlier at FF | `scripts/clock_tree.sh`, same layouts |
-| Tiles against the top | mean register arrivals within 20 ps at SS and FF | tiles 16.5 ps later at SS and 2.9 ps later at FF (release 1.0: 175.5 and 94.2 ps later) | `scripts/clock_tree.sh`, same layouts |
+| Core clock, setup at SS with 5% OCV | 1176 ps, slack at least 0 | tile +43.6 ps; top +59.5 ps | sign-off, release run 4 |
+| Hold at SS, TT and FF | slack at least 0 | tile +3.0 ps (FF); top +3.0 ps (FF) | sign-off, same runs |
+| Port skew | within 5% of the period of the mean (58.8 ps) | tile 39.8 ps; top 41.2 ps | sign-off, same runs |
+| Clock-path transition | at most 40 ps at every clock pin, every corner | none over at either level: tile worst 33.3 ps, top worst 36.7 ps, both at SS | `scripts/clock_tree.sh`, release run 4 |
+| `axi_clk` against `clk` | mean register arrivals within 15 ps (aim) | 3.2 ps later at SS, 3.3 ps earlier at FF | `scripts/clock_tree.sh`, same layouts |
+| Tiles against the top | mean register arrivals within 20 ps at SS and FF | tiles 3.7 ps later at SS and 8.8 ps earlier at FF | `scripts/clock_tree.sh`, same layouts |
 | Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both levels' SDC, judged by sign-off (sdc); no flow-only margin | `constraints/` |
-| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, release run 3 |
-| Flat timing, both levels' netlists | slack at least 0, every pin within its limits | setup +43.6 ps (SS, inside a tile), hold +2.5 ps (FF); no pin over its transition or capacitance limit | `scripts/flat_timing.sh`, release run 3 |
-| Tiles' views against flat timing | within 2 ps or pessimistic | at most 0.83 ps kinder (SS setup, `u_tile_6/smp_data[1]`) over every tile input and output | `flow/handoff/view_timing.sh`, same layouts |
+| Sample input, decision output, AXI4-Lite delays | 470, 530 and 1180 ps | met at the top (sign-off slack and port budgets) | sign-off, release run 4 |
+| Flat timing, both levels' netlists | slack at least 0, every pin within its limits | setup +43.6 ps (SS, inside a tile), hold +3.0 ps (FF); no pin over its transition or capacitance limit | `scripts/flat_timing.sh`, release run 4 |
+| Tiles' views against flat timing | within 2 ps or pessimistic | at most 0.99 ps kinder (SS setup, `u_tile_5/scan_in[4]`) over every tile input and output | `flow/handoff/view_timing.sh`, same layouts |
 | Throughput | 4 decisions per cycle | 4.00 | bench `test=workload` |
 | Latency, port to port | one value, at most 256 cycles | 110 cycles, spread 0 | bench `test=workload` |
 | Survivor depth | 40 to 64, nearest 27,000 cells per tile | S = 40, 28,868 cells | `runs/sizing.rst` |
 | Tile outline | square, 52% starting utilization | 88.56 um square, 52.0% | `runs/tile_route_4.rst` |
-| Static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile 0.17%; top 2.45% | sign-off, release run 3 |
-| Power, workload at TT | reported | tile 8.14 mW; whole macro 99.99 mW with 2 mW per SRAM; the top's own cells 4.16 mW clock, 0.05 mW hold cells, 4.13 mW logic | sign-off and `scripts/power_groups.py`, same runs |
-| Hold cells | a few hundred at the top (aim at most 700) and a few hundred a tile (aim at most 300), specification, section "Clock trees" | top 671; tile 88 each; macro 1,375 (release 1.0: 7,124, 2,368 and 26,068) | `scripts/hold_buffers.tcl`, release run 3 |
-| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh`, release run 3 |
+| Static IR drop | 0.5% tile, 2.5% top (3% per rail), at 2 mW per SRAM | tile 0.17%; top 2.49%, with each SRAM at its Liberty power plus 2 mW | sign-off, release run 4 |
+| Power, workload at TT | reported | tile 8.14 mW; whole macro 87.83 mW with 2 mW per SRAM (102.39 mW as sign-off counts it, each SRAM at its Liberty power plus 2 mW); the top's own cells 6.46 mW clock, 0.10 mW hold cells, 4.18 mW logic | sign-off and `scripts/power_groups.py`, same runs |
+| Hold cells | a few hundred at the top (aim at most 700) and a few hundred a tile (aim at most 300), specification, section "Clock trees" | top 1,224, over the aim; tile 88 each; macro 1,928 (release 1.1: 671, 88 and 1,375) | `scripts/hold_buffers.tcl`, release run 4 |
+| Scan chains | at most 800 flops | tile 8 chains, longest 409; top 69 chains, longest 554; all shifted in simulation | `scripts/scan_shift.sh`, release run 4 |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations in the sampled windows and LVS passed at both levels; 0 router violations | sign-off, same runs |
-| Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 80% | sign-off, same runs |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.53% | sign-off, same runs |
-| SLVT share | at most 28% of cells | tile 21.3% (6,111 of 28,639), top 22.0% (2,389 of 10,849), macro 21.4% (51,277 of 239,961) | `scripts/targets.sh`, same layouts |
-| Sign-off | SIGNOFF PASS at both levels | PASS and `--release` PASS at both levels | `runs/release_3.rst` |
+| Mutants | 85% of all, 70% of control | tile 100% and 85%, top 90% and 85% | sign-off, same runs |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.79% and 99.54% | sign-off, same runs |
+| SLVT share | at most 28% of cells | tile 21.3% (6,111 of 28,639), top 20.9% (2,527 of 12,078), macro 21.3% (51,415 of 241,190) | `scripts/targets.sh`, same layouts |
+| Sign-off | SIGNOFF PASS at both levels | PASS and `--release` PASS at both levels | `runs/release_4.rst` |
 
 Closed: specification, interface and design review (read against the
 frozen RTL and the release layouts); reference model and vectors; RTL of
-both levels, frozen; the top-level bench, locked for release 1.1;
-constraints by level and mode with no flow-only branch; scan chains,
-ordered by clock branch after the tree at both levels, and their shift
+both levels, frozen but for the AXI4-Lite slave's repair in release 1.2;
+the top-level bench; constraints by level and mode with no flow-only
+branch; scan chains, ordered by clock branch after the tree at both
+levels, each held to 800 flops by CI's floorplan check, and their shift
 simulation; the four-state run after reset; the clock repaired on routed
-wires at both levels, with no clock pin over 40 ps; the tiles' registers
-within 20 ps of the top's at SS and FF; the hold cells at the
-specification's aims at both levels; the ECO routing only the nets it
+wires at both levels, with no clock pin over 40 ps; the hold cells in the
+tile at the specification's aim; the ECO routing only the nets it
 changes; the tiles' views against flat timing at every tile input and
-output, with the inputs' transition limits and capacitance ranges and the
-outputs' load limits; the project's own checks seen to fail on bad inputs
-(`runs/check_faults_1.rst`, the clock report in `runs/top_route_2.rst`,
-and flat timing's limit check and the outputs of view timing on release
-run 2's layouts in `runs/closure_6.rst`); the integration notes.
+output; the project's own checks seen to fail on bad inputs
+(`runs/check_faults_1.rst`, `runs/check_faults_2.rst`, the clock report
+in `runs/top_route_2.rst`, and flat timing's limit check and the outputs
+of view timing in `runs/closure_6.rst`); the integration notes.
 
 Open, estimated and weak points:
 
-* Release run 3 took 6 hours 3 minutes, which ends inside an eight-hour
-  session but not well inside it on a machine of this kind that runs 12
-  to 17% slower than the one of release run 2. The top's sign-off and
-  release sign-off, side by side, each spent about 61 minutes in the DRC
-  deck; running the release sign-off after the read-back instead, or
-  sharing one DRC run between the two, was not tried.
+* The top's layout moved with the slave's repair, which changed its
+  synthesis by 28 cells: top run 12 holds 1,224 hold cells against 671
+  in top run 11 and the specification's aim of at most 700, its clock
+  network has 1,148 cells (748) and takes 6.46 mW (4.16), its cell area
+  is 1,882.4 um2 (1,705.3) and its setup slack +59.5 ps (+180.7). Its `clk` register tree spreads 111.9 ps at SS and 71.8 ps at FF (clock report; top run 11: 66.3 and 46.5 ps), so short paths between early and late branches, most of them in the readers, took hold cells; why the tree came out wider was not examined.
+  A second top run was not made in this release.
+* The bench's `test=reset_offer` runs after `test=reset_transfer` in one
+  simulation (`+then`), because sign-off takes at most twelve runs. Its
+  two phases of `axi_clk` look the same to the slave, since the master
+  changes the bus before the next `axi_clk` edge in both. Which address the
+  bus carries in reset decides what a faulty slave would show, a read
+  dropped but answered after the slave's reset arrives cannot be seen,
+  and only the swap offers are held to their planned windows.
+* Release run 4 took 5 hours 52 minutes (21,135 s) in two parts (`runs/release_4.rst`,
+  section "How it ran"), inside an eight-hour session but not well inside
+  it. The top's sign-off and release sign-off, side by side, each spent
+  about 56 minutes in the DRC deck.
 * The views' tables hold a lumped load. Behind a long net at the top
   they read a tile's outputs kind against flat timing (up to 4.5 ps on
   setup at FF, 2.8 ps on hold at SS, on release run 2's layouts with
-  nets of up to 37 fF); the outputs' load limits now keep such nets
-  short, and in top run 10 no output is over 2 ps. `view_timing.sh`
-  lists, and does not judge, outputs whose flat slack is at least a
-  tenth of the period.
-* The top's own views give `scan_in[8]` to `scan_in[15]` transition
-  limits of 150.7 to 284.4 ps at SS (the port slew at which a cell behind
-  reaches 320 ps; the other inputs 288.7 to 320 ps), which a parent must
-  meet; the tile's lie between 308 and 320 ps.
+  nets of up to 37 fF); the outputs' load limits keep such nets short.
+  `view_timing.sh` lists, and does not judge, outputs whose flat slack is
+  at least a tenth of the period (one in release run 4, 2.27 ps kind).
+* The top's own views give some `scan_in` inputs transition limits below
+  the kit's 320 ps (the port slew at which a cell behind reaches 320 ps),
+  which a parent must meet; the tile's lie between 308 and 320 ps.
 * The tile's port skew is 39.8 ps against 37.9 ps in release 1.0 (limit
-  58.8 ps), the one figure that release 1.1 was to keep and does not. Its
-  latest port register is `u_config/g_level[49].entry[6]`, behind its
-  level's clock gate, at 325.8 ps at SS against the mean of 286.0 ps
-  (tile sign-off). An OpenSTA session on the tile's sign-off netlist and
-  SS extraction (functional SDC, late arrivals with its derates) puts the
-  64 configuration levels' gates at 211.6 to 277.0 ps and their
-  registers at 283.7 to 350.4 ps. The five latest levels (18, 22, 49, 50
-  and 60) hang from leaves 11 and 13, which sit behind
-  `clock_slew_split_91407`: the clock slew repair after the tree
-  (`flow/clock_slew.tcl`, a 34 ps target on placement estimates) put that
-  buffer between `delaybuf_16_clk` and the far half of its loads, about
-  31 ps later than leaf 9 on the same driver (gates at 276.8 against
-  252.6 ps), and nothing balances the half that a split delays. Release
-  1.0's tile layout is not kept, so the two trees were not compared.
-* SRAM clock leads at SS: +53.1 ps (feeder 1) to +93.4 ps (reorder 0),
-  reorder 1 +78.5 ps (was 35.6 ps in release 1.0), by the top ECO's
-  final lines in top run 10, against the planned 80 ps; the taps planned
-  when the tree is built still leave the ECO's clock rounds to move
-  them.
-* The top's register tree spreads 66.3 ps at SS and 46.5 ps at FF over
-  its 2,215 `clk` registers (clock report, top run 10), and its global
-  route's stock repair still inserts BUFx2.
+  58.8 ps). Its latest port register is `u_config/g_level[49].entry[6]`,
+  behind its level's clock gate, at 325.8 ps at SS against the mean of
+  286.0 ps (tile sign-off); the five latest levels hang from leaves
+  behind `clock_slew_split_91407`, which the clock slew repair after the
+  tree (`flow/clock_slew.tcl`) put between `delaybuf_16_clk` and the far
+  half of its loads (`runs/release_3.rst`, section "Left open").
+* SRAM clock leads at SS: +51.8 ps (feeder 0) to +95.8 ps (reorder 0),
+  by the top ECO's final lines in top run 12, against the planned 80 ps;
+  the taps planned when the tree is built still leave the ECO's clock
+  rounds to move them.
 * Each ECO pass on the tile takes 3 to 11 minutes however few nets it
   routes, because the router gives access points to every pin of the held
   nets near them.
 * SRAM timing rests on a typical-only Liberty with a 10% derate, so every
   figure through an SRAM is an estimate, and the SRAMs have no layout.
 * The DRC deck runs on its default sample of windows.
-* Mutant survivors that no port shows (tile 104, 107 and 110, top 0, 6, 13,
-  96, 100, 105 and 107) are listed in `runs/function_2.rst`; the
-  assertions added for 104, 107 and 96 catch them in RTL simulation, but
-  the sign-off's mutant check reads the RTL without assertions.
+* Mutant survivors that no port shows: tile 104, 107 and 110, top 0, 6,
+  13, 96, 100 and 106 in release run 4's sign-off. Tile 104 and 107 and
+  top 96 are explained in `runs/function_2.rst`, where assertions catch
+  them in RTL simulation, but the sign-off's mutant check reads the RTL
+  without assertions. Top 100 loads the slave's `request_swap` in state
+  `IDLE` as well as in `WRITE_READY`, from the address registered one edge
+  earlier; while a master keeps its address stable until the handshake,
+  as AXI requires, that is the same value, so no legal input shows it.
+  This was reasoned, not proved.
+
+## Release 1.2
+
+Release 1.2 repairs the AXI4-Lite slave and CI's scan chain check. It
+rests on commit 9eae2ea, whose design content is that of commit c5b84e5
+with the top's sign-off record renewed and the run rows that the manifest
+names. Release run 4 (`runs/release_4.rst`) built the top from c5b84e5,
+and its checkout was moved to 9eae2ea, which changes only those two
+files, before its sign-offs compared their records; the tile was built in
+the same run from commit 1272174, and `git diff 1272174 c5b84e5` touches
+no file that the tile's flow reads. The commits after 9eae2ea add
+records, documents and the picture only. Its layouts are tile run 13,
+which repeats tile run 10, and top run 12. Its records are
+`runs/release_4.rst`, `runs/check_faults_2.rst`, `runs/runs.csv` and
+`runs/signoff.csv`.
+
+* The slave's states `WRITE_READY` and `READ_READY` complete a transfer
+  only if its valids are high at that edge, and otherwise return to
+  `IDLE` with no response and no request (`rtl/mlse_axil_slave.sv`,
+  design review DR-22). Before, a write or `SWAP` that the master offered
+  with ready low and dropped at an AXI reset was answered and carried out
+  with whatever the bus held, because the slave's reset arrives two or
+  three `axi_clk` edges after the master's.
+* The bench's run `test=reset_offer` offers table writes, swaps with a
+  half-loaded shadow and reads, and drops each at an AXI reset in both
+  phases of `axi_clk`, with the bus held or changed in reset; it checks
+  the entries, the decisions and that no response follows. It failed on
+  the slave of release 1.1 (`write response (BVALID 1) 5 cycles after the
+  AXI reset that dropped the write to 0x0c8`).
+* `flow/check_floorplan.tcl` traces each of a level's own chains from its
+  port and fails on any over 800 flops, where it held only the level's
+  flops against 800 times its chains (`runs/check_faults_2.rst`).
+* The documents now give `dec_valid` after `rst_n` falls, the reset value
+  of `SWAP` and `STATUS`, when a transfer offered at either reset's
+  release is accepted, the slave's outputs in an AXI reset, reads against
+  writes, the power basis of the SRAMs, and the integration notes'
+  figures of release run 4's layouts.
+
+Release 1.2 is rebuilt by checking out commit 9eae2ea with an empty
+`build/` and running `HANDOFF_TILE_RUN=tile_route_13
+HANDOFF_TOP_RUN=top_route_12 scripts/release_run.sh` (or `make signoff`,
+which runs the same steps one after another).
 
 ## Release 1.1
 
