@@ -71,5 +71,5 @@ top_trial_11,c4a362e+scratch views,mlse_top,6 ECO from synthesis on copies of ti
 top_route_10,ed7a493,mlse_top,6 GDS with ECO from synthesis on tile run 10's views of commit ed7a493 (both output arcs; input transition limits and capacitance ranges; output load limits) and sign-off --record (PASS; 671 hold cells; 99.99 mW macro; flat timing PASS),180.7,,2.5,0,0,1705
 tile_route_12,3dbc8c1,mlse_tile,6 GDS in release run 3 (clean clone of 3dbc8c1 with an empty build/; sign-off figures and picture those of tile run 10; 88 hold cells; SIGNOFF PASS and --release),43.6,0,3.0,0,0,3937
 top_route_11,3dbc8c1,mlse_top,6 GDS with ECO in release run 3 (clean clone of 3dbc8c1 with an empty build/; sign-off figures and picture those of top run 10; 671 hold cells; SIGNOFF PASS and --release),180.7,,2.5,0,0,1705
-tile_route_13,1272174,mlse_tile,6 GDS in release run 4 (clean clone of 1272174 with an empty build/; its tile inputs are those of c5b84e5; sign-off figures those of tile run 10; 88 hold cells; SIGNOFF PASS),43.6,0,3.0,0,0,3937
-top_route_12,c5b84e5,mlse_top,6 GDS with ECO in release run 4 (clean clone; tile run 13 views; the AXI4-Lite slave repaired; sign-off --record),59.5,,3.0,0,0,1882
+tile_route_13,1272174,mlse_tile,6 GDS in release run 4 (clean clone of 1272174 with an empty build/; its tile inputs are those of c5b84e5; sign-off figures those of tile run 10; 88 hold cells; SIGNOFF PASS and --release),43.6,0,3.0,0,0,3937
+top_route_12,c5b84e5,mlse_top,6 GDS with ECO in release run 4 (clean clone; tile run 13 views; the AXI4-Lite slave repaired; 1224 hold cells; sign-off --record then SIGNOFF PASS and --release),59.5,,3.0,0,0,1882

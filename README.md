@@ -9,9 +9,9 @@ each decoding one window of 112 symbols at one symbol per cycle, under a top
 (`mlse_top`) that schedules the windows through four feeder SRAMs and puts the
 decisions back in order through two reorder SRAMs.
 
-![Routed top](runs/top_route_10.png)
+![Routed top](runs/top_route_12.png)
 
-The routed top of top run 10 (closure run 6): the top's own cells by unit
+The routed top of top run 12 (release run 4): the top's own cells by unit
 and its clock wiring, beside the tiles and SRAMs drawn as outlines.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
