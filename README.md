@@ -52,7 +52,8 @@ their commits.
   the plain SDC's read-back and the manifest PASS, the views at most
   0.99 ps kinder than flat timing at any tile input or output.
 
-Figures below come from release run 4 (tile run 13, top run 12) unless the
+Figures below come from release run 4 (tile run 13, top run 12; commit
+9eae2ea, design content of c5b84e5) unless the
 row names another run.
 
 | Target | Specification | Measured | Source |
